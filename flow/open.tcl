@@ -1,0 +1,13 @@
+source flow/asap7.tcl
+source flow/$::env(DESIGN).tcl
+set out $::env(OUT)
+set_thread_count 8
+
+foreach lef [list $tech_lef {*}$cell_lefs {*}$ram_lefs {*}$block_lefs] {
+  read_lef $lef
+}
+# the kit's liberty has harmless timing groups on output pins
+suppress_message STA 1212
+foreach lib [list {*}$slow_libs {*}$ram_libs {*}$black_boxes] {
+  read_liberty $lib
+}

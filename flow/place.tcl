@@ -1,0 +1,38 @@
+source flow/open.tcl
+read_db $out/pdn.odb
+read_sdc $sdc_func
+source $rc_script
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use
+set_routing_layers -signal $min_layer-$max_layer
+
+# global placement, timing driven
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# electrical repair and setup repair on estimated wires
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 10 -skip_pin_swap
+
+# legal placement
+detailed_placement
+check_placement -verbose
+optimize_mirroring
+estimate_parasitics -placement
+
+# reports
+set reports $out/place
+file mkdir $reports
+report_worst_slack -max > $reports/wns.rpt
+report_tns >> $reports/wns.rpt
+report_worst_slack -min >> $reports/wns.rpt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_design_area > $reports/area.rpt
+report_cell_usage > $reports/cells.rpt
+check_setup -verbose > $reports/check_setup.rpt
+
+write_db $out/placed.odb
+write_verilog $out/placed.v

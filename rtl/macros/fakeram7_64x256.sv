@@ -1,0 +1,24 @@
+module fakeram7_64x256 (
+  input  logic             clk,
+  input  logic             ce_in,
+  input  logic             we_in,
+  input  logic [5:0]       addr_in,
+  input  logic [255:0]     wd_in,
+  output logic [255:0]     rd_out
+);
+
+  logic [255:0] mem [64];
+
+  // a write replaces the word, and the read port is undefined in a write or idle cycle
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+      rd_out <= 'x;
+    end else if (ce_in) begin
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule

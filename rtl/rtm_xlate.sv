@@ -1,0 +1,86 @@
+module rtm_xlate
+  import rtm_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+
+  // compare ports
+  input  logic [PIPES-1:0][PAGE_W-1:0]  lookup_page,
+  output logic [PIPES-1:0]              lookup_hit,
+  output logic [PIPES-1:0][FRAME_W-1:0] lookup_frame,
+
+  // fill and clear
+  input  logic                          fill_valid,
+  input  logic [PAGE_W-1:0]             fill_page,
+  input  logic [FRAME_W-1:0]            fill_frame,
+  input  logic                          clear
+);
+
+  logic [XLATE_ENTRIES-1:0]              entry_valid;
+  logic [XLATE_ENTRIES-1:0][PAGE_W-1:0]  entry_page;
+  logic [XLATE_ENTRIES-1:0][FRAME_W-1:0] entry_frame;
+  logic [3:0]                            victim;
+  logic [XLATE_ENTRIES-1:0]              entry_write;
+  logic [XLATE_ENTRIES-1:0]              entry_clk;
+
+  // round-robin victim
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      victim <= '0;
+    end else if (fill_valid) begin
+      victim <= victim + 4'd1;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < XLATE_ENTRIES; i++) begin
+      entry_write[i] = fill_valid && (victim == i[3:0]);
+    end
+  end
+
+  // valid bits
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      entry_valid <= '0;
+    end else begin
+      entry_valid <= entry_valid | entry_write;
+    end
+  end
+
+  // entry contents, one clock gate each
+  for (genvar i = 0; i < XLATE_ENTRIES; i++) begin : g_entry
+    rtm_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (entry_write[i]),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk[i])
+    );
+
+    logic [PAGE_W-1:0]  page;
+    logic [FRAME_W-1:0] frame;
+
+    always_ff @(posedge entry_clk[i]) begin
+      page <= fill_page;
+      frame <= fill_frame;
+    end
+
+    assign entry_page[i] = page;
+    assign entry_frame[i] = frame;
+  end
+
+  // page compare
+  always_comb begin
+    for (int p = 0; p < PIPES; p++) begin
+      lookup_hit[p] = 1'b0;
+      lookup_frame[p] = '0;
+      for (int i = 0; i < XLATE_ENTRIES; i++) begin
+        if (entry_valid[i] && (entry_page[i] == lookup_page[p])) begin
+          lookup_hit[p] = 1'b1;
+          lookup_frame[p] = lookup_frame[p] | entry_frame[i];
+        end
+      end
+    end
+  end
+
+endmodule

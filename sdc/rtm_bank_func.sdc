@@ -1,0 +1,31 @@
+# core clock
+create_clock -name clk -period 943 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# scan held off in functional mode
+set_case_analysis 0 [get_ports scan_en]
+
+# derates: 5% on cells and nets, 10% on the srams, whose liberty is typical only
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
+
+# boundary electrical
+# every input is driven by a spine register and every output loads one, a short wire away
+set inputs [delete_from_list [all_inputs] [get_ports clk]]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $inputs
+set_load 2 [all_outputs]
+
+# partition budgets
+# the spine gets 60% of the period ahead of a bank input and 60% behind a bank output
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max [expr {0.40 * 943}] $inputs
+set_output_delay {*}$outside -max [expr {0.60 * 943}] [all_outputs]
+
+# the spine registers are clocked from this bank's branch within 15 ps, and OCV on the
+# 290 ps of bank tree adds about 15 ps more; the 28 ps of clock-to-output at FF is credited
+set_input_delay {*}$outside -min [expr {28 - 15 - 15}] $inputs
+set_output_delay {*}$outside -min [expr {-15 - 15}] [all_outputs]

@@ -1,0 +1,29 @@
+include = "signoff/rtm_bank.limits.toml"
+design = "designs/rtm_bank.json"
+
+[files]
+synth = "build/rtm_bank/synth.v"
+odb = "build/rtm_bank/final.odb"
+gds = "build/rtm_bank/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["sdc/rtm_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/rtm_bank_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL ties the scan outputs low"
