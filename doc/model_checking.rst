@@ -21,8 +21,9 @@ Page 0 starts mapped to frame 0 and page 1 unmapped. The block holds one stage-1
 one side register for each pipe, a translation cache with one entry for each page, a
 translation miss queue of three entries, and two frozen-ray entries. A replay may take the
 last free queue entry, a request that misses takes one only while two are free, and a request
-that takes a fault directly in stage 1 takes one only while three are free. The MMU answers in order with at most two requests outstanding, and reads the page
-table at any time between taking a request and answering it. The fault buffer has two slots
+that takes a fault directly in stage 1 takes one only while three are free. The MMU answers in
+order with at most two requests outstanding, and reads the page table at any time between
+taking a request and answering it. The fault buffer has two slots
 and resolves a slot, mapping its page to either frame, only after every response that names
 the slot has been delivered. The operating system may remap a mapped page to the other frame
 at any time and then write INVALIDATE.
@@ -229,7 +230,7 @@ spill SRAM's single port is not modelled. The translation cache holds one entry 
 and replacement is modelled as losing every entry at any time. Queue, MMU bound, slots and
 frozen entries are smaller than in the design (three, two, two and two against eight, four,
 32 and 32). A page is never unmapped by the operating system, so a page faults again only
-through a time-out replay. With unmapping the model took 400 seconds, over the limit. Two
+through a time-out replay. With unmapping the model took about 400 seconds, over the limit. Two
 paths are never taken at this size. A replay always finds a free queue entry, because the
 other two rays hold at most two, so it never waits in its frozen entry for one. A pipe request
 never takes a fault directly into the queue, because the request that asked for the page
@@ -241,4 +242,6 @@ The bank model has one set, three lines, one pipe and FILL_DEPTH 2. It leaves ou
 errors, the crossbar register stage, the L1 request port and its ids (both fill beats arrive as
 one event at any time after the miss), the return bus and the spine, and the reset
 initialization of the tags. A waiter bubble is granted for a named waiter, whereas the bank
-chooses the oldest itself, and fills are served in any order rather than in the order asked. The data of a line is modelled as the line's name.
+chooses the oldest itself, and fills are served in any order rather than in the order asked.
+The bank's asks are not modelled, since the scheduler sees the ready waiters and filled entries
+directly. The data of a line is modelled as the line's name.

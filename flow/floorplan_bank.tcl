@@ -31,37 +31,24 @@ for {set k 0} {$k < $ram_count} {incr k} {
   set ram_x [expr {$core_x1 - ($ram_count - $k) * $ram_width - ($ram_count - 1 - $k) * $data_channel}]
   place_macro -macro_name [lindex $data_rams $k] -location [list $ram_x $ram_y] -orientation $data_orient
 }
-set row_x [expr {$core_x1 - $ram_count * $ram_width - ($ram_count - 1) * $data_channel}]
 
-# tag sram west of the row, mirrored so that its outputs face the data srams' address pins
+# tag sram in the north-west corner, mirrored so that its outputs face the data srams' address pins
+set core_x0 [ord::dbu_to_microns [$core xMin]]
 set tag_master [[ord::get_db] findMaster $tag_ram]
-set tag_width [ord::dbu_to_microns [$tag_master getWidth]]
 set tag_height [ord::dbu_to_microns [$tag_master getHeight]]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $tag_ram} {
-    set tag_x [expr {$row_x - $data_channel - $compare_gap - $tag_width}]
-    place_macro -macro_name [$inst getName] -location [list $tag_x [expr {$core_y1 - $tag_height}]] -orientation $tag_orient
+    place_macro -macro_name [$inst getName] -location [list $core_x0 [expr {$core_y1 - $tag_height}]] -orientation $tag_orient
   }
 }
 
-# pin channels take only escapes and hold cells
-for {set k 0} {$k < $ram_count} {incr k} {
-  set channel_x1 [expr {$core_x1 - ($ram_count - $k) * $ram_width - ($ram_count - 1 - $k) * $data_channel}]
-  set channel_x0 [expr {$channel_x1 - $data_channel + $macro_halo}]
-  set channel_x1 [expr {$channel_x1 - $macro_halo}]
-  set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $channel_x0] [ord::microns_to_dbu $ram_y] \
-    [ord::microns_to_dbu $channel_x1] [ord::microns_to_dbu $core_y1]]
-  $blockage setMaxDensity $channel_density
-}
-
 # pins by band along the spine edge
-set die_mid [expr {$die_y1 / 2.0}]
-place_pin -pin_name clk -layer [lindex $pin_layers 1] -location [list 0 $die_mid] -pin_size {0.128 0.032}
+place_pin -pin_name clk -layer [lindex $pin_layers 1] -location [list 0 [expr {$die_y1 / 2.0}]] -pin_size {0.128 0.032}
 foreach {band patterns low high} $pin_bands {
   set names {}
   foreach pattern $patterns {
     foreach port [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]] {
-      if {[string match $pattern $port] && $port ne "clk"} {
+      if {[string match $pattern $port]} {
         lappend names $port
       }
     }

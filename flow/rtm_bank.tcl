@@ -5,25 +5,25 @@ set block_lefs {}
 
 # floorplan
 # 52% of (cells after scan swap, taps and srams), shaped so that the top comes out 1.30:1
-set die_area {0 0 129.708 133.2}
+set die_area {0 0 121.608 126.9}
 set core_margin 0.54
 set data_ram fakeram_256x128
 set data_orient R0
 set data_channel 8.0
 set tag_ram fakeram7_128x64
 set tag_orient MY
-set compare_gap 6.0
 set macro_halo 2.0
-set channel_density 25
 
-# bank pins on the spine edge, north to south
+# bank pins on the spine edge, north to south, kept clear of the tag sram's span
+# fills arrive from the L1 side in the north, returns leave for the south edge, and
+# clk sits at mid-height where the trunk reaches each bank pair
 set pin_edge left
 set pin_layers {M4 M6}
 set pin_bands {
-  fill     {fill_*}                                              96.0 132.0
-  control  {miss_* ask_* credit_* init_done count_*}             84.0 96.0
-  request  {clk rst_n scan_* req_*}                              58.0 84.0
-  return   {ret_*}                                               1.0 58.0
+  fill     {fill_*}                                   82.0 102.0
+  control  {miss_* ask_* credit_* init_done count_*}  72.0 82.0
+  request  {rst_n scan_* req_*}                       50.0 72.0
+  return   {ret_*}                                    1.0 50.0
 }
 
 # power grid

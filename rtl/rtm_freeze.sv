@@ -39,7 +39,9 @@ module rtm_freeze
   output logic [RAY_W-1:0]              replay_ray,
   input  logic [PIPES-1:0]              replay_take,
   input  logic [PIPES-1:0]              replay_leave,
-  input  logic [PIPES-1:0]              replay_done,
+  input  logic [PIPES-1:0]              lane_granted,
+  input  logic [PIPES-1:0]              lane_first_replay,
+  input  logic [PIPES-1:0]              lane_replay,
   input  logic [PIPES-1:0]              replay_retry,
   input  logic [PIPES-1:0]              refreeze,
   input  logic [PIPES-1:0][4:0]         lane_frozen,
@@ -291,6 +293,9 @@ module rtm_freeze
       end else if (replay_leave[stack_pipe]) begin
         replay_busy <= 1'b0;
       end
+      if (lane_granted[stack_pipe] && lane_first_replay[stack_pipe]) begin
+        replay_busy <= 1'b0;
+      end
     end
   end
 
@@ -434,7 +439,7 @@ module rtm_freeze
     logic allocate;
     logic move_back;
     logic lane_refreeze;
-    logic lane_done;
+    logic [PIPES-1:0] lane_here;
     logic noticed_now;
 
     assign allocate = move_valid && !move_replay && free_first[i];
@@ -442,12 +447,11 @@ module rtm_freeze
 
     always_comb begin
       lane_refreeze = 1'b0;
-      lane_done = 1'b0;
       noticed_now = 1'b0;
       for (int p = 0; p < PIPES; p++) begin
+        lane_here[p] = lane_replay[p] && (lane_frozen[p] == 5'(i));
         if (lane_frozen[p] == 5'(i)) begin
           lane_refreeze = lane_refreeze || refreeze[p];
-          lane_done = lane_done || replay_done[p];
         end
         noticed_now = noticed_now || (ask_load[p] && !ask_stack[p] && notice_first[p][i]);
       end
@@ -491,9 +495,7 @@ module rtm_freeze
             end
           end
           default: begin
-            if (lane_done) begin
-              state[i] <= FREE;
-            end else if (lane_refreeze || move_back) begin
+            if (lane_refreeze || move_back) begin
               state[i] <= FROZEN;
               slot[i] <= lane_refreeze ? resp_slot : move_slot;
               resolved[i] <= lane_refreeze && resp_resolved;
@@ -503,6 +505,10 @@ module rtm_freeze
             end
           end
         endcase
+
+        if (|(lane_here & lane_granted)) begin
+          state[i] <= FREE;
+        end
       end
     end
 

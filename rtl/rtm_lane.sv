@@ -32,6 +32,10 @@ module rtm_lane
   output logic [RAY_W-1:0]    s1_ray,
   output logic                s1_replay,
   input  logic                s1_grant,
+  output logic                lane_granted,
+  output logic                lane_reentry,
+  output logic                lane_replay,
+  output logic                lane_first_replay,
 
   // miss queue
   output logic                alloc_want,
@@ -62,7 +66,6 @@ module rtm_lane
   input  logic [RAY_W-1:0]    replay_ray,
   output logic                replay_take,
   output logic                replay_leave,
-  output logic                replay_done,
   output logic                replay_retry,
   output logic                refreeze,
   output logic [4:0]          lane_frozen,
@@ -106,11 +109,13 @@ module rtm_lane
   assign s1_replay = replay;
 
   // outcome of the stage-1 request
-  logic granted;
   logic side_move;
   logic leave;
 
-  assign granted = s1_valid && s1_grant;
+  assign lane_granted = s1_valid && s1_grant;
+  assign lane_reentry = valid && reentry;
+  assign lane_replay = valid && replay;
+  assign lane_first_replay = valid && replay && !reentry;
 
   assign alloc_want = valid && !reentry && (miss_path || (fault_path && !replay));
   assign alloc_fault = fault_path;
@@ -120,21 +125,20 @@ module rtm_lane
   assign alloc_frozen = frozen_index;
 
   assign owner_index = queue_index;
-  assign owner_release = valid && reentry && (granted || (fault_path && replay));
+  assign owner_release = valid && reentry && fault_path && replay;
   assign owner_wait = valid && reentry && miss_path;
   assign owner_fault = valid && reentry && fault_path && !replay;
 
   assign lane_frozen = frozen_index;
-  assign replay_done = valid && replay && granted;
   assign refreeze = valid && replay && fault_path;
   assign replay_retry = valid && replay && !reentry && miss_path && !alloc_grant;
 
   assign side_move = valid && !replay && !reentry && alloc_want && !alloc_grant && !side_valid;
 
-  assign leave = granted || owner_release || owner_wait || owner_fault || refreeze
-                 || replay_retry || alloc_grant || side_move;
+  assign leave = owner_release || owner_wait || owner_fault || refreeze || replay_retry
+                 || alloc_grant || side_move;
 
-  assign replay_leave = valid && replay && !reentry && leave && !replay_retry;
+  assign replay_leave = lane_first_replay && (refreeze || alloc_grant);
 
   assign count_miss = valid && !counted && !reentry && !lookup_hit
                       && (direct_ok || refreeze || alloc_grant || side_move);
@@ -143,8 +147,9 @@ module rtm_lane
   logic transfer;
   logic internal_free;
   logic load_side;
-  logic valid_next;
+  logic load;
   logic side_valid_next;
+  logic ready_base;
 
   assign lane_free = !valid;
   assign transfer = req_valid && req_ready;
@@ -153,8 +158,10 @@ module rtm_lane
   assign replay_take = internal_free && !reenter_valid && replay_want;
   assign load_side = internal_free && !reenter_valid && !replay_want && side_valid && admit_fresh;
 
-  assign valid_next = transfer || reenter_take || replay_take || load_side || (valid && !leave);
+  assign load = transfer || reenter_take || replay_take || load_side;
   assign side_valid_next = side_move || (side_valid && !load_side);
+  assign ready_base = banks_ready && port_enable && !block && !side_valid_next && !reenter_pending
+                      && !replay_want;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -162,10 +169,16 @@ module rtm_lane
       side_valid <= 1'b0;
       req_ready <= 1'b0;
     end else begin
-      valid <= valid_next;
       side_valid <= side_valid_next;
-      req_ready <= banks_ready && port_enable && !block && !transfer && !valid_next
-                   && !side_valid_next && !reenter_pending && !replay_want;
+
+      // the grant arrives late, so it only selects between finished terms
+      if (valid) begin
+        valid <= !leave && !lane_granted;
+        req_ready <= ready_base && (leave || lane_granted);
+      end else begin
+        valid <= load;
+        req_ready <= ready_base && !load;
+      end
     end
   end
 

@@ -1,7 +1,7 @@
 package rtm_pkg;
 
   // sizes
-  localparam int FILL_DEPTH = 4;
+  localparam int FILL_DEPTH = 6;
   localparam int ENTRY_W = 3;
   localparam int BANKS = 4;
   localparam int PIPES = 2;

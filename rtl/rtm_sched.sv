@@ -79,7 +79,7 @@ module rtm_sched
   logic [BANKS-1:0][PIPES-1:0][AGE_W-1:0]           waiter_age;
   logic [BANKS-1:0]                                 waiter_turn;
   logic [PIPES-1:0][AGE_W-1:0]                      side_age;
-  logic [PIPES-1:0][SOURCE_W-1:0]            source_first;
+  logic [PIPES-1:0][SOURCE_W-1:0]                   source_first;
   logic                                             pipe1_first;
 
   // eligibility from registers only

@@ -51,6 +51,8 @@ module rtm_xmq
   input  logic [PIPES-1:0]                owner_wait,
   input  logic [PIPES-1:0]                owner_fault,
   input  logic [PIPES-1:0][2:0]           owner_index,
+  input  logic [PIPES-1:0]                lane_granted,
+  input  logic [PIPES-1:0]                lane_reentry,
 
   // re-entries
   input  logic [PIPES-1:0]                lane_free,
@@ -347,11 +349,13 @@ module rtm_xmq
   for (genvar i = 0; i < XMQ_ENTRIES; i++) begin : g_entry
     logic owner_hit;
     logic owner_pipe;
+    logic [PIPES-1:0] owner_here;
 
     always_comb begin
       owner_hit = 1'b0;
       owner_pipe = 1'b0;
       for (int p = 0; p < PIPES; p++) begin
+        owner_here[p] = lane_reentry[p] && (owner_index[p] == 3'(i));
         if ((owner_release[p] || owner_wait[p] || owner_fault[p]) && (owner_index[p] == 3'(i))) begin
           owner_hit = 1'b1;
           owner_pipe = p[0];
@@ -420,6 +424,10 @@ module rtm_xmq
             state[i] <= FREE;
           end
         endcase
+
+        if (|(owner_here & lane_granted)) begin
+          state[i] <= FREE;
+        end
       end
     end
 

@@ -34,6 +34,7 @@ package rtm_ref_pkg;
   int unsigned errors = 0;
   int timeout_exponent = -1;
   bit trace = 1'b0;
+  int unsigned max_errors = 20;
   logic [31:0] image_salt = 32'h5a17_c0de;
 
   // rays, indexed by pipe and ray
@@ -70,7 +71,7 @@ package rtm_ref_pkg;
   function automatic void fail(string message);
     errors++;
     $display("ERROR cycle %0d: %s", cycle, message);
-    if (errors >= 20) begin
+    if (errors >= max_errors) begin
       $display("BENCH FAIL (%0d errors)", errors);
       $finish;
     end

@@ -349,6 +349,9 @@ module rtm_tb;
   task automatic reg_access(bit write, logic [11:0] address, logic [31:0] wdata, logic [3:0] strb,
                             output logic [31:0] rdata, output bit error);
     bit done;
+    if (write && address == INVALIDATE && wdata[0] && strb[0]) begin
+      u_mmu.epoch++;
+    end
     u_apb.access(write, address, wdata, strb, rdata, error, done);
     if (!done) begin
       fail($sformatf("apb access to %h cut short", address));
@@ -789,13 +792,16 @@ module rtm_tb;
     fetch_each(other);
     fetch_wait(1'b0, same_bank, latency);
 
+    // merges need an entry credit too, so they go in before the last entry is taken
     u_l1.hold = 1'b1;
     requests = l1_requests;
     for (int i = 0; i < FILL_DEPTH; i++) begin
       fetch(1'b0, miss[i], ray);
-    end
-    for (int i = 0; i < FILL_DEPTH; i++) begin
-      fetch(1'b1, miss[i], ray);
+      if (i < FILL_DEPTH - 1) begin
+        for (int k = 0; k < (i == 0 ? 2 : 1); k++) begin
+          fetch(1'b0, miss[i], ray);
+        end
+      end
     end
     wait_cycles(60);
     expect_count("r2: l1 requests with the bank full", l1_requests - requests, FILL_DEPTH, FILL_DEPTH);
@@ -946,12 +952,15 @@ module rtm_tb;
     @(posedge clk);
     base = cycle + 8;
     fetch(1'b1, {page, 10'($urandom)}, ray_b, base);
-    u_mmu.force_cycle = base + 2 + offset;
+    u_mmu.force_cycle = longint'(base) + 2 + longint'(offset);
     u_mmu.hold = 1'b0;
+    if (trace) begin
+      $display("%0d r5 base %0d force %0d outstanding %0d", cycle, base, u_mmu.force_cycle, u_mmu.outstanding.size());
+    end
     wait_ray(1'b1, ray_b, 4000);
     drain("r5");
-    $display("r5: fault %0d offset %0d, stage 1 of the second fetch %0d cycles after the response",
-             fault, offset, longint'(ray_issue[1][ray_b] + 1) - longint'(u_mmu.response_cycle[page]));
+    $display("r5: fault %0d offset %0d, first response %0d cycles after the second fetch's stage 1",
+             fault, offset, longint'(u_mmu.response_cycle[page]) - longint'(ray_issue[1][ray_b] + 1));
   endtask
 
   // a resolution in the cycle of a fault response naming its slot
@@ -994,7 +1003,6 @@ module rtm_tb;
     fetch(1'b0, {page, 10'($urandom)}, ray_a);
     wait (mmu_requests == requests + 1);
     remap_page(page);
-    u_mmu.epoch++;
     reg_write(INVALIDATE, 32'h1);
     wait_invalidate_done(400, done);
     if (!done) begin
@@ -1435,6 +1443,7 @@ module rtm_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
+    void'($value$plusargs("max_errors=%d", max_errors));
     void'($urandom(seed));
     image_salt = $urandom;
     $display("test %s seed %0d period %0.3f ns", test, seed, period_ns);

@@ -64,6 +64,9 @@ module rtm_tb_apb (
           if (!presetn) begin
             break;
           end
+          if (trace && waits < 4) begin
+            $display("%0d apb %h psel %0d penable %0d pready %0d", cycle, address, psel, penable, pready);
+          end
           if (pready) begin
             rdata = prdata;
             error = pslverr;
@@ -72,7 +75,10 @@ module rtm_tb_apb (
           end
           waits++;
           if (waits == WAIT_LIMIT) begin
-            fail($sformatf("apb access to %h waits more than %0d pclk cycles", address, WAIT_LIMIT));
+            fail($sformatf("apb access to %h waits more than %0d pclk cycles, abandoned", address, WAIT_LIMIT));
+            error = 1'b1;
+            done = 1'b1;
+            break;
           end
         end
       end

@@ -131,7 +131,9 @@ module rtm_tb_mmu (
       if (resp_valid && !in_reset_last) begin
         response_t taken;
         taken = outstanding.pop_front();
-        response_cycle[taken.page] = cycle;
+        if (!response_cycle.exists(taken.page)) begin
+          response_cycle[taken.page] = cycle;
+        end
         if (trace) begin
           $display("%0d mmu response page %h fault %0d slot %0d", cycle, taken.page, taken.fault, taken.slot);
         end

@@ -247,7 +247,6 @@ module rtm_spine_tb;
   int                      bank_latency_min[BANKS];
   int                      bank_latency_max[BANKS];
   bit                      measure = 1'b0;
-  int                      fixed_line = -1;
   int                      credit_owed[PIPES];
   int                      next_issue[PIPES];
 
@@ -314,7 +313,7 @@ module rtm_spine_tb;
           ray = $urandom_range(0, 127);
           if (!ray_busy[p][ray]) begin
             int index;
-            index = fixed_line >= 0 ? fixed_line : $urandom_range(0, line_count - 1);
+            index = $urandom_range(0, line_count - 1);
             ray_busy[p][ray] = 1'b1;
             ray_line[p][ray] = line_at(index);
             req_valid[p] <= 1'b1;
@@ -457,7 +456,7 @@ module rtm_spine_tb;
     wait_idle();
     $display("warm: %0d returns, %0d l1 requests", returns, l1_requests);
 
-    // uncontended hits, one pipe issuing every fourth cycle
+    // uncontended hits, one pipe with a request every five cycles
     measure = 1'b1;
     issue_gap = 4;
     pipe_on = 2'b01;
