@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
 }
 
 # pins by band along the spine edge
-place_pin -pin_name clk -layer [lindex $pin_layers 1] -location [list 0 [expr {$die_y1 / 2.0}]] -pin_size {0.128 0.032}
+place_pin -pin_name clk -layer [lindex $pin_layers 1] -location [list 0 [expr {$die_y1 / 2.0}]] -pin_size {0.128 0.032} -force_to_die_boundary
 foreach {band patterns low high} $pin_bands {
   set names {}
   foreach pattern $patterns {

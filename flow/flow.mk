@@ -6,7 +6,7 @@ WRAPPERS := rtl/rtm_pkg.sv rtl/rtm_sram_tag.sv rtl/rtm_sram_data.sv rtl/rtm_sram
 BANK_RTL := $(WRAPPERS) $(sort $(wildcard rtl/rtm_bank*.sv))
 TOP_RTL := $(WRAPPERS) $(filter-out $(WRAPPERS) rtl/rtm_bank%,$(sort $(wildcard rtl/rtm*.sv)))
 
-.PHONY: bank-synth bank-floorplan bank-scan bank-pdn bank-place bank-abstract bank-check
+.PHONY: bank-synth bank-floorplan bank-scan bank-pdn bank-place bank-abstract bank-check check-floorplan-test
 .PHONY: top-synth top-floorplan top-scan top-pdn top-place top-check
 
 bank-synth: $(BANK_DIR)/synth.v
@@ -64,3 +64,12 @@ $(TOP_DIR)/placed.odb: $(TOP_DIR)/pdn.odb flow/place.tcl sdc/rtm_func.sdc
 
 top-check: $(TOP_DIR)/placed.odb
 	DESIGN=rtm SETTINGS=flow/rtm.tcl ODB=$< openroad -exit -no_init scripts/check_floorplan.tcl
+
+# the floorplan check must fail on a settings file with the data srams mirrored
+check-floorplan-test: $(BANK_DIR)/placed.odb
+	! DESIGN=rtm_bank SETTINGS=tests/cases/rtm_bank_mirrored_data.tcl ODB=$< openroad -exit -no_init scripts/check_floorplan.tcl
+
+# layout pictures for the run records
+$(BANK_DIR)/placed.png $(TOP_DIR)/placed.png: %/placed.png: %/placed.odb flow/picture.tcl flow/picture.py
+	ODB=$< BOXES=$*/boxes.txt openroad -exit -no_init flow/picture.tcl
+	python3 flow/picture.py $*/boxes.txt $@ 3

@@ -11,7 +11,10 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 # electrical repair and setup repair on estimated wires
 estimate_parasitics -placement
+# repair skips a net held by case analysis, so scan_en is released while it is buffered
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10 -skip_pin_swap
 
 # legal placement
@@ -31,7 +34,7 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 report_design_area > $reports/area.rpt
-report_cell_usage > $reports/cells.rpt
+tee -quiet -file $reports/cells.rpt {report_cell_usage -verbose}
 check_setup -verbose > $reports/check_setup.rpt
 
 write_db $out/placed.odb

@@ -4,8 +4,8 @@ set black_boxes {}
 set block_lefs {}
 
 # floorplan
-# 52% of (cells after scan swap, taps and srams), shaped so that the top comes out 1.30:1
-set die_area {0 0 121.608 126.9}
+# 52% of the placed cells, taps and srams, shaped so that the top comes out 1.30:1
+set die_area {0 0 129.708 133.11}
 set core_margin 0.54
 set data_ram fakeram_256x128
 set data_orient R0
@@ -20,10 +20,10 @@ set macro_halo 2.0
 set pin_edge left
 set pin_layers {M4 M6}
 set pin_bands {
-  fill     {fill_*}                                   82.0 102.0
-  control  {miss_* ask_* credit_* init_done count_*}  72.0 82.0
-  request  {rst_n scan_* req_*}                       50.0 72.0
-  return   {ret_*}                                    1.0 50.0
+  fill     {fill_*}                                   86.0 108.0
+  control  {miss_* ask_* credit_* init_done count_*}  76.0 86.0
+  request  {rst_n scan_* req_*}                       54.0 76.0
+  return   {ret_*}                                    1.0 54.0
 }
 
 # power grid
@@ -31,6 +31,11 @@ set strap_pitch 5.4
 
 # placement
 set place_density 0.62
-set min_layer M1
+set min_layer M2
 set max_layer M6
 set sdc_func sdc/rtm_bank_func.sdc
+
+# floorplan targets held by scripts/check_floorplan.tcl
+set utilization {50.0 54.0}
+set macro_orient($data_ram) $data_orient
+set macro_orient($tag_ram) $tag_orient

@@ -14,6 +14,11 @@ model = ["rtl/macros/fakeram_256x128.sv"]
 name = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.sv"]
 
+# used by the rest of the top in the bench
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["sdc/rtm_bank_func.sdc"]

@@ -16,6 +16,7 @@ module rtm_tb_apb (
   import rtm_ref_pkg::*;
 
   localparam int WAIT_LIMIT = 400;
+  localparam real DRIVE_DELAY = 0.5;
 
   bit busy = 1'b0;
   int unsigned waits_last = 0;
@@ -35,9 +36,10 @@ module rtm_tb_apb (
     pclk_cycle++;
   end
 
-  // done is low when presetn cut the access short
+  // signals change a little after the edge, because Verilator can show a task's
+  // nonblocking update to the design at the same edge
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] wdata, input logic [3:0] strb,
-                        output logic [31:0] rdata, output bit error, output bit done);
+                        output logic [31:0] rdata, output bit error, output bit done, input bit immediate = 1'b0);
     int unsigned waits;
     wait (!busy);
     busy = 1'b1;
@@ -46,26 +48,27 @@ module rtm_tb_apb (
     done = 1'b0;
     waits = 0;
 
-    @(posedge pclk);
+    if (!immediate) begin
+      @(posedge pclk);
+      #(DRIVE_DELAY);
+    end
     if (presetn) begin
-      psel <= 1'b1;
-      penable <= 1'b0;
-      pwrite <= write;
-      paddr <= address;
-      pwdata <= write ? wdata : 32'($urandom);
-      pstrb <= write ? strb : 4'b0000;
-      pprot <= 3'($urandom);
+      psel = 1'b1;
+      penable = 1'b0;
+      pwrite = write;
+      paddr = address;
+      pwdata = write ? wdata : 32'($urandom);
+      pstrb = write ? strb : 4'b0000;
+      pprot = 3'($urandom);
 
       @(posedge pclk);
+      #(DRIVE_DELAY);
       if (presetn) begin
-        penable <= 1'b1;
+        penable = 1'b1;
         forever begin
           @(posedge pclk);
           if (!presetn) begin
             break;
-          end
-          if (trace && waits < 4) begin
-            $display("%0d apb %h psel %0d penable %0d pready %0d", cycle, address, psel, penable, pready);
           end
           if (pready) begin
             rdata = prdata;
@@ -74,6 +77,9 @@ module rtm_tb_apb (
             break;
           end
           waits++;
+          if (trace && waits < 4) begin
+            $display("%0d apb %h waits", cycle, address);
+          end
           if (waits == WAIT_LIMIT) begin
             fail($sformatf("apb access to %h waits more than %0d pclk cycles, abandoned", address, WAIT_LIMIT));
             error = 1'b1;
@@ -81,10 +87,11 @@ module rtm_tb_apb (
             break;
           end
         end
+        #(DRIVE_DELAY);
       end
     end
-    psel <= 1'b0;
-    penable <= 1'b0;
+    psel = 1'b0;
+    penable = 1'b0;
     waits_last = waits;
     busy = 1'b0;
   endtask

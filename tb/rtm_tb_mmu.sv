@@ -21,6 +21,7 @@ module rtm_tb_mmu (
     logic [4:0]  slot;
     longint unsigned due;
     int unsigned epoch;
+    bit          crossing;
   } response_t;
 
   typedef struct {
@@ -49,6 +50,7 @@ module rtm_tb_mmu (
   bit resolve_with_response = 1'b0;
   longint unsigned force_cycle = 0;
   int unsigned epoch = 0;
+  bit invalidating = 1'b0;
 
   int unsigned outstanding_max = 0;
   longint unsigned resolutions = 0;
@@ -160,7 +162,7 @@ module rtm_tb_mmu (
       if (req_valid && req_ready) begin
         response_t entry;
         foreach (outstanding[i]) begin
-          if (outstanding[i].page == req_page && outstanding[i].epoch == epoch) begin
+          if (outstanding[i].page == req_page && outstanding[i].epoch == epoch && !outstanding[i].crossing && !invalidating) begin
             fail($sformatf("mmu request for page %h, already outstanding", req_page));
           end
         end
@@ -170,6 +172,7 @@ module rtm_tb_mmu (
         end
         entry.page = req_page;
         entry.epoch = epoch;
+        entry.crossing = invalidating;
         entry.frame = pages[req_page].frame;
         entry.fault = !pages[req_page].present;
         entry.slot = '0;

@@ -1,0 +1,52 @@
+source flow/open.tcl
+read_verilog $out/synth.v
+link_design $::env(DESIGN)
+
+# outline; rows run across the die and are cut at the banks
+initialize_floorplan -site $site -die_area $die_area -core_area $die_area
+source $track_script
+
+# banks in mirrored pairs, pins toward the spine, flush with the die edges
+set block [ord::get_db_block]
+set die_x1 [lindex $die_area 2]
+set die_y1 [lindex $die_area 3]
+foreach {bank orient row column} $bank_places {
+  set x [expr {$column eq "west" ? 0 : $die_x1 - $bank_width}]
+  set y [expr {$row eq "south" ? 0 : $die_y1 - $bank_height}]
+  place_macro -macro_name $bank -location [list $x $y] -orientation $orient -exact
+}
+
+# spill sram centred in the spine's south third, pins toward the bank-0 side
+set spill_master [[ord::get_db] findMaster $spill_ram]
+set spill_x [expr {$bank_width + ($spine_width - [ord::dbu_to_microns [$spill_master getWidth]]) / 2.0}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $spill_ram} {
+    place_macro -macro_name [$inst getName] -location [list $spill_x $spill_y] -orientation $spill_orient
+  }
+}
+
+# ports within the spine's width: pipes, spill, returns and scan south, the rest north
+set span "[lindex $pin_span 0]-[lindex $pin_span 1]"
+set south {}
+set north {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set edge $pin_edge
+  foreach {side patterns} $port_edges {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set edge $side
+      }
+    }
+  }
+  lappend [expr {$edge eq "bottom" ? "south" : "north"}] $name
+}
+set_io_pin_constraint -pin_names $south -region bottom:$span
+set_io_pin_constraint -pin_names $north -region top:$span
+place_pins -hor_layers M6 -ver_layers $pin_layers -min_distance 2 -min_distance_in_tracks
+
+# taps
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+write_db $out/floorplan.odb

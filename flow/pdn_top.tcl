@@ -1,0 +1,32 @@
+source flow/open.tcl
+read_db $out/scan.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# spine rails and straps, M7 over the whole die with the supply pins
+define_pdn_grid -name core -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $m7_pitch -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# the default V6 arrays break the via spacing rule, so the cut pitch is set
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# M7 straps over the banks land on their M6 supply pins
+define_pdn_grid -name banks -macro -cells rtm_bank -halo {0 0 0 0}
+add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 0.128 -pitch $m7_pitch -offset 2.0
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# the spill sram's M4 pins under the M5 straps
+define_pdn_grid -name spill -macro -cells $spill_ram -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid spill -layers {M4 M5}
+
+pdngen
+write_db $out/pdn.odb

@@ -1,0 +1,52 @@
+Implementation runs
+===================
+
+Each row is one run of the flow in ``flow/flow.mk`` from a clean build directory. Timing is
+at SS with 5% OCV on cells and nets, 10% on the SRAMs and 30 ps setup and 8 ps hold
+uncertainty, on estimated wires and ideal clocks. Hold at this stage is only an indication,
+since no clock tree exists yet. Figures that rest on the SRAMs' typical-only Liberty are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2) and utilization
+     - record
+   * - 1
+     - rtm_bank
+     - placement
+     - not kept
+     - not kept
+     - not kept
+     - 0.099
+     - not routed
+     - 8,810 at 58%
+     - rtm_bank_first_place.rst
+   * - 2
+     - rtm_bank
+     - placement
+     - -25.6
+     - -5,285
+     - -10.2
+     - 0.099
+     - not routed
+     - 8,897 at 52.4%
+     - rtm_bank_first_place.rst
+   * - 3
+     - rtm_bank
+     - placement
+     - +5.9
+     - 0
+     - -10.1
+     - 0.099
+     - not routed
+     - 8,910 at 52.5%
+     - rtm_bank_first_place.rst

@@ -1,0 +1,159 @@
+source flow/asap7.tcl
+source $::env(SETTINGS)
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set failures 0
+
+proc fail {message} {
+  global failures
+  puts "FAIL $message"
+  incr failures
+}
+
+proc um {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+# utilization over the core: cells, taps and macros
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set used 0.0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set used [expr {$used + [um [$box getDX]] * [um [$box getDY]]}]
+}
+set percent [expr {100.0 * $used / $core_area}]
+puts [format "utilization %.1f%%" $percent]
+if {[info exists utilization] && ($percent < [lindex $utilization 0] || $percent > [lindex $utilization 1])} {
+  fail [format "utilization %.1f%% outside %s" $percent $utilization]
+}
+
+# macro orientation and keep-outs
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach macro $macros {
+  set name [$macro getName]
+  set master [[$macro getMaster] getName]
+  set expected ""
+  if {[info exists macro_orient($master)]} {
+    set expected $macro_orient($master)
+  }
+  if {[info exists macro_orient($name)]} {
+    set expected $macro_orient($name)
+  }
+  if {$expected eq ""} {
+    fail "$name ($master) has no orientation in the settings"
+  } elseif {[$macro getOrient] ne $expected} {
+    fail "$name is [$macro getOrient], settings say $expected"
+  }
+}
+set halo [ord::microns_to_dbu $macro_halo]
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+    continue
+  }
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keepout [$macro getBBox]
+    if {[$box xMax] > [$keepout xMin] - $halo && [$box xMin] < [$keepout xMax] + $halo
+        && [$box yMax] > [$keepout yMin] - $halo && [$box yMin] < [$keepout yMax] + $halo} {
+      fail "[$inst getName] lies in the keep-out of [$macro getName]"
+    }
+  }
+}
+
+if {$unplaced > 0} {
+  fail "$unplaced instances are not placed"
+}
+
+# pin sides and layers
+set die [$block getDieArea]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set placed 0
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set placed 1
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni $pin_layers} {
+        fail "pin $name on $layer, not on $pin_layers"
+      }
+      set side ""
+      if {[$box xMin] == [$die xMin]} { set side left }
+      if {[$box xMax] == [$die xMax]} { set side right }
+      if {[$box yMin] == [$die yMin]} { set side bottom }
+      if {[$box yMax] == [$die yMax]} { set side top }
+      set wanted $pin_edge
+      foreach {edge patterns} [expr {[info exists port_edges] ? $port_edges : {}}] {
+        foreach pattern $patterns {
+          if {[string match $pattern $name]} {
+            set wanted $edge
+          }
+        }
+      }
+      if {$side ne $wanted} {
+        fail "pin $name on the [expr {$side eq {} ? {inside} : $side}] edge, not $wanted"
+      }
+      if {[info exists pin_span] && $side in {top bottom}
+          && ([um [$box xMin]] < [lindex $pin_span 0] || [um [$box xMax]] > [lindex $pin_span 1])} {
+        fail "pin $name outside the spine's width"
+      }
+    }
+  }
+  if {!$placed} {
+    fail "pin $name is not placed"
+  }
+}
+
+# routing layers against the limits file
+set limits [read [open signoff/$::env(DESIGN).limits.toml]]
+regexp {top_layer = "(M[0-9])"} $limits -> limit_layer
+if {$max_layer ne $limit_layer} {
+  fail "flow routes up to $max_layer, limits say $limit_layer"
+}
+set top_level [[[ord::get_db] getTech] findLayer $limit_layer]
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > [$top_level getRoutingLevel]} {
+        fail "supply wire of [$net getName] on [$layer getName], above $limit_layer"
+        break
+      }
+    }
+  }
+}
+
+# outline, aspect and channels at the top
+if {[info exists aspect]} {
+  set ratio [expr {double([$die dx]) / [$die dy]}]
+  puts [format "aspect %.3f" $ratio]
+  if {abs($ratio - [lindex $aspect 0]) > [lindex $aspect 1]} {
+    fail [format "aspect %.3f, not %s" $ratio $aspect]
+  }
+  foreach {south north} $bank_columns {
+    set gap [um [expr {[[[$block findInst $north] getBBox] yMin] - [[[$block findInst $south] getBBox] yMax]}]]
+    puts [format "channel %s to %s %.2f um" $south $north $gap]
+    if {$gap > $max_channel || $gap < 0} {
+      fail [format "channel between %s and %s is %.2f um" $south $north $gap]
+    }
+  }
+}
+
+if {$failures > 0} {
+  puts "check_floorplan: $failures failures"
+  exit 1
+}
+puts "check_floorplan: clean"

@@ -1,0 +1,80 @@
+# core clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# apb clock
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+# scan enable held in shift mode
+set_case_analysis 1 [get_ports scan_en]
+
+# derates: 5% on cells and nets, 10% on the srams, whose liberty is typical only
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128 */fakeram7_128x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128 */fakeram7_128x64}]
+
+# boundary electrical
+# no driver or load is given for the ports, so a plain BUFx2 and 4 fF stand for the
+# neighbouring unit's output flop and a short wire to its input
+set inputs [delete_from_list [all_inputs] [get_ports {clk pclk}]]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $inputs
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
+
+# pipe requests, returns and spill
+set_input_delay {*}$core -max 330 [get_ports {pipe* spill_*}]
+set_input_delay {*}$core -min 0 [get_ports {pipe* spill_*}]
+set_output_delay {*}$core -max 330 [get_ports {pipe* spill_*} -filter "direction == output"]
+set_output_delay {*}$core -min 0 [get_ports {pipe* spill_*} -filter "direction == output"]
+
+# l1
+set_input_delay {*}$core -max 420 [get_ports l1_* -filter "direction == input"]
+set_input_delay {*}$core -min 0 [get_ports l1_* -filter "direction == input"]
+set_output_delay {*}$core -max 420 [get_ports l1_* -filter "direction == output"]
+set_output_delay {*}$core -min 0 [get_ports l1_* -filter "direction == output"]
+
+# mmu
+set_input_delay {*}$core -max 470 [get_ports mmu_* -filter "direction == input"]
+set_input_delay {*}$core -min 0 [get_ports mmu_* -filter "direction == input"]
+set_output_delay {*}$core -max 470 [get_ports mmu_* -filter "direction == output"]
+set_output_delay {*}$core -min 0 [get_ports mmu_* -filter "direction == output"]
+
+# fault resolution
+set_input_delay {*}$core -max 515 [get_ports fault_*]
+set_input_delay {*}$core -min 0 [get_ports fault_*]
+
+# scan ports, idle in functional mode but kept timed like the pipe ports beside them
+set_input_delay {*}$core -max 330 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 330 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# apb
+set_input_delay {*}$apb -max 2500 [get_ports apb_* -filter "direction == input"]
+set_input_delay {*}$apb -min 0 [get_ports apb_* -filter "direction == input"]
+set_output_delay {*}$apb -max 2500 [get_ports apb_* -filter "direction == output"]
+set_output_delay {*}$apb -min 0 [get_ports apb_* -filter "direction == output"]
+
+# resets
+# both may assert asynchronously and pass two synchronizer flops, so only a bound of one
+# period of their own clock is kept, and no hold check
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
+set_false_path -hold -from [get_ports presetn]
+
+# clk and pclk crossings
+# every crossing is a two-flop synchronizer, a request or acknowledge toggle through one, or
+# data held stable until its toggle has been synchronized; a bound of one shift period keeps
+# the data ahead of its toggle, and hold does not apply between asynchronous clocks
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
