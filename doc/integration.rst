@@ -6,7 +6,10 @@ copies of one partition. The chip places 84 copies, one in each streaming multip
 the two traversal pipes, the L1, the MMU port and the fault buffer that it serves. The pipe,
 return, spill and scan ports lie on the south edge and the L1, MMU, fault, APB, clock and reset
 ports on the north edge, all within the width of the spine between the bank pairs. The ports and
-registers are specified in the interface manual, and the budgets in the specification.
+registers are specified in the interface manual (Paaliaq-RTM interface), and the budgets in the
+specification (Paaliaq-RTM specification, Budgets). The outline is that of the plan. The top's
+own logic is estimated at about twice its planned cell count (Paaliaq-RTM specification, Area,
+Vt and IR drop), so the spine, and with it the outline, may grow after the top is placed.
 
 Reset and ordering
 ------------------
@@ -18,7 +21,8 @@ resolution for a transfer begun before the reset arrives after it. The block ign
 that arrives while it is in reset, and no port takes a transfer while the logic behind it is in
 reset. ``presetn`` resets only the APB registers and may be asserted on its own. Both resets may
 be asserted asynchronously. They are synchronized inside the block and must last at least the
-minimum lengths given in the specification (Resets).
+minimum lengths given in the specification (Resets, Minimum reset lengths), with both clocks
+running. At power-on both are asserted together.
 
 The neighbours must keep these rules:
 
@@ -26,8 +30,8 @@ The neighbours must keep these rules:
   responses are never held back.
 * The fault buffer reports a slot resolved only after the MMU has delivered every response that
   names that slot.
-* The L1 answers each request with exactly two fill beats, beat 0 first, and takes at most
-  4 x ``FILL_DEPTH`` requests. Fills have no ready.
+* The L1 answers each request with exactly two fill beats, beat 0 first, and takes up to
+  4 x ``FILL_DEPTH`` requests (24 with ``FILL_DEPTH`` 6). Fills have no ready.
 * A pipe has at most one fetch in flight for each ray, and sends a stack only after a fault
   notice for that ray.
 
@@ -39,8 +43,8 @@ Credit start-up
 
 The block holds no return credit after reset. Each pipe sends its buffer depth as credit pulses
 once it has seen its ``pipeN_req_ready`` high, because a pulse sent while the block is in reset is
-lost. Full rate needs 11 beats of buffer for each pipe (see the specification, Rate and credit),
-and a pipe may give up to 31. The testbench gives 16.
+lost. The buffer depth needed for full rate and the largest depth the block accepts are given in
+the interface manual (Returns). The testbench gives 16 beats.
 
 Clock
 -----

@@ -3,7 +3,8 @@ Paaliaq-RTM interface
 
 This manual gives what is seen at the ports and in the registers of ``rtm``, and at the
 boundary of the bank partition ``rtm_bank``. The behaviour behind it is in the
-specification (``spec.rst``). Bit widths are those of the package ``rtm_pkg``.
+specification (Paaliaq-RTM specification). Bit widths are those of the package ``rtm_pkg``,
+and ``FILL_DEPTH`` is 6.
 
 Clocks and resets
 -----------------
@@ -62,8 +63,11 @@ a rising edge of ``clk`` with ``valid`` and ``ready`` both high.
 
 ``ready`` is low during reset, until every bank has invalidated its tags after reset, and
 while ``CTRL.PORT_EN`` is clear. After a transfer ``ready`` is low for at least one cycle,
-so a pipe issues at most every other cycle. A pipe has at most one fetch in flight for each
-ray: it sends the next request of a ray only after that ray's node return.
+so a pipe issues at most every other cycle. It stays low while the fetch waits in stage 1
+and while the block has other work for that pipe's stage 1: a request in the pipe's side
+register, a re-entry after an MMU response, a replay, or a return that has waited 8 cycles
+for the pipe's return bus. A pipe has at most one fetch in flight for each ray. It sends the
+next request of a ray only after that ray's node return.
 
 Returns
 -------
@@ -107,12 +111,15 @@ A node and a stack are two beats in consecutive cycles, with ``last`` on the sec
 fault notice is one beat with data zero and ``last`` high. The block holds no credit after
 reset, never sends a beat without a credit, and starts a two-beat return only with two
 credits in hand. The pipe sends its buffer depth as credit pulses once it has seen
-``pipeN_req_ready`` high after reset; a credit pulse while the block is in reset is lost.
+``pipeN_req_ready`` high after reset, because a credit pulse while the block is in reset is
+lost. A pulse can be used by the block two cycles after it is at the port. The pipe may give
+at most 63 beats of credit, and full rate needs 11 (Paaliaq-RTM specification, Admission,
+Rate and credit).
 
 For each fetch the pipe sees exactly one of these outcomes:
 
 * a node return with the node at the translated line, or
-* a fault notice, after which the pipe sends the ray's stack on the spill port; later the
+* a fault notice, after which the pipe sends the ray's stack on the spill port. Later the
   stack returns, and then the fetch is replayed, with the same outcomes again.
 
 Returns for different rays may come in any order. For one ray, a stack return always comes
@@ -155,9 +162,17 @@ Spill
 
 The pipe sends a stack only after a fault notice for that ray, as two beats, beat 0 first,
 with ``last`` on the second, and the two beats of one stack are not interleaved with another
-stack's. ``spill_ready`` is low in reset, until the banks have invalidated their tags, and
-while a stack is read back. A beat for a ray that has no frozen entry waiting for its stack,
-or a beat out of order, is dropped and sets ``STATUS.SPILL_ERROR``.
+stack's. The beats need not be in consecutive cycles.
+
+``spill_ready`` is driven from a register. It is low in reset, until the banks have
+invalidated their tags, and for two cycles while a stack is read back, which are the fourth
+and third cycles before that stack's beat 0 is valid at its pipe's return port.
+
+Every beat offered while ``spill_ready`` is high is taken. It is kept when its ray is
+frozen, the ray's fault notice has been asked for inside the block (at least seven cycles
+before the notice reaches the port), the ray's stack is not yet complete, and the beat is
+the next one (``last`` low for beat 0, high for beat 1). Any other beat is dropped and sets
+``STATUS.SPILL_ERROR``.
 
 L1
 --
@@ -202,10 +217,13 @@ L1
      - 256
      - fill data
 
-Each request is answered by exactly two fill beats, beat 0 before beat 1. Fill beats of
-different ids may interleave and may come in any order between ids. At most 4 x FILL_DEPTH
-requests are outstanding, and an id is used again only after both of its beats have arrived.
-Fills have no ready: each has a reserved line in its bank's fill buffer.
+``l1_req_valid`` and the request fields come from a register and are held until the L1
+takes them. The banks' requests are sent in rotation between the banks, and in order of
+miss within a bank. Each request is answered by exactly two fill beats, beat 0 before beat
+1. Fill beats of different ids may interleave and may come in any order between ids, one
+beat a cycle. At most 4 x ``FILL_DEPTH`` (24) requests are outstanding, and an id is used
+again only after both of its beats have arrived. Fills have no ready: each has a reserved
+line in its bank's fill buffer.
 
 MMU
 ---
@@ -246,8 +264,12 @@ MMU
      - 5
      - fault-buffer slot of a fault
 
-Responses come in request order, with no identifier, and the block has at most four
-requests outstanding. There is one request for each distinct page that misses.
+``mmu_req_valid`` and ``mmu_req_page`` come from a register and are held until the MMU
+takes them. Responses come in request order, with no identifier, and the block has at most
+four requests outstanding. Pages are asked for once while their request is outstanding. A
+page is asked for again after a response marked by an invalidate, and after a response when
+a later fetch misses on it again. A response is acted on in the cycle after it is at the
+port.
 
 Fault resolution
 ----------------
@@ -269,7 +291,7 @@ Fault resolution
      - the slot
 
 The fault buffer reports a slot resolved only after the MMU has delivered every response
-that names that slot.
+that names that slot. A resolution is acted on in the cycle after it is at the port.
 
 Reset contract
 --------------
@@ -285,8 +307,52 @@ APB
 APB4 completer, 32-bit, in the ``pclk`` domain. Ports: ``apb_psel``, ``apb_penable``,
 ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_pstrb[3:0]``,
 ``apb_pprot[2:0]``, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``. ``pprot`` is not
-checked. Writes update only the byte lanes that ``pstrb`` enables. An address that is not
-listed reads zero and completes with ``pslverr``.
+checked. ``pready``, ``pslverr`` and ``prdata`` come from registers. An access that the
+``pclk`` domain answers alone completes in its first access cycle, without a wait state. A
+transfer whose setup phase fell in the last cycle of the APB reset is answered one cycle
+later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - completes
+     - ``pslverr``
+     - effect
+   * - read or write of ``CTRL`` or ``STATUS``
+     - without a wait state
+     - 0
+     - writes update only the fields whose byte lane ``pstrb`` enables
+   * - read of ``INVALIDATE``
+     - without a wait state
+     - 0
+     - reads zero
+   * - write of ``INVALIDATE`` with bit 0 or ``pstrb[0]`` clear
+     - without a wait state
+     - 0
+     - none
+   * - write of 1 to ``INVALIDATE`` (``pstrb[0]`` set)
+     - once the core has done the invalidate
+     - 1 while ``STATUS.CORE_RESET`` is set
+     - every translation entry cleared and every outstanding MMU request marked
+   * - read of a counter
+     - once the core has answered
+     - 1 while ``STATUS.CORE_RESET`` is set
+     - the counter as it was when the core took the request, or zero with ``pslverr``
+   * - write of a counter
+     - without a wait state
+     - 0
+     - ignored
+   * - any other offset, including one that is not a multiple of 4
+     - without a wait state
+     - 1
+     - reads zero, writes ignored
+
+An access that needs the core completes at once with ``pslverr`` while
+``STATUS.CORE_RESET`` is set, and one already waiting completes with ``pslverr`` when
+``STATUS.CORE_RESET`` becomes set. The answer of the core comes about 8 ``clk`` cycles after
+the request has crossed, plus the crossings in both directions. A second ``INVALIDATE``
+request waits in the core until the first is done.
 
 .. list-table::
    :header-rows: 1
@@ -300,9 +366,10 @@ listed reads zero and completes with ``pslverr``.
      - CTRL
      - read/write
      - 0x0000_1003
-     - [0] PORT_EN: the request ports may take requests; [1] COUNT_EN: the counters count;
-       [12:8] TIMEOUT_EXP: a frozen ray whose stack is in is replayed after 2^TIMEOUT_EXP
-       to 2^(TIMEOUT_EXP+1) cycles of ``clk``
+     - [0] PORT_EN: the request ports may take requests (byte lane 0); [1] COUNT_EN: the
+       counters count (byte lane 0); [12:8] TIMEOUT_EXP: exponent e of the frozen-ray
+       time-out (byte lane 1), see the specification (Faults and replay, Resolution and
+       time-out). Other bits read zero.
    * - 0x004
      - INVALIDATE
      - write
@@ -311,9 +378,11 @@ listed reads zero and completes with ``pslverr``.
    * - 0x008
      - STATUS
      - read, [1] write 1 to clear
-     - 0x0000_0004 while the core is in reset
-     - [0] INV_PENDING: an invalidate is not yet done; [1] SPILL_ERROR: a spill beat was
-       dropped; [2] CORE_RESET: the core is in reset
+     - 0, or 0x0000_0004 while the core is in reset
+     - [0] INV_PENDING: an invalidate that the core has taken is not yet done, which reads
+       zero after a write of 1 to ``INVALIDATE`` has completed; [1] SPILL_ERROR: a spill beat
+       was dropped while the core was out of reset, cleared by writing 1 with byte lane 0;
+       [2] CORE_RESET: the core is in reset, as seen through two ``pclk`` flops
    * - 0x010
      - HITS
      - read
@@ -323,39 +392,43 @@ listed reads zero and completes with ``pslverr``.
      - BANK_MISSES
      - read
      - 0
-     - lookups that missed in a bank (new misses and merges)
+     - lookups that missed in a bank, new misses and merges alike
    * - 0x018
      - XLATE_MISSES
      - read
      - 0
-     - fetches that missed in the translation cache
+     - fetches from the pipe ports and replays that missed the translation cache in stage 1 and
+       then took a response directly, took a queue entry, moved to the side register or were
+       frozen again, each counted once; re-entries are not counted
    * - 0x01C
      - FAULTS
      - read
      - 0
-     - fetches frozen by a translation fault
+     - requests frozen, a replay frozen again counted again
    * - 0x020
      - REPLAYS
      - read
      - 0
-     - replayed fetches
+     - stack returns granted; a faulted request resolved before it was frozen is not counted
    * - 0x024
      - PARITY_ERRORS
      - read
      - 0
-     - tag ways read with a parity error
+     - ways with a parity error, valid or not, read by lookups (up to two a lookup); fill
+       reads are not counted
 
-The counters belong to the core and are cleared by ``rst_n``. They wrap at 2^32. A counter
-read and an INVALIDATE write need the core: the access waits (``pready`` low) for the core's
-answer, and completes at once with ``pslverr`` while ``STATUS.CORE_RESET`` is set. CTRL and
-STATUS need only ``pclk``.
+The counters belong to the core and are cleared by ``rst_n``. They wrap at 2^32 and count
+only while ``CTRL.COUNT_EN`` is set, as synchronized into the core. A front event (translation
+miss, freeze, stack return) is counted two cycles after its cycle in stage 1 or in the
+frozen-ray table, and a bank event (hit, miss, parity error) three cycles after the lookup's
+stage 4. Waiter returns and fill bubbles are not counted.
 
 Scan
 ----
 
 ``scan_en`` selects shift mode. ``scan_in[20:0]`` and ``scan_out[20:0]``: chains 0 to 15 are
 the banks' (bank k has chains 4k to 4k+3), chains 16 to 19 the top's ``clk`` chains and chain
-20 the ``pclk`` chain. In the RTL the scan outputs are tied low; the chains are stitched
+20 the ``pclk`` chain. In the RTL the scan outputs are tied low, and the chains are stitched
 after placement.
 
 Ordering and collisions
@@ -393,8 +466,20 @@ force.
        being filled merges into its entry. After, it sees the new tags, and a fetch of the line
        just evicted misses and is fetched again. The node returned is right in every case.
    * - A spill beat is offered while a stack is read from the spill SRAM.
-     - ``spill_ready`` is low while the stack is read, so the beat waits with ``spill_valid``
-       held and is taken after the read. No beat is lost and no stack is mixed with another.
+     - ``spill_ready`` is low for the two cycles given under Spill, so the beat waits with
+       ``spill_valid`` held and is taken after them. No beat is lost and no stack is mixed with
+       another.
+   * - A node for a waiter after a fill, a stack return or a fault notice competes with a
+       pipe's hits for its return bus.
+     - Lookups go first, and the other returns take the cycles that lookups leave free. One
+       that has waited 8 cycles holds every lookup of its pipe, whose ``ready`` falls, until it
+       is granted. A waiter that has waited 8 cycles also holds the other pipe's lookups to its
+       bank. The order of returns for different rays is free.
+   * - Both pipes' fetches miss in translation in one cycle with few queue entries free.
+     - Pipe 0's fetch is considered first. Pipe 1's fetch counts one entry as taken whenever
+       pipe 0's stage 1 is occupied. A fetch that gets no entry waits in its pipe's side
+       register with the pipe's ``ready`` low, and is looked up again once two entries are free.
+       Which fetch waits is visible only as timing, and both end in their outcomes.
    * - A fetch is in stage 1 for page P in the cycle in which P's MMU response is taken. A fetch
        transferred at its pipe port on the edge on which the response is valid at the MMU port
        is in that case.
@@ -425,10 +510,10 @@ force.
      - Every translation entry is cleared, and every MMU request outstanding at that moment is
        marked. The response to a marked request is taken but not used. It fills no entry, and
        the fetches waiting on it, and a fetch for its page in stage 1 in the cycle of the
-       response, send a new MMU request for the page. A fetch transferred after
-       ``STATUS.INV_PENDING`` has read zero following the write uses only translations from MMU
-       requests sent after the invalidate. A fetch in flight during the invalidate may use the
-       old or the new translation.
+       response, send a new MMU request for the page. A fetch transferred after the
+       ``INVALIDATE`` write has completed uses only translations from MMU requests sent after
+       the invalidate. A fetch in flight during the invalidate may use the old or the new
+       translation.
    * - ``CTRL.PORT_EN`` is cleared while the pipes are issuing.
      - ``pipeN_req_ready`` falls within four ``clk`` cycles after the APB write completes, and a
        transfer in those cycles is taken as usual. Every fetch already taken completes, including
@@ -464,8 +549,10 @@ The minimum length of each reset is given in the specification (Resets).
 Bank partition boundary
 -----------------------
 
-``rtm_bank`` is placed four times as ``u_bank0`` to ``u_bank3``; bank k holds the lines
-with line[1:0] equal to k. Every output comes straight from a register.
+``rtm_bank`` is placed four times as ``u_bank0`` to ``u_bank3``, and bank k holds the lines
+with line[1:0] equal to k. Every output comes straight from a register, and every input
+except the clock, reset and scan is registered inside before use. Times are counted from the
+cycle in which ``req_valid`` is high.
 
 .. list-table::
    :header-rows: 1
@@ -481,7 +568,7 @@ with line[1:0] equal to k. Every output comes straight from a register.
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 4, 4
-     - scan
+     - scan; ``scan_out`` is tied low until the chains are stitched
    * - ``req_valid``
      - in
      - 1
@@ -489,39 +576,46 @@ with line[1:0] equal to k. Every output comes straight from a register.
    * - ``req_kind``
      - in
      - 2
-     - 0 lookup, 1 first fill bubble, 2 second fill bubble, 3 waiter bubble
+     - 0 lookup, 1 first fill bubble, 2 second fill bubble, 3 waiter bubble; kind 2 always
+       follows kind 1 in the next cycle
    * - ``req_pipe``, ``req_ray``
      - in
      - 1, 7
-     - the requester; for a waiter bubble, ``req_pipe`` names the pipe whose waiter is returned
+     - the requester; for a waiter bubble, ``req_pipe`` names the pipe whose waiter is
+       returned; ignored for fill bubbles
    * - ``req_set``, ``req_tag``
      - in
      - 7, 25
-     - line[8:2]; {frame, line[9]}
+     - line[8:2]; {frame, line[9]}; ignored for bubbles
    * - ``ask_fill``
      - out
      - 1
-     - one pulse asks for one fill (two consecutive bubbles)
+     - one pulse for each completed fill line, one cycle after its beat 1 is in the bank's
+       fill register; asks for two consecutive bubbles
    * - ``ask_waiter``, ``ask_pipe``
      - out
      - 1, 1
-     - one pulse asks for one waiter bubble on that pipe
+     - one pulse asks for one waiter bubble on that pipe, at most one a cycle
    * - ``credit_entry``, ``credit_waiter``
      - out
      - 2, 2
-     - miss-queue and waiter credits given back in this cycle
+     - miss-queue credits (0 to 2) and waiter credits (0 or 1) given back, 3 cycles after
+       ``req_valid`` of the lookup or waiter bubble that frees them, or in the cycle after an
+       entry is released
    * - ``ret_valid``, ``ret_pipe``, ``ret_ray``, ``ret_data``
      - out
      - 1, 1, 7, 512
-     - the bank output register: a node for a hit or a waiter, in stage 5
+     - the bank output register: a node for a hit or a waiter bubble, 4 cycles after
+       ``req_valid``
    * - ``miss_valid``, ``miss_entry``, ``miss_line``
      - out
      - 1, 3, 32
-     - one pulse for each new miss; ``miss_line`` is {frame, line[9:2]}
+     - one pulse for each new miss, 3 cycles after ``req_valid``; ``miss_line`` is
+       {frame, line[9:2]}
    * - ``fill_valid``, ``fill_entry``, ``fill_beat``, ``fill_data``
      - in
      - 1, 3, 1, 256
-     - a fill beat for an entry
+     - a fill beat for an entry; beat 0 of an entry comes before its beat 1
    * - ``init_done``
      - out
      - 1
@@ -529,4 +623,5 @@ with line[1:0] equal to k. Every output comes straight from a register.
    * - ``count_hit``, ``count_miss``, ``count_parity``
      - out
      - 1, 1, 2
-     - events for the counters (parity: ways with an error in this lookup)
+     - events for the counters, 3 cycles after ``req_valid`` of a lookup; parity counts the
+       ways with an error in that lookup

@@ -81,8 +81,8 @@ end of its stage 3, compares in stage 4 against the ways and against every valid
 entry, and reads data at the end of stage 4. The first fill bubble reads the set, and the
 second writes the set back with the victim chosen from that read (an invalid way first, else
 the LRU way) and writes the data one cycle later. A waiter bubble reads the node from its
-entry in stage 4 and removes the waiter. An entry is freed when it has no waiter and its data
-write is two cycles old, but not in a cycle in which a stage-4 lookup matches its line.
+entry in stage 4 and removes the waiter. An entry is released when it has no waiter and its
+data write is two cycles old, but not in a cycle in which a stage-4 lookup matches its line.
 
 The model checks:
 
@@ -170,12 +170,13 @@ for page 0, takes frame 0 directly and reads the old node after the invalidate i
 testbench writes INVALIDATE while a request is outstanding and holds a request for the same
 page in stage 1 in the response cycle, and expects a new MMU request for the page.
 
-Entry-free rule removed. Line L (entry 1) is filled and its waiters wait for bubbles. A later
-miss to line N fills and evicts L from the set. A lookup for L then reads the tags, misses,
-and in stage 4 matches entry 1 in the cycle in which entry 1 returns its last waiter and is
-freed. The new waiter is left on a free entry, and its node is never returned. The testbench
-builds this at FILL_DEPTH 2 by delaying waiter bubbles with pipe traffic, then sends a lookup
-for L so that its stage 4 falls in the cycle in which L's entry frees.
+Entry-release rule removed. Line L (entry 1) is filled and its waiters wait for bubbles. A
+later miss to line N fills and evicts L from the set. A lookup for L then reads the tags,
+misses, and in stage 4 matches entry 1 in the cycle in which entry 1 returns its last waiter
+and is released. The new waiter is left on a free entry, and its node is never returned. The
+bank unit test builds this at every ``FILL_DEPTH`` from 2 to 6 by holding back the waiter
+bubble of the evicted line, and then sends a lookup for it so that its stage 4 falls in each
+of four cycles around the release of its entry.
 
 Decisions
 ---------
@@ -201,8 +202,8 @@ states each of them.
 * A fetch may still be served with the old frame while INVALIDATE is pending. Every fetch that
   reaches stage 1 after the invalidate is done uses the new mapping.
 * In the bank, a waiter is removed in its bubble's stage 4, where the node is taken from the
-  entry into the output register. Credits are given back in the cycle in which the entry or
-  waiter is freed.
+  entry into the output register. Credits are given back in the cycle in which the entry is
+  released or the waiter removed. The RTL reports them one cycle later, from a register.
 
 These findings bear on rules of the specification:
 
@@ -218,7 +219,7 @@ These findings bear on rules of the specification:
 * In the bank, removing the rule that the data write be two cycles old gives no error. Every
   entry has a waiter from its allocation, and a waiter bubble reaches stage 4 at least two
   cycles after the data write, so the condition always holds when the last waiter leaves. The
-  rule is kept as a guard.
+  RTL therefore does not check it.
 
 What each model leaves out
 --------------------------

@@ -11,7 +11,7 @@ fetch is replayed. Other rays proceed in the meantime.
 
 The block is built in ASAP7 for a 943 ps clock at SS, 0.63 V and 100 C. The chip holds 84
 copies, one for each streaming multiprocessor. What is seen at the ports and in the registers is
-given in the interface manual (``interface.rst``).
+given in the interface manual (Paaliaq-RTM interface).
 
 Levels and names
 ----------------
@@ -38,8 +38,8 @@ The bank is hardened once and placed four times. Inside the top, the fault path 
 ``u_front`` (``rtm_front``), which holds the two request lanes (``rtm_lane``), the translation
 cache (``rtm_xlate``), the translation miss queue (``rtm_xmq``) and the frozen-ray table
 (``rtm_freeze``). The data path is made of the scheduler (``rtm_sched``), the return path
-(``rtm_return``), the L1 interface (``rtm_l1``), the APB registers (``rtm_apb``) and the
-counters (``rtm_counters``).
+(``rtm_return``), the L1 interface (``rtm_l1``), the APB registers (``rtm_apb``), their
+crossing (``rtm_cdc_control``) and the counters (``rtm_counters``).
 
 =================  ==========================================================================
 item               names
@@ -47,11 +47,15 @@ item               names
 clocks             ``clk`` (943 ps) and ``pclk`` (5 ns, asynchronous to ``clk``)
 modes              ``func`` and ``shift`` (both clocks at 10 ns)
 resets             ``rst_n`` (core) and ``presetn`` (APB), both active low
-sizing parameter   ``FILL_DEPTH``, fill-buffer lines per bank, 4 by default, accepted from 2 to 6
+sizing parameter   ``FILL_DEPTH``, fill-buffer lines per bank, set to 6, accepted from 2 to 6
 =================  ==========================================================================
 
-``FILL_DEPTH`` is set in the package ``rtm_pkg`` and never overridden on an instance. The first
-synthesis sets it to the value whose bank size is nearest to 20,000 cells.
+``FILL_DEPTH`` is set in the package ``rtm_pkg`` and never overridden on an instance. It moves
+the bank size more than anything else, and it is set to the value whose placed bank comes
+nearest to the budget of 20,000 cells. Synthesis to ASAP7 cells gave 10,553 cells (3,424 flops)
+at 4 and 15,007 cells at 6. Scan, taps, repair buffers, hold cells and the clock tree come on top
+of these, so only 6 approaches 20,000 once placed. The placed figures are kept in the run
+records (Implementation runs).
 
 Address split
 -------------
@@ -128,56 +132,90 @@ far banks is absorbed inside stages 2, 6 and 7. The latency is therefore 8 from 
 bank accepts one request a cycle and hands over the whole node in one cycle, and the return
 register of the pipe sends it as two beats.
 
+The translation compare of a request starts one cycle early. The page that the lane register
+will hold in the next cycle is compared with the entries that will be in force then, and the
+match lines are registered with the request. Stage 1 then only selects the frame.
+
 Admission
 ---------
 
-Stage 1 is the only place where a request waits. In every cycle the scheduler grants each bank at
-most one of the following: a lookup from pipe 0, a lookup from pipe 1, or a bubble that the bank
-has asked for. When both pipes present a lookup to one bank, the priority alternates between the
-pipes from one such collision to the next. A request that is not granted stays in its lane
-register and tries again in the next cycle, and the pipe's ready stays low meanwhile.
+Stage 1 is the only place where a request waits. A request that is not granted stays in its lane
+register and tries again in the next cycle, and the pipe's ``ready`` stays low meanwhile. In
+every cycle the scheduler grants each bank at most one request, in this order of priority:
+
+1. The two bubbles of a fill. A fill asked for on ``ask_fill`` in cycle a is granted its first
+   bubble in cycle a + 2 and its second in a + 3, or later when earlier fills of that bank are
+   still pending. In every cycle in which the bank has a fill pending, no lookup or waiter
+   bubble is granted to it. Fill bubbles reserve no return slot and no credit.
+2. A lookup from a pipe. When lookups from both pipes can be granted to one bank, one of them
+   goes first. The priority alternates between the pipes from one such collision to the next,
+   starting with pipe 0 after reset.
+3. A waiter bubble, in a return slot that no lookup took. A pipe that is granted a lookup in a
+   cycle is granted nothing else in that cycle.
+
+A lookup from pipe p to bank b is granted only when all of the following hold:
+
+* pipe p has at least two free credits,
+* the return slot of pipe p is free, which it is unless pipe p was granted a two-beat return in
+  the previous cycle,
+* bank b has a miss-queue credit and a waiter credit and no fill pending,
+* no return of pipe p has waited 8 cycles, and no waiter bubble of bank b has waited 8 cycles.
 
 A grant in cycle g makes these reservations:
 
 * the bank output register in cycle g + 4,
-* the return bus of the pipe in cycles g + 7 and g + 8 (one cycle for a fault notice),
+* the return bus of the pipe in port cycles g + 7 and g + 8 (g + 7 only for a fault notice),
 * two credits of the pipe (one for a fault notice),
 * for a lookup, one miss-queue credit and one waiter credit of the bank.
 
-A lookup is held when its pipe has fewer than two free credits, its return cycles are already
-reserved, its bank has no miss-queue or no waiter credit, or its bank is taken by a bubble in
-that cycle.
+Waiter bubbles and side returns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Bank credits
-~~~~~~~~~~~~
+A bank asks for a fill as two consecutive bubbles (``ask_fill``) and for a waiter return as one
+bubble on a named pipe (``ask_waiter``, ``ask_pipe``). The scheduler registers the asks and
+counts them for each bank and pipe. Stack returns and fault notices are side returns, asked for
+by the frozen-ray table, at most one for each pipe at a time.
 
-The scheduler keeps two credit counts for each bank. They guarantee that every lookup that
-reaches stage 4 finds a free miss-queue entry and a free waiter at any ``FILL_DEPTH`` from 2 to 6,
-which is why no bank needs a stop signal.
+Each bank offers the waiter of one pipe at a time. When both pipes have waiters at a bank, the
+bank offers the pipe that alone has two free credits and a free return slot, then the pipe whose
+waiter has waited 8 cycles, and otherwise the pipes in turn. An offered waiter can be granted
+only in a cycle in which its bank has no lookup and no fill. Each pipe then chooses among five
+sources, the waiters offered by the four banks and its own side return, in round robin, starting
+from the source after the one last granted. A waiter bubble and a stack return need two free
+credits and a free return slot, and a fault notice needs one credit and a free return slot.
+
+Each waiter count of a bank and pipe, and each side return, has an age, which counts the cycles
+since it became pending or was last granted. At 8 it is late. A late one holds every lookup of its
+pipe, and the pipe's ``ready`` falls until the grant. A late waiter also holds the lookups to its
+bank from both pipes. A pipe issuing at full rate therefore cannot starve its returns.
+
+Credits
+~~~~~~~
+
+The scheduler keeps a credit count for each pipe, zero after reset. A credit pulse at the port
+passes the port register and the counter, so it can be used two cycles later. A lookup that
+misses in its bank returns no node in its slot. The scheduler keeps a six-stage record of the
+lookups granted for each pipe, and when no spine register holds a node for that pipe six cycles
+after a lookup's grant, the two credits of that lookup are given back and can be used from the
+next cycle.
+
+The scheduler also keeps two credit counts for each bank. They guarantee that every lookup that
+reaches stage 4 finds a free miss-queue entry and a free waiter at any ``FILL_DEPTH`` from 2 to
+6, which is why no bank needs a stop signal.
 
 ===============  ==================  ========================================================
 credit           value at reset      given back by the bank
 ===============  ==================  ========================================================
 miss-queue       ``FILL_DEPTH``      when a lookup hits, when a lookup merges into an entry,
-                                     and when an entry is freed
-waiter           2 x ``FILL_DEPTH``  when a lookup hits and when a waiter has been returned
+                                     and when an entry is released
+waiter           2 x ``FILL_DEPTH``  when a lookup hits and when a waiter bubble returns a
+                                     waiter
 ===============  ==================  ========================================================
 
-The bank reports the credits given back in each cycle on ``credit_entry`` and
-``credit_waiter`` (0 to 2 each).
-
-Bubbles and side returns
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-A bank asks for a fill as two consecutive bubbles (``ask_fill``) and for a waiter return as one
-bubble on a named pipe (``ask_waiter``, ``ask_pipe``). A bubble needs no bank credit and is
-granted ahead of lookups, also while the bank has no credit. The two bubbles of a fill are
-granted in consecutive cycles with nothing between them, and they reserve no pipe. A waiter
-bubble reserves its pipe's return bus and two credits like a hit.
-
-Waiter bubbles, stack returns and fault notices take return cycles that no lookup has reserved.
-One that has waited 8 cycles holds the next lookup of its pipe until it is granted, so that a
-pipe issuing at full rate cannot starve them.
+The bank reports the credits given back in each cycle on ``credit_entry`` (0 to 2) and
+``credit_waiter`` (0 or 1), from its own registers. They go straight into the scheduler's
+counts without a spine register, because an extra cycle of credit latency lowered the hit rate
+at ``FILL_DEPTH`` 2 to 0.733 node per cycle.
 
 Rate and credit
 ~~~~~~~~~~~~~~~
@@ -187,17 +225,15 @@ only same-bank collisions delay a request. In the worst alignment both pipes pre
 the same cycle. The two name the same bank with probability 1/4, and the loser waits one cycle,
 so each pipe loses one cycle in eight requests. Its request period grows from 2 to 2.125 cycles
 and the two pipes deliver 2 / 2.125 = 0.94 node per cycle. Pipes that issue in alternate cycles
-never collide and deliver 1.0. About 0.95 node per cycle is expected against the 0.8 target.
-Each pipe's return bus carries one beat a cycle, which bounds the rate at 0.5 node per cycle for
-each pipe.
+never collide and deliver 1.0. Each pipe's return bus carries one beat a cycle, which bounds the
+rate at 0.5 node per cycle for each pipe.
 
 The two credits of a node are taken at its grant in cycle 1. The pipe reads beats 0 and 1 in
-cycles 8 and 9 and can give their credits back in cycles 9 and 10. Each pulse passes the port
-register and the credit counter, so the credits can be used again from cycles 11 and 12, and a
-node holds its two beats of credit for 10 and 11 cycles. When a pipe issuing every other cycle
-has a request admitted, 9 beats of its credit are in flight (4 first beats and 5 second beats),
-and the request needs 2 more. Full rate therefore needs 11 beats of credit for each pipe. A pipe
-may give up to 31 beats of credit.
+cycles 8 and 9 and can give their credits back in cycles 9 and 10. The credits can be used again
+from cycles 11 and 12, so a node holds its two beats of credit for 10 and 11 cycles. When a pipe
+issuing every other cycle has a request admitted, 9 beats of its credit are in flight (4 first
+beats and 5 second beats), and the request needs 2 more. Full rate therefore needs 11 beats of
+credit for each pipe.
 
 Bank
 ----
@@ -206,65 +242,95 @@ Tags, parity and replacement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tag SRAM (128 x 64) holds one word per set. The data SRAMs (256 x 128) are addressed by
-{way, set}. Data SRAM k holds bytes 16k to 16k + 15 of the line, and beat 0 comes from SRAMs 0
-and 1.
+{way, set}, with the way as the high bit. Data SRAM k holds bytes 16k to 16k + 15 of the line,
+and beat 0 comes from SRAMs 0 and 1.
 
 ===========  ============================================================================
 bits         content
 ===========  ============================================================================
-[26:0]       way 0: {valid, tag[24:0], parity}
-[53:27]      way 1: {valid, tag[24:0], parity}
+[26]         way 0 valid
+[25:1]       way 0 tag[24:0]
+[0]          way 0 parity
+[53]         way 1 valid
+[52:28]      way 1 tag[24:0]
+[27]         way 1 parity
 [63:54]      written zero
 ===========  ============================================================================
 
-The parity bit makes the XOR of valid, tag and parity even. Every way read by a lookup is
-checked. A way with a parity error never hits, is counted in ``count_parity`` (and so in
-``PARITY_ERRORS``) and becomes the victim of its set. A lookup whose line matches a good way
-hits, and one without a good match takes the miss path. One line is therefore never loaded into
-both ways of a set.
+The parity bit is the inverted XOR of the tag, so that the XOR of the 27 bits of a valid way is
+even. The word written by the reset sweep is all zero, which is an invalid way with good parity.
+A way whose 27 bits have odd XOR has a parity error, whether it is valid or not.
 
-One LRU bit per set is kept in flops and names the victim way. It is 0 after reset. A hit makes
-the other way the victim, and a parity error makes the failing way the victim (way 0 when both
-fail). A fill replaces a way that is invalid or has a parity error in its fresh read, way 0 first,
-and otherwise the way that the LRU bit names. The other way then becomes the victim. An upset
-stored bit stays in the SRAM until a fill replaces its way, and every lookup of the set counts it
-again until then.
+A lookup hits in a way whose 27 bits equal {1, tag, parity} for its own tag, so a way with a
+parity error never hits and a line that matches a good way hits next to a failing way. Every way
+with a parity error read by a lookup is counted (``count_parity``, 0 to 2 a lookup). Reads by
+fill bubbles are not counted. An upset bit stays in the SRAM until a fill replaces its way, and
+every lookup of the set counts it again until then.
+
+One LRU bit per set is kept in flops and names the victim way. The reset sweep clears it with the
+tags. It is written as follows.
+
+=======================================  ===================================================
+event                                    LRU bit afterwards
+=======================================  ===================================================
+lookup with a parity error in way 0      0
+lookup with a parity error in way 1      1, unless way 0 also has one
+lookup hit in way 0, no parity error     1
+lookup hit in way 1, no parity error     0
+lookup that misses with no error         unchanged
+fill                                     the way that the fill did not replace
+=======================================  ===================================================
+
+A fill chooses its victim from the fresh read in its first bubble. A way that is invalid or has a
+parity error is taken first, way 0 before way 1, and otherwise the way that the LRU bit names.
+One line is never held in both good ways of a set, because a fill happens only after a lookup
+missed on every good way and no miss-queue entry held the line.
 
 Miss queue, fill buffer and waiters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The miss queue and the fill buffer share ``FILL_DEPTH`` entries, each holding the physical line
-address, a state and a 512-bit line. The number of outstanding misses of a bank equals
-``FILL_DEPTH``. A waiter list of 2 x ``FILL_DEPTH`` entries records {pipe, ray, entry}.
+The miss queue and the fill buffer share ``FILL_DEPTH`` entries, each holding the tag, the set,
+a state and a 512-bit line. The number of outstanding misses of a bank equals ``FILL_DEPTH``. A
+waiter list of 2 x ``FILL_DEPTH`` slots records {pipe, ray, entry} for every lookup that missed.
 
 A lookup that misses compares its line in stage 4 with every valid entry, including one whose tag
-was written in the previous cycle. With a match it merges, adding a waiter and sending no L1
-request. Without a match it takes a free entry and a waiter, and the bank sends one miss
-(``miss_valid``, ``miss_entry``, ``miss_line``) to the spine. The spine queues the misses of the
-four banks and sends them to the L1 in rotation, with the line {``miss_line``, bank} and the
-identifier {bank, entry}. The two fill beats are delivered to the named bank and written into the
-entry's line.
+was written in the previous cycle. With a match it merges and takes a waiter slot of that entry,
+and no L1 request is sent. Without a match it takes the lowest free entry and a waiter slot, and
+the bank sends one miss (``miss_valid``, ``miss_entry``, ``miss_line``) to the spine. The
+allocating lookup is itself the first waiter of its entry. The spine keeps a queue of
+``FILL_DEPTH`` misses for each bank and sends them to the L1 in rotation between the banks, with
+the line {``miss_line``, bank} and the identifier {bank, entry}.
+
+Fill beats pass a register at the north edge, one beside the bank and one at the bank's input,
+and are written into the entry's line. The bank relies on beat 0 coming before beat 1 for one
+identifier, so the arrival of beat 1 completes the line and the bank asks for a fill.
 
 Fill and return
 ~~~~~~~~~~~~~~~
 
-Once both beats of an entry are in, the bank asks for a fill. Fills are served in the order in
-which they were asked. Because the tag SRAM has no write mask and a write replaces both ways, a
-fill takes two consecutive bubbles.
+Fills are served in the order in which their lines were completed. Because the tag SRAM has no
+write mask and a write replaces both ways, a fill takes two consecutive bubbles. The bank takes
+set and tag of a fill from its own entry and ignores those sent with the bubbles.
 
-1. In the stage 3 of the first bubble the set is read.
-2. In the stage 3 of the second bubble the set is written back from that fresh read with only
-   the victim way replaced, and the LRU bit is updated.
-3. In the stage 4 of the second bubble the four data SRAMs are written from the entry's line.
+1. In stage 3 of the first bubble the set is read.
+2. In stage 4 of the first bubble the victim is chosen, and in stage 3 of the second bubble, the
+   same cycle, the set is written back from that fresh read with only the victim way replaced.
+3. In stage 4 of the second bubble the four data SRAMs are written from the entry's line, and
+   the LRU bit is updated.
 
-The bank then asks for one waiter bubble for each waiter of the entry, at most one ask a cycle.
-A waiter bubble on pipe p returns the oldest asked waiter of pipe p. In its stage 5 the output
-register takes the entry's line with that waiter's pipe and ray, and the node travels to the pipe
-like a hit. A lookup that merges after the asks have started asks for its own bubble.
+After the data write the entry is written, and its waiter slots become ready. The bank asks for
+at most one waiter bubble a cycle, for the lowest ready slot, on the slot's pipe. A waiter bubble
+on pipe p returns the oldest asked waiter of pipe p in that bank. In its stage 4 the slot is
+freed and the entry's line is read, and in stage 5 the output register takes that line with the
+waiter's pipe and ray. The node then travels to the pipe like a hit. A lookup that merges into an
+entry after its data write asks for its own bubble in the same way.
 
-An entry is freed when its last waiter has been returned and its data write is two cycles old.
-It is not freed in a cycle in which a stage-4 lookup matches it. That lookup merges into the
-entry, which stays until the new waiter has been returned.
+An entry is released when it has been written, has no waiter left and no stage-4 lookup matches
+it in that cycle. At most one entry is released a cycle, the lowest first. A lookup that matches
+the entry in the release cycle merges into it instead, and the entry stays until that waiter has
+been returned. The data write of a released entry is always at least four cycles old, because its
+last waiter is asked only after the data write and reaches stage 4 no earlier than four cycles
+later.
 
 Hazards within one set
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -275,71 +341,150 @@ Hazards within one set
 * A lookup of a line whose tag was written in the previous cycle matches the miss-queue entry,
   so no line is allocated twice and no set holds one line in both ways.
 * A lookup of a line that was filled and then evicted again while its entry was still live
-  merges into that entry. The entry-free rule above keeps the entry for it.
+  merges into that entry. The release rule above keeps the entry for it.
+
+Reset sweep
+~~~~~~~~~~~
+
+A bank registers the core reset once more, so it leaves reset one cycle after the spine register
+that feeds it. It then writes all 128 tag words to zero and clears the LRU bits, one set a cycle,
+and raises ``init_done`` 128 cycles after leaving reset.
 
 Translation
 -----------
 
 The translation cache has 16 fully associative entries of {valid, page[32:0], frame[23:0]}, one
-compare port for each pipe and round-robin replacement. A fault response never fills an entry.
-A request that hits is presented to the scheduler in the same cycle.
+compare port for each pipe and round-robin replacement. Only a response without fault that is not
+marked fills an entry. A request that hits is presented to the scheduler in the same cycle.
+
+MMU responses, resolutions and the invalidate pulse pass a boundary register. Each therefore acts
+one cycle after it is at the port, and "the cycle in which a response is taken" below is that
+later cycle. MMU requests leave from a register.
 
 A request that misses is not granted to a bank. It moves to the translation miss queue, which has
-8 entries shared by the two pipes and sends one MMU request for each distinct page. A request for
-a page that is already asked for joins that page's group. At most four MMU requests are
-outstanding, and the responses come in request order without an identifier. A response without
-fault fills a translation entry, and the requests of its group re-enter stage 1 ahead of new pipe
-requests and look the page up again. A re-entered request keeps its queue entry until it leaves
-stage 1, and one that misses again waits in that entry for a new MMU request.
+8 entries shared by the two pipes and sends one MMU request for each distinct page. The lowest
+waiting entry whose page has not been asked for is asked next. A request for a page that is
+already asked for joins that page's group, unless the group is marked or its response is taken
+in this cycle. At most four MMU requests are outstanding, and the responses come in request order
+without an identifier. A response without fault fills a translation entry, and the requests of
+its group re-enter stage 1 ahead of new pipe requests and look the page up again. A re-entered
+request keeps its queue entry until it leaves stage 1, and one that misses again waits in that
+entry for a new MMU request.
 
 In the cycle in which a response is taken, the group accepts no more joins, and a stage-1 request
-for the same page takes the response's frame or fault directly. The exception is a response
-marked by an invalidate (see Control). Such a response, with or without fault, fills no entry,
-freezes nothing and is taken by no request. The requests of its group re-enter stage 1, miss
-again and wait for a new MMU request, and a stage-1 request for its page is handled as a
-translation miss.
+for the same page takes the response's frame or fault directly. The exception is a marked
+response (see Control). It fills no entry, freezes nothing and is taken by no request. The
+requests of its group re-enter stage 1, miss and wait for a new MMU request, and a stage-1
+request for its page is handled as a translation miss.
 
-Two entries of the queue are kept for requests that have not faulted, and one more is kept for
-replays only. A replay may take the last free entry, and a request that misses takes an entry
-only while two are free. A request that takes a fault directly in stage 1 enters the queue as a
-faulted request, and takes an entry only while three are free. Faulted requests waiting for a
-frozen-ray entry therefore never fill the queue, and replays always make progress.
+Queue admission
+~~~~~~~~~~~~~~~
+
+Pipe 0 takes the lowest free entry and pipe 1 the highest. Whether a stage-1 request may take
+one depends on the number of free entries.
+
+===================================================  ============================
+request                                              takes an entry while free
+===================================================  ============================
+a replay that misses                                 1 or more
+a fetch that misses                                  2 or more
+a fetch that takes a fault directly in stage 1       3 or more
+===================================================  ============================
+
+A replay may therefore take the last free entry, a new miss leaves one, and a direct fault leaves
+three. Pipe 1 counts one entry as taken by pipe 0 whenever pipe 0's lane is occupied and at least
+two entries are free (one, if pipe 0 holds a replay), whether or not pipe 0 takes one. That keeps
+the compare of one lane out of the grant of the other. A re-entered request keeps its own entry and needs none.
+
+The plan kept two entries for requests that have not faulted. That cannot be guaranteed, because a
+fault response turns the waiting requests of its group into faulted requests in their own
+entries, and the rule above replaces it. Deadlock freedom rests on two facts: a replay never waits
+for a frozen-ray entry, because it keeps its own, and a resolution releases faulted requests that
+are still in the queue. The freeze model shows that faulted groups can hold every entry open to
+misses, which delays new misses in the side registers but never stops them. It also shows that
+the entry left for replays is not needed for deadlock freedom under the fault-buffer rule. It
+keeps replays moving while resolution is slow (Model checking, Decisions).
 
 A pipe request that misses when no entry is open to it moves to a one-entry side register of its
-pipe, and the pipe's ready falls, so stage 1 stays free for re-entries and replays. The side
-register never moves into the queue directly. When an entry is free, its request re-enters stage 1
-and is looked up again, where the same-cycle rule covers it.
+pipe, and the pipe's ``ready`` falls, so stage 1 stays free for re-entries and replays. The side
+register never moves into the queue directly. When two entries are free and the lane is empty,
+its request re-enters stage 1 and is looked up again, where the same-cycle rule covers it. A pipe
+request that takes a fault directly and finds fewer than three free entries moves to the side
+register in the same way, or stays in stage 1, and is handled as a translation miss from then on.
+Its new MMU request names the same slot while the slot is unresolved, so the fault buffer cannot
+resolve the slot before that request's fault arrives.
+
+A lane loads, in this order, a pipe transfer, a re-entry, a replay and its side register. The
+pipe's ``ready`` is low while the lane is occupied, while the side register is occupied, while a
+re-entry or a replay of that pipe waits, while a late return holds the pipe, and while
+``CTRL.PORT_EN`` is clear. A pipe transfer is therefore taken only when nothing else waits.
 
 Faults and replay
 -----------------
 
-A response with fault set freezes every request of its group. Each frozen request takes an entry
-of the frozen-ray table, which has 32 entries of {pipe, ray, line, slot}. Entry i owns words 2i
-and 2i + 1 of the spill SRAM. A fault notice is sent to the pipe, and the pipe answers with the
-ray's 512-bit stack on the spill port as two beats. A faulted request that finds no free
-frozen-ray entry stays in the miss queue with its slot and is frozen when an entry frees.
+Freezing
+~~~~~~~~
 
-``fault_resolve_valid`` with slot s marks as resolved every frozen entry and every waiting
-faulted request with slot s, and also a fault response for slot s taken in the same cycle. A
-frozen ray whose stack is in is replayed as if resolved once the time-out set in
-``CTRL.TIMEOUT_EXP`` has passed since it was frozen (65,536 cycles or more after reset). A
-needless replay only faults again.
+A response with fault set freezes every request of its group. Faulted requests move from the
+queue to the frozen-ray table one a cycle, lowest queue entry first, each into the lowest free
+frozen-ray entry. The table has 32 entries of {pipe, ray, line, slot} with their state. Entry i
+owns words 2i and 2i + 1 of the spill SRAM. A faulted request that finds no free frozen-ray entry
+stays in the miss queue with its slot and is frozen when an entry frees. Every freeze, including
+a refreeze of a replay, is counted in ``FAULTS``.
 
-A resolved entry with its stack written reads the two words, returns them to the pipe as a stack
-and then replays the saved fetch through stage 1. An entry resolved before its stack arrives does
-the same after the second beat. A faulted request resolved before it was frozen replays without
-a notice and without a stack. The node of a replayed fetch always follows its stack, because the
-replay enters stage 1 only after the second beat of the stack has its return cycles.
+Each pipe has one side return asked at a time, and a stack return goes before a fault notice. The
+notice asked next is for the lowest frozen entry of that pipe whose notice has not been asked. The
+pipe answers a notice with the ray's 512-bit stack on the spill port as two beats.
 
-A replay keeps its frozen-ray entry until its translation succeeds, that is until the replay is
-granted to a bank. A replay that misses in the translation cache takes the queue entry kept for
-replays, or stays in its frozen-ray entry and tries again when none is free. A replay that faults
-again, either from the MMU response or directly in stage 1 under the same-cycle rule, is frozen
-again in its own entry with the new slot, its stack marked absent and a new fault notice. A
-replay therefore never needs a second frozen-ray entry.
+Spill port
+~~~~~~~~~~
 
-The spill SRAM has one port. A spill beat already taken is written before a stack read starts,
-and ``spill_ready`` is low while the stack is read. Writes and reads never meet.
+A spill beat taken at the port is registered and written into the spill SRAM in the next cycle,
+at word 2i for beat 0 and 2i + 1 for beat 1 of entry i. It is written only when entry i is frozen
+for that pipe and ray, its notice has been asked and the beat is the one that the entry expects,
+as the interface manual gives (Spill). Any other beat is dropped, and ``spill_error`` pulses two
+cycles after its transfer, which sets ``STATUS.SPILL_ERROR``.
+
+The spill SRAM has one port. For a stack return granted in cycle g, the two words are read in
+cycles g + 4 and g + 5. ``spill_ready`` is low in cycles g + 3 and g + 4, so a beat taken in cycle
+g + 2 is written in g + 3, before the reads, and no write meets them. ``spill_ready`` is also low
+in reset and until every bank has raised ``init_done``.
+
+Resolution and time-out
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``fault_resolve_valid`` with slot s marks every frozen entry with slot s as resolved. It also
+releases every faulted request with slot s still in the miss queue, and a fault response for slot
+s taken in the same cycle, whose requests are resolved as soon as the response is applied. A
+faulted request resolved before it was frozen re-enters stage 1 as an ordinary fetch, with no
+notice and no stack, and is not counted in ``REPLAYS``.
+
+A frozen ray whose stack is in is also replayed after a time-out. A prescaler divides ``clk`` by
+2^e, where e is ``CTRL.TIMEOUT_EXP``, and each frozen entry counts two of its ticks from the cycle
+in which it is frozen. The ray is treated as resolved once both ticks have passed, which is
+between 2^e + 1 and 2^(e + 1) cycles after the freeze (65,537 to 131,072 at the reset value 16),
+and its stack return follows once both beats of its stack are in. A change of e applies at once to rays already frozen.
+A needless replay only faults again.
+
+Stack return and replay
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Stack returns and replays go one ray at a time. The lowest frozen entry that has both beats in
+and is resolved or timed out asks for a two-beat stack return on its pipe. The grant in cycle g
+is counted in ``REPLAYS``. The stack leaves the frozen-ray table in cycle g + 6, in the slot of a
+bank's spine register, and reaches the port in cycles g + 7 and g + 8.
+
+From cycle g + 1 the replay of the saved fetch is offered to the lane of its pipe, which takes it
+when empty and no re-entry waits. The replay's grant is therefore in cycle g + 2 or later, and the
+node of a replayed fetch always follows its stack. The next stack return starts once the replay
+has been granted to a bank, has taken a queue entry or has been frozen again.
+
+A replay keeps its frozen-ray entry until it is granted to a bank, which frees the entry. A replay
+that misses in the translation cache takes a queue entry under the admission rule above, or
+leaves stage 1 and is offered again. In the queue it waits and re-enters like any miss. A replay
+that faults again, from its MMU response or directly in stage 1 under the same-cycle rule, is
+frozen again in its own entry with the new slot, its stack marked absent and a new fault notice.
+A replay therefore never needs a second frozen-ray entry.
 
 Control
 -------
@@ -348,14 +493,40 @@ The APB registers (``CTRL``, ``INVALIDATE``, ``STATUS`` and the six counters) ar
 interface manual. ``CTRL`` and ``STATUS`` live in the ``pclk`` domain. The counters belong to the
 core and count events of the ``clk`` domain while ``CTRL.COUNT_EN`` is set.
 
-The fields of ``CTRL`` cross to ``clk`` through two-flop synchronizers. ``INVALIDATE`` and a
-counter read cross as a request toggle, answered by an acknowledge toggle, and a counter value
-crosses as data held stable and qualified by the acknowledge. The reset state of the core crosses
-to ``pclk`` through a two-flop synchronizer and is shown as ``STATUS.CORE_RESET``, which decides
-whether an access that needs the core is answered.
+Crossings
+~~~~~~~~~
 
-An invalidate clears every translation entry and marks every MMU request still outstanding. The
-responses to marked requests are handled as given under Translation.
+The fields of ``CTRL`` cross to ``clk`` through two-flop synchronizers. While the core is in
+reset, and until the synchronized value arrives two cycles after it, the core uses ``PORT_EN``
+0, ``COUNT_EN`` 0 and ``TIMEOUT_EXP`` 16. ``TIMEOUT_EXP`` is a quasi-static field of five bits
+synchronized side by side, and for one cycle after a change they may mix old and new values,
+which can give one extra time-out tick.
+
+``INVALIDATE`` and a counter read cross as a request toggle, answered by an acknowledge toggle.
+The core takes the request, acts on it and returns the acknowledge eight cycles later, so that the
+counter value and the invalidate flag, which cross as data, have settled in ``pclk`` first. The
+reset state of the core crosses to ``pclk`` through a two-flop synchronizer and is shown as
+``STATUS.CORE_RESET``, which decides whether an access that needs the core is answered. A spill
+error crosses as a toggle that holds each value for eight cycles, longer than a ``pclk`` period,
+so that two errors in quick succession cannot flip it back before ``pclk`` has sampled it.
+
+Invalidate
+~~~~~~~~~~
+
+The core takes an invalidate as a one-cycle pulse in cycle c. In cycle c + 1 the pulse has passed
+the front's boundary register. At the end of that cycle every translation entry is cleared and
+every MMU request outstanding is marked, including one loaded in that cycle, and a response taken
+in that cycle is treated as marked. The invalidate is done in cycle c + 2, and the APB write
+completes after the acknowledge, so every invalidate is done by the time its write completes. A
+second invalidate request waits in the core while one is not done.
+
+Counters
+~~~~~~~~
+
+The six counters take their events from the front (translation misses, freezes and stack
+returns, each 0 to 3 a cycle) and from the banks (hits, misses and parity errors). The front
+registers its events once, and a bank registers them after stage 4 and the counters once more
+beside the bank. Which events count, and when, is given in the interface manual (APB).
 
 Memories
 --------
@@ -381,7 +552,7 @@ Memories
      - 16
      - node data
      - 6 mW
-   * - ``u_spill``
+   * - ``u_front.u_freeze.u_spill``
      - ``fakeram7_64x256``
      - 33.25 x 46.8
      - 1
@@ -433,14 +604,13 @@ Resets
 Each reset is synchronized in its own domain by two flops (``rtm_reset_sync``) and acts
 synchronously, because the ASAP7 scan flops have no asynchronous reset. Assertion and release
 both take two clock edges. Each bank receives the synchronized core reset from a spine register
-of its own and registers it once more. A bank therefore enters and leaves reset two cycles after
-the logic of the top. Nothing passes between the levels in those two cycles, because the valid
+of its own and registers it once more, so a bank enters and leaves reset two cycles after the
+logic of the top. Nothing passes between the levels in those two cycles, because the valid
 outputs of a bank in reset are low and the spine logic in reset ignores its inputs.
 
 No port accepts a transfer while the logic behind it is in reset. Ports with a ready hold it
-low, and inputs without one (MMU responses, fills, resolutions and credits) are ignored. After
-the core reset, each bank writes all 128 tag sets invalid, one a cycle, and then raises
-``init_done``. The request and spill ports stay not ready until every bank has done so.
+low, and inputs without one (MMU responses, fills, resolutions and credits) are ignored. The
+request and spill ports stay not ready until every bank has finished its tag sweep.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
@@ -453,7 +623,8 @@ its contents, which no frozen entry refers to any more. The pipes and the L1, MM
 fault-buffer logic that faces the block are reset with it, so no transfer begun before the reset
 is completed after it. In the ``pclk`` domain, ``CTRL`` keeps its value and takes effect again
 when the core leaves reset. ``STATUS.CORE_RESET`` is set while the core is in reset as seen in
-``pclk``, and an access waiting for the core then completes with ``pslverr``.
+``pclk``. An access that needs the core then completes at once with ``pslverr``, and one that
+was already waiting for it completes with ``pslverr`` when ``STATUS.CORE_RESET`` is set.
 
 An APB reset (``presetn``) alone clears the ``pclk`` registers. ``CTRL`` returns to
 0x0000_1003 and ``STATUS.SPILL_ERROR`` is cleared. ``STATUS.CORE_RESET`` and
@@ -463,10 +634,11 @@ progress is abandoned with the APB transfer, so an invalidate whose write had no
 be done or lost, and a counter read in flight is dropped. An invalidate that the core has taken
 is completed.
 
-The request and acknowledge toggles are realigned during each reset in a handshake. The domain in
-reset is seen by the other domain through two flops, and the domain in reset sees that in turn
-through two flops of its own. Neither reset therefore starts an invalidate or a counter read in
-the other domain.
+The request and acknowledge toggles are realigned during each reset. The reset state of each
+domain crosses to the other through two flops and comes back through two more, and the domain in
+reset realigns its toggles only after it has seen that the other domain has seen the reset.
+Neither reset therefore starts an invalidate or a counter read in the other domain, or takes a
+realigned toggle for an answer.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -474,34 +646,41 @@ Minimum reset lengths
 =============  ==================  ==========================================================
 reset          minimum length      set by
 =============  ==================  ==========================================================
-``rst_n``      32 ``clk`` cycles   the handshake through ``pclk`` (about 16 cycles)
-``presetn``    4 ``pclk`` cycles   the handshake through ``clk`` (3 cycles)
+``rst_n``      48 ``clk`` cycles   the round trip of the core's reset state through ``pclk``,
+                                   about 22 ``clk`` cycles
+``presetn``    8 ``pclk`` cycles   the round trip of the APB reset state through ``clk``,
+                                   7 ``pclk`` cycles
 =============  ==================  ==========================================================
+
+Both clocks must run during either reset. At power-on both resets are asserted together, and
+each is held until its own minimum has passed.
 
 Within the ``clk`` domain, a synchronous reset clears every register on one edge, and the two
 synchronizer flops, the spine register and the bank register pass on a reset of one cycle or
-more. No pipeline has to drain. The length of each reset is set by the handshake, which must end
+more. No pipeline has to drain. The length of each reset is set by the round trip, which must end
 while the reset lasts.
 
-For ``rst_n``, the core's synchronizer takes 2 ``clk`` cycles. The ``pclk`` synchronizer sees the
-core in reset within two ``pclk`` cycles (10 ns, 10.6 ``clk`` cycles) and ends any access waiting
-for the core. The core sees that through its own two flops and realigns its toggles on the next
-edge, within 3 ``clk`` cycles. That gives about 16 cycles, and 32 cycles leaves the same again as
-margin.
+For ``rst_n``, the core's synchronizer takes 2 ``clk`` cycles. The ``pclk`` domain sees the core
+in reset through two flops within 3 ``pclk`` edges (15 ns, 16 ``clk`` cycles) and ends any access
+waiting for the core. The core sees that through two flops of its own within 3 cycles and
+realigns its acknowledge toggle on the next edge. That gives 2 + 16 + 3 + 1 = 22 cycles, and 48
+cycles leaves more than the same again as margin.
 
-For ``presetn``, the core sees the APB reset through two ``clk`` flops within 2 ns, before the next
-``pclk`` edge. The ``pclk`` domain sees that through two flops on the first two edges of the reset
-and realigns its toggles on the third. The fourth cycle is margin.
+For ``presetn``, the APB synchronizer takes 2 ``pclk`` cycles. The core sees the APB reset
+through two ``clk`` flops within 3 ``clk`` cycles (2.8 ns), before the next ``pclk`` edge. The
+``pclk`` domain sees that through two flops within 3 edges and realigns its request toggle on the
+next. That gives 2 + 1 + 3 + 1 = 7 cycles, and the eighth is margin.
 
 After ``rst_n`` is released, the core leaves reset two cycles later, the banks two cycles after
-that, and the tag sweep takes 128 cycles. The request ports (with ``CTRL.PORT_EN`` set) and the
-spill port become ready between 128 and 144 cycles after the release.
+that, and the tag sweep takes 128 cycles. The request and spill ports become ready when the
+sweep is done (Paaliaq-RTM interface, Ordering and collisions).
 
 Scan
 ----
 
 Scan is full. Every flop is replaced after floorplanning by a scan flop (``SDFH``). It has only an
-inverted output, and the chains invert. Chains are stitched by location after global placement.
+inverted output, and the chains invert. Chains are stitched by location after global placement,
+and in the RTL the scan outputs are tied low.
 
 ==========  ==================================================  ==========
 chains      contents                                            clock
@@ -514,8 +693,8 @@ chains      contents                                            clock
 ``scan_en`` drives the test enable of every clock gate. A lockup latch is placed where a chain
 passes between levels or between clock trees, and no chain ends on the first stage of a
 synchronizer. Clock gates are instantiated in the RTL through ``rtm_clock_gate`` on the wide
-register groups: fill-buffer lines, translation entries, frozen-ray entries, and the output,
-spine and return registers.
+register groups: fill-buffer lines, translation entries, queue entries, frozen-ray entries, and
+the output, spine and return registers.
 
 Floorplan
 ---------
@@ -533,7 +712,7 @@ channel      10               between the north and the south bank of each side
 Sizes
 ~~~~~
 
-A bank holds about 20,000 cells, about 3,000 um2, and 5,980 um2 of SRAM (four data SRAMs of
+A bank holds about 3,000 um2 of cells and taps and 5,980 um2 of SRAM (four data SRAMs of
 1,404.5 um2 and a tag SRAM of 361.2 um2). At 52% utilization this needs 8,980 / 0.52 =
 17,270 um2. The top is two banks wide plus the spine and two banks tall plus the channel, with a
 width of 1.3 times its height:
@@ -542,8 +721,9 @@ width of 1.3 times its height:
 * W = 1.3 H, so w = 1.3 h - 43.5,
 * w h = 17,270, so h = 133.2 um and w = 129.7 um.
 
-The top is then 359.4 x 276.4 um. These sizes are recomputed after the first synthesis from the
-cell area that it reports.
+The top is then 359.4 x 276.4 um. The first placement of the bank at ``FILL_DEPTH`` 6 put
+8,910 um2 into this outline (129.7 x 133.1 um, 2,402 sites by 493 rows) at 52.5%, which
+confirms it (Implementation runs, First placement of the bank).
 
 The spine width is set by the south edge, which carries the pipe, return, spill and scan ports,
 950 in all (104 request, 536 return, 267 spill and 43 scan). On every third track of M5
@@ -576,7 +756,8 @@ Power grid
 The bank grid has M1 rails, M5 and M6 straps, and M5 straps over the M4 pins of the SRAMs. Its
 supply pins are on M6. The top adds M7 straps over the whole die, joined to the banks' M6 pins,
 and its supply pins are on M7. Top-level IR analysis feeds the grid where the chip's M8 straps
-cross the top's M7 straps, at the pitch given in the integration notes.
+cross the top's M7 straps, at the pitch given in the integration notes (Integration notes,
+Power).
 
 Budgets
 -------
@@ -617,7 +798,9 @@ counted in the bank's size.
 Paths to watch are the tag SRAM read (about 240 ps with derate, an estimate) through parity,
 compare and way select to the address pins of four data SRAMs, a far bank's spine register to the
 south return register (about 250 um), the lane register through the translation compare to
-admission, and fill data from the north edge to the south banks.
+admission, and fill data from the north edge to the south banks. With the whole compare in
+stage 1, the path from the lane register to ``s1_valid`` measured 622 ps at SS before placement.
+The compare therefore starts a cycle early (Request pipeline).
 
 Area, Vt and IR drop
 ~~~~~~~~~~~~~~~~~~~~
@@ -625,14 +808,35 @@ Area, Vt and IR drop
 ====================  ===================================================================
 item                  budget
 ====================  ===================================================================
-bank cells            20,000 placed at ``FILL_DEPTH`` 4, hold cells at its ports included
-top cells             18,000
-whole block           98,000 cells and 21 SRAMs as placed
+bank cells            20,000 placed at ``FILL_DEPTH`` 6, hold cells at its ports included
+top cells             18,000 in the plan, about 38,000 estimated (see below)
+whole block           98,000 cells and 21 SRAMs as placed in the plan
 utilization           52% of each bank's core, counting cells, taps and SRAMs
 Vt                    SLVT at most 32% of cells, flops and clock buffers in LVT
 static IR drop        2.5% per rail, 1.0% inside a bank and 1.5% at the top
 SRAM power for IR     6 mW per 256 x 128, 2 mW per 128 x 64 and 4 mW for the 64 x 256
 ====================  ===================================================================
+
+The top will be far over the 18,000 cells of the plan. The estimate below comes from synthesis of
+each unit on its own, in ASAP7 cells for the front and in generic cells for the others, and is
+therefore only a guide. The front is large because each of its 32 frozen-ray entries keeps the
+43-bit line, ray, slot and state, besides the 16 translation entries, 8 queue entries and the
+spill path. The return path is large because of the four 520-bit spine registers of stage 6 and
+the two return registers. With the banks at about 20,000 each, the block comes to about 118,000
+cells against the 98,000 of the requirement. The final figures come from the synthesis records in
+the run records (Implementation runs).
+
+================  ==========  =========  ==========================================================
+unit              cells       mapping    main contents
+================  ==========  =========  ==========================================================
+``u_front``       18,750      ASAP7      frozen-ray table, miss queue, translation cache, lanes,
+                                         spill path (4,731 flops, 58 clock gates)
+``u_return``      13,558      generic    four spine registers and two return registers (3,132
+                                         flops)
+``u_l1``          3,199       generic    four miss queues, request register, fill registers
+``u_sched``       1,508       generic    credits, asks, ages, crossbar registers
+``u_counters``    1,012       generic    six 32-bit counters and their event registers
+================  ==========  =========  ==========================================================
 
 The IR limit is shared out between the levels because a bank is fed through the top's grid and
 the two drops add. At 0.63 V, 1.0% is 6.3 mV and 1.5% is 9.5 mV. The SRAMs alone draw 26 mW
@@ -644,13 +848,66 @@ Verification
 
 The self-checking testbench (``tb/rtm_tb.sv``) drives the block through its ports with models of
 the pipes, the L1, the MMU, the fault buffer and an APB master, and checks every return against a
-reference model. Its runs are named hits, workload, misses, xlate, faults, apb and resets. The
-hits run prints ``FIGURE hit_latency_max`` and ``FIGURE hit_latency_min`` over uncontended hits
-in all four banks, and the workload run prints ``FIGURE hit_nodes_per_cycle``. The limits hold
-these to at most 8, a spread of zero and at least 0.8.
+reference model. Each pipe model gives 16 beats of credit. Smaller tests check units on their
+own, and two Murphi models check the protocols.
 
-Two Murphi models, run by ``make model`` outside CI, check the protocol before the RTL: the
-freeze model covers the messages of freeze, spill, resolution and replay, and the bank model the
-bank pipeline cycle by cycle with its tags, miss queue and fill buffer. What each leaves out is
-given in ``model_checking.rst``. Their findings are recorded in the design review table
-(``design_review.rst``).
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - command
+     - what it covers
+   * - testbench run ``test=hits``
+     - ``tests/bench/run.sh`` (runs listed in ``tb/runs.txt``)
+     - uncontended hit latency from every bank and pipe, exact counters, collisions
+   * - testbench run ``test=workload``
+     - same
+     - sustained hits on both pipes, then misses mixed in with waiters competing for return
+       slots
+   * - testbench run ``test=misses``
+     - same
+     - two misses in one set with different victims, every entry and waiter of a bank busy,
+       evictions and merges, a tag parity upset in every bank
+   * - testbench run ``test=faults``
+     - same
+     - nine pages missing behind a full queue, 40 rays faulting, a resolution in the response
+       cycle, a request in stage 1 in each cycle around its response, an invalidate with a
+       response outstanding, time-out replays
+   * - testbench run ``test=apb``
+     - same
+     - every register, byte lanes, unlisted addresses, exact counters, ``COUNT_EN``,
+       ``PORT_EN``, ``INVALIDATE``, ``SPILL_ERROR``, accesses in core reset
+   * - testbench run ``test=resets``
+     - same
+     - each reset alone and both together in mid-traffic at the minimum lengths, from a random
+       start state, a core reset during the tag sweep, and resets in each cycle of a counter read
+   * - testbench run ``test=random``
+     - same
+     - random fetches over mapped and missing pages with invalidates
+   * - bank unit test
+     - ``tests/bank/run.sh``
+     - ``rtm_bank`` at ``FILL_DEPTH`` 2 to 6: hits, misses, merges, victims, every entry and
+       waiter busy, parity, an evicted line meeting its entry's release, random traffic, reset
+   * - front unit test
+     - ``tests/front/run.sh``
+     - ``rtm_front`` against a reference: translation, queue, freeze, spill and replay
+   * - spine unit tests
+     - ``tests/spine/run.sh``
+     - the top at ``FILL_DEPTH`` 2, 4 and 6 (latency, throughput, faults, APB), and the APB
+       crossing and resets at several ``pclk`` phases
+   * - Murphi models
+     - ``make model``
+     - freeze and replay messages, and the bank pipeline (Model checking)
+
+The hits run prints ``FIGURE hit_latency_max`` and ``FIGURE hit_latency_min`` over uncontended
+hits in all four banks, and the workload run prints ``FIGURE hit_nodes_per_cycle``. The limits
+hold these to at most 8, a spread of zero and at least 0.8.
+
+=========================  ========  ===========================================================
+figure                     limit     measured
+=========================  ========  ===========================================================
+hit latency                8         8 in every bank (``test=hits``, spine unit tests)
+hit latency spread         0         0
+hit nodes per cycle        0.8       1.000 (``test=workload``). The spine unit test gives 0.820
+                                     at ``FILL_DEPTH`` 2, 0.968 at 4 and 0.971 at 6.
+=========================  ========  ===========================================================
