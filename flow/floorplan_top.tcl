@@ -16,6 +16,12 @@ foreach {bank orient row column} $bank_places {
   place_macro -macro_name $bank -location [list $x $y] -orientation $orient -exact
 }
 
+# the channels between north and south banks stay plain
+foreach x [list 0 [expr {$die_x1 - $bank_width}]] {
+  odb::dbBlockage_create $block [ord::microns_to_dbu $x] [ord::microns_to_dbu $bank_height] \
+    [ord::microns_to_dbu [expr {$x + $bank_width}]] [ord::microns_to_dbu [expr {$die_y1 - $bank_height}]]
+}
+
 # spill sram centred in the spine's south third, pins toward the bank-0 side
 set spill_master [[ord::get_db] findMaster $spill_ram]
 set spill_x [expr {$bank_width + ($spine_width - [ord::dbu_to_microns [$spill_master getWidth]]) / 2.0}]
@@ -45,8 +51,18 @@ set_io_pin_constraint -pin_names $south -region bottom:$span
 set_io_pin_constraint -pin_names $north -region top:$span
 place_pins -hor_layers M6 -ver_layers $pin_layers -min_distance 2 -min_distance_in_tracks
 
-# taps
+# taps, none in the blocked channels
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+foreach blockage [$block getBlockages] {
+  set area [$blockage getBBox]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP" && [$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax]
+        && [$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
 
 write_db $out/floorplan.odb

@@ -68,6 +68,12 @@ module rtm_cdc_control (
     .q    (core_seen_running)
   );
 
+  // spill errors
+  // the toggle holds each value for eight cycles, longer than a pclk period, so that two errors
+  // in quick succession cannot flip it back before the pclk domain has sampled it
+  logic       spill_pending;
+  logic [2:0] spill_hold;
+
   // requests from the pclk domain
   logic       busy;
   logic [2:0] settle;
@@ -84,6 +90,8 @@ module rtm_cdc_control (
       settle <= '0;
       invalidate <= 1'b0;
       invalidate_busy <= 1'b0;
+      spill_pending <= 1'b0;
+      spill_hold <= '0;
       if (!core_seen_running) begin
         acknowledge_toggle <= request_sync;
         spill_error_toggle <= 1'b0;
@@ -95,8 +103,15 @@ module rtm_cdc_control (
         invalidate_busy <= 1'b0;
       end
 
-      if (spill_error) begin
+      if (spill_hold != '0) begin
+        spill_hold <= spill_hold + 1'b1;
+      end
+      if ((spill_error || spill_pending) && spill_hold == '0) begin
         spill_error_toggle <= !spill_error_toggle;
+        spill_hold <= 3'd1;
+        spill_pending <= 1'b0;
+      end else if (spill_error) begin
+        spill_pending <= 1'b1;
       end
 
       if (!apb_running) begin

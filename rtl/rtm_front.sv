@@ -70,9 +70,10 @@ module rtm_front
 );
 
   // translation cache
-  logic [PIPES-1:0][PAGE_W-1:0]  lookup_page;
-  logic [PIPES-1:0]              lookup_hit;
-  logic [PIPES-1:0][FRAME_W-1:0] lookup_frame;
+  logic [PIPES-1:0][PAGE_W-1:0]         next_page;
+  logic [PIPES-1:0][XLATE_ENTRIES-1:0]  next_match;
+  logic [PIPES-1:0][XLATE_ENTRIES-1:0]  lookup_match;
+  logic [PIPES-1:0][FRAME_W-1:0]        lookup_frame;
   logic                          fill_valid;
   logic [PAGE_W-1:0]             fill_page;
   logic [FRAME_W-1:0]            fill_frame;
@@ -82,8 +83,9 @@ module rtm_front
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
-    .lookup_page (lookup_page),
-    .lookup_hit  (lookup_hit),
+    .next_page   (next_page),
+    .next_match  (next_match),
+    .lookup_match(lookup_match),
     .lookup_frame(lookup_frame),
     .fill_valid  (fill_valid),
     .fill_page   (fill_page),
@@ -93,7 +95,7 @@ module rtm_front
 
   // miss queue and mmu port
   logic                          resp_usable;
-  logic [PAGE_W-1:0]             resp_page;
+  logic [PAGE_W-1:0]             resp_next_page;
   logic [FRAME_W-1:0]            resp_frame;
   logic                          resp_fault;
   logic [SLOT_W-1:0]             resp_slot;
@@ -115,6 +117,7 @@ module rtm_front
   logic [PIPES-1:0]              lane_free;
   logic [PIPES-1:0]              reenter_pending;
   logic [PIPES-1:0]              reenter_valid;
+  logic [PIPES-1:0][PAGE_W-1:0]  reenter_page;
   logic [PIPES-1:0]              reenter_take;
   logic                          move_valid;
   logic                          move_room;
@@ -146,7 +149,7 @@ module rtm_front
     .invalidate          (invalidate),
     .invalidate_done     (invalidate_done),
     .resp_usable         (resp_usable),
-    .resp_page           (resp_page),
+    .resp_next_page      (resp_next_page),
     .resp_frame          (resp_frame),
     .resp_fault          (resp_fault),
     .resp_slot           (resp_slot),
@@ -174,6 +177,7 @@ module rtm_front
     .lane_free           (lane_free),
     .reenter_pending     (reenter_pending),
     .reenter_valid       (reenter_valid),
+    .reenter_page        (reenter_page),
     .reenter_take        (reenter_take),
     .move_valid          (move_valid),
     .move_room           (move_room),
@@ -269,11 +273,12 @@ module rtm_front
       .port_enable       (port_enable),
       .banks_ready       (banks_ready),
       .block             (s1_block[p]),
-      .lookup_page       (lookup_page[p]),
-      .lookup_hit        (lookup_hit[p]),
+      .next_page         (next_page[p]),
+      .next_match        (next_match[p]),
+      .lookup_match      (lookup_match[p]),
       .lookup_frame      (lookup_frame[p]),
       .resp_usable       (resp_usable),
-      .resp_page         (resp_page),
+      .resp_next_page    (resp_next_page),
       .resp_frame        (resp_frame),
       .resp_fault        (resp_fault),
       .s1_valid          (s1_valid[p]),
@@ -303,6 +308,7 @@ module rtm_front
       .reenter_valid     (reenter_valid[p]),
       .reenter_index     (out_index),
       .reenter_line      (out_line),
+      .reenter_page      (reenter_page[p]),
       .reenter_ray       (out_ray),
       .reenter_replay    (out_replay),
       .reenter_frozen    (out_frozen),

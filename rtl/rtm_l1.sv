@@ -181,8 +181,17 @@ module rtm_l1
   end
 
   // a bank has at most FILL_DEPTH misses outstanding
+  // registers start random in simulation, so the check waits for the first reset
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       for (int b = 0; b < BANKS; b++) begin
         assert (!(miss_valid[b] && int'(queue_count[b]) == FILL_DEPTH && !pop[b]));
       end

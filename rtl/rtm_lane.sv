@@ -13,14 +13,15 @@ module rtm_lane
   input  logic                banks_ready,
   input  logic                block,
 
-  // translation compare
-  output logic [PAGE_W-1:0]   lookup_page,
-  input  logic                lookup_hit,
-  input  logic [FRAME_W-1:0]  lookup_frame,
+  // translation compare, one cycle ahead
+  output logic [PAGE_W-1:0]         next_page,
+  input  logic [XLATE_ENTRIES-1:0]  next_match,
+  output logic [XLATE_ENTRIES-1:0]  lookup_match,
+  input  logic [FRAME_W-1:0]        lookup_frame,
 
   // response taken in this cycle
   input  logic                resp_usable,
-  input  logic [PAGE_W-1:0]   resp_page,
+  input  logic [PAGE_W-1:0]   resp_next_page,
   input  logic [FRAME_W-1:0]  resp_frame,
   input  logic                resp_fault,
 
@@ -54,6 +55,7 @@ module rtm_lane
   input  logic                reenter_valid,
   input  logic [2:0]          reenter_index,
   input  logic [LINE_W-1:0]   reenter_line,
+  input  logic [PAGE_W-1:0]   reenter_page,
   input  logic [RAY_W-1:0]    reenter_ray,
   input  logic                reenter_replay,
   input  logic [4:0]          reenter_frozen,
@@ -90,13 +92,15 @@ module rtm_lane
   logic [RAY_W-1:0]   side_ray;
 
   // translation
-  logic direct;
-  logic direct_ok;
-  logic fault_path;
-  logic miss_path;
+  logic               resp_match;
+  logic               lookup_hit;
+  logic               direct;
+  logic               direct_ok;
+  logic               fault_path;
+  logic               miss_path;
 
-  assign lookup_page = line[LINE_W-1:LINE_W-PAGE_W];
-  assign direct = resp_usable && (resp_page == lookup_page);
+  assign lookup_hit = |lookup_match;
+  assign direct = resp_usable && resp_match;
   assign direct_ok = direct && !resp_fault;
   assign fault_path = !lookup_hit && direct && resp_fault;
   assign miss_path = !lookup_hit && !direct;
@@ -159,6 +163,33 @@ module rtm_lane
   assign load_side = internal_free && !reenter_valid && !replay_want && side_valid && admit_fresh;
 
   assign load = transfer || reenter_take || replay_take || load_side;
+
+  // page held next cycle
+  // the compare against the entries and the response head runs a cycle early and is registered
+  // with the request. a re-entry and the port transfer are known late, so they select last.
+  logic [PAGE_W-1:0] held_page;
+  logic [PAGE_W-1:0] staged_page;
+
+  always_comb begin
+    if (valid) begin
+      held_page = line[LINE_W-1:LINE_W-PAGE_W];
+    end else if (replay_want) begin
+      held_page = replay_line[LINE_W-1:LINE_W-PAGE_W];
+    end else if (side_valid && admit_fresh) begin
+      held_page = side_line[LINE_W-1:LINE_W-PAGE_W];
+    end else begin
+      held_page = line[LINE_W-1:LINE_W-PAGE_W];
+    end
+  end
+
+  assign staged_page = (reenter_valid && !valid) ? reenter_page : held_page;
+  assign next_page = transfer ? req_line[LINE_W-1:LINE_W-PAGE_W] : staged_page;
+
+  always_ff @(posedge clk) begin
+    lookup_match <= next_match;
+    resp_match <= (resp_next_page == next_page);
+  end
+
   assign side_valid_next = side_move || (side_valid && !load_side);
   assign ready_base = banks_ready && port_enable && !block && !side_valid_next && !reenter_pending
                       && !replay_want;

@@ -65,6 +65,15 @@ module rtm_return
     assign held_data[b] = data;
   end
 
+  // registers start random in simulation, so the checks wait for the first reset
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // return select and beat serializer
   for (genvar p = 0; p < PIPES; p++) begin : g_pipe
     logic [BANKS-1:0]  from_bank;
@@ -143,7 +152,7 @@ module rtm_return
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         assert (!(start && second));
         assert ((from_bank & (from_bank - 1'b1)) == '0);
         assert (!(side_valid[p] && |from_bank));

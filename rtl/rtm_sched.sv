@@ -158,58 +158,69 @@ module rtm_sched
       end
     end
   end
-
   // waiter bubbles and side returns take the slots left free
-  logic [PIPES-1:0][SOURCES-1:0] candidate;
-  logic [PIPES-1:0][SOURCES-1:0] pick;
-  logic [PIPES-1:0][SOURCE_W-1:0] pick_index;
-  logic [PIPES-1:0]              pipe_two_free;
-  logic [PIPES-1:0]              pipe_one_free;
+  // the grants arrive late, so the pick is made for both outcomes of the other pipe's lookup
+  // (index 0 not granted, 1 granted) and a pipe granted a lookup picks nothing
+  logic [PIPES-1:0][1:0][SOURCES-1:0]  early_candidate;
+  logic [PIPES-1:0][1:0][SOURCES-1:0]  early_pick;
+  logic [PIPES-1:0][1:0][SOURCE_W-1:0] early_index;
 
   always_comb begin
     for (int p = 0; p < PIPES; p++) begin
-      pipe_two_free[p] = pipe_two_ok[p] && !s1_grant[p];
-      pipe_one_free[p] = pipe_one_ok[p] && !s1_grant[p];
       for (int b = 0; b < BANKS; b++) begin
-        candidate[p][b] = offer_valid[b] && offer_pipe[b] == 1'(p) && !fill_busy[b] && !lookup_any[b] && pipe_two_free[p];
+        early_candidate[p][0][b] = offer_valid[b] && offer_pipe[b] == 1'(p) && !fill_busy[b] && pipe_two_ok[p];
+        early_candidate[p][1][b] = early_candidate[p][0][b] && s1_bank[1 - p] != 2'(b);
       end
-      candidate[p][SIDE] = side_ask[p] && (side_ask_two[p] ? pipe_two_free[p] : pipe_one_free[p]);
+      early_candidate[p][0][SIDE] = side_ask[p] && (side_ask_two[p] ? pipe_two_ok[p] : pipe_one_ok[p]);
+      early_candidate[p][1][SIDE] = early_candidate[p][0][SIDE];
     end
   end
 
+  // round robin from source_first
   always_comb begin
     for (int p = 0; p < PIPES; p++) begin
-      pick[p] = '0;
-      pick_index[p] = '0;
-      for (int k = SOURCES - 1; k >= 0; k--) begin
-        int source;
-        source = int'(source_first[p]) + k;
-        if (source >= SOURCES) begin
-          source = source - SOURCES;
-        end
-        if (candidate[p][source]) begin
-          pick[p] = '0;
-          pick[p][source] = 1'b1;
-          pick_index[p] = SOURCE_W'(source);
+      for (int c = 0; c < 2; c++) begin
+        early_pick[p][c] = '0;
+        early_index[p][c] = '0;
+        for (int k = SOURCES - 1; k >= 0; k--) begin
+          int source;
+          source = int'(source_first[p]) + k;
+          if (source >= SOURCES) begin
+            source = source - SOURCES;
+          end
+          if (early_candidate[p][c][source]) begin
+            early_pick[p][c] = '0;
+            early_pick[p][c][source] = 1'b1;
+            early_index[p][c] = SOURCE_W'(source);
+          end
         end
       end
     end
   end
 
+  logic [PIPES-1:0][SOURCES-1:0] pick;
+
   always_comb begin
     for (int p = 0; p < PIPES; p++) begin
+      pick[p] = s1_grant[p] ? '0 : early_pick[p][s1_grant[1 - p]];
       side_grant[p] = pick[p][SIDE];
     end
   end
 
   // return beats taken from each pipe
-  logic [PIPES-1:0] take_two;
-  logic [PIPES-1:0] take_one;
+  logic [PIPES-1:0][1:0] early_two;
+  logic [PIPES-1:0][1:0] early_one;
+  logic [PIPES-1:0]      take_two;
+  logic [PIPES-1:0]      take_one;
 
   always_comb begin
     for (int p = 0; p < PIPES; p++) begin
-      take_two[p] = s1_grant[p] || (|pick[p][BANKS-1:0]) || (pick[p][SIDE] && side_ask_two[p]);
-      take_one[p] = pick[p][SIDE] && !side_ask_two[p];
+      for (int c = 0; c < 2; c++) begin
+        early_two[p][c] = (|early_pick[p][c][BANKS-1:0]) || (early_pick[p][c][SIDE] && side_ask_two[p]);
+        early_one[p][c] = early_pick[p][c][SIDE] && !side_ask_two[p];
+      end
+      take_two[p] = s1_grant[p] || early_two[p][s1_grant[1 - p]];
+      take_one[p] = !s1_grant[p] && early_one[p][s1_grant[1 - p]];
     end
   end
 
@@ -275,6 +286,31 @@ module rtm_sched
     end
   end
 
+  // next pipe credits and round-robin order, selected by the grants
+  logic [PIPES-1:0][PIPE_CREDIT_W-1:0]      credit_kept;
+  logic [PIPES-1:0][1:0][PIPE_CREDIT_W-1:0] early_credit;
+  logic [PIPES-1:0][PIPE_CREDIT_W-1:0]      credit_next;
+  logic [PIPES-1:0][1:0][SOURCE_W-1:0]      early_first;
+  logic [PIPES-1:0][SOURCE_W-1:0]           first_next;
+
+  always_comb begin
+    for (int p = 0; p < PIPES; p++) begin
+      credit_kept[p] = pipe_credit[p] + PIPE_CREDIT_W'(ret_credit_q[p]) + PIPE_CREDIT_W'({refund[p], 1'b0});
+      for (int c = 0; c < 2; c++) begin
+        early_credit[p][c] = credit_kept[p] - PIPE_CREDIT_W'({early_two[p][c], early_one[p][c]});
+        if (!(|early_pick[p][c])) begin
+          early_first[p][c] = source_first[p];
+        end else if (int'(early_index[p][c]) == SOURCES - 1) begin
+          early_first[p][c] = '0;
+        end else begin
+          early_first[p][c] = early_index[p][c] + 1'b1;
+        end
+      end
+      credit_next[p] = s1_grant[p] ? credit_kept[p] - PIPE_CREDIT_W'(2) : early_credit[p][s1_grant[1 - p]];
+      first_next[p] = s1_grant[p] ? source_first[p] : early_first[p][s1_grant[1 - p]];
+    end
+  end
+
   // pipe credits and return slots
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -284,8 +320,7 @@ module rtm_sched
       lookup_sent <= '0;
     end else begin
       for (int p = 0; p < PIPES; p++) begin
-        pipe_credit[p] <= pipe_credit[p] + PIPE_CREDIT_W'(ret_credit_q[p]) + PIPE_CREDIT_W'({refund[p], 1'b0})
-                          - PIPE_CREDIT_W'({take_two[p], take_one[p]});
+        pipe_credit[p] <= credit_next[p];
         lookup_sent[p] <= {lookup_sent[p][SPINE_STAGE-2:0], s1_grant[p]};
       end
       slot_busy <= take_two;
@@ -294,6 +329,16 @@ module rtm_sched
   end
 
   // bank credits and fill asks
+  logic [BANKS-1:0][ENTRY_CREDIT_W-1:0]  entry_kept;
+  logic [BANKS-1:0][WAITER_CREDIT_W-1:0] waiter_kept;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      entry_kept[b] = entry_credit[b] + ENTRY_CREDIT_W'(credit_entry[b]);
+      waiter_kept[b] = waiter_credit[b] + WAITER_CREDIT_W'(credit_waiter[b]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int b = 0; b < BANKS; b++) begin
@@ -304,8 +349,8 @@ module rtm_sched
       fill_second <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        entry_credit[b] <= entry_credit[b] + ENTRY_CREDIT_W'(credit_entry[b]) - ENTRY_CREDIT_W'(lookup_any[b]);
-        waiter_credit[b] <= waiter_credit[b] + WAITER_CREDIT_W'(credit_waiter[b]) - WAITER_CREDIT_W'(lookup_any[b]);
+        entry_credit[b] <= lookup_any[b] ? entry_kept[b] - 1'b1 : entry_kept[b];
+        waiter_credit[b] <= lookup_any[b] ? waiter_kept[b] - 1'b1 : waiter_kept[b];
         fill_pending[b] <= fill_pending[b] + ENTRY_CREDIT_W'(fill_ask_q[b]) - ENTRY_CREDIT_W'(fill_go[b]);
       end
       fill_second <= fill_go;
@@ -313,6 +358,24 @@ module rtm_sched
   end
 
   // waiter asks and their ages
+  logic [BANKS-1:0][PIPES-1:0][WAITER_CREDIT_W-1:0] waiter_added;
+  logic [BANKS-1:0][PIPES-1:0][AGE_W-1:0]           waiter_aged;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int p = 0; p < PIPES; p++) begin
+        waiter_added[b][p] = waiter_pending[b][p] + WAITER_CREDIT_W'(waiter_ask_q[b] && waiter_pipe_q[b] == 1'(p));
+        if (waiter_pending[b][p] == '0) begin
+          waiter_aged[b][p] = '0;
+        end else if (!waiter_late[b][p]) begin
+          waiter_aged[b][p] = waiter_age[b][p] + 1'b1;
+        end else begin
+          waiter_aged[b][p] = waiter_age[b][p];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       waiter_pending <= '0;
@@ -321,14 +384,8 @@ module rtm_sched
     end else begin
       for (int b = 0; b < BANKS; b++) begin
         for (int p = 0; p < PIPES; p++) begin
-          waiter_pending[b][p] <= waiter_pending[b][p]
-                                  + WAITER_CREDIT_W'(waiter_ask_q[b] && waiter_pipe_q[b] == 1'(p))
-                                  - WAITER_CREDIT_W'(pick[p][b]);
-          if (waiter_pending[b][p] == '0 || pick[p][b]) begin
-            waiter_age[b][p] <= '0;
-          end else if (!waiter_late[b][p]) begin
-            waiter_age[b][p] <= waiter_age[b][p] + 1'b1;
-          end
+          waiter_pending[b][p] <= pick[p][b] ? waiter_added[b][p] - 1'b1 : waiter_added[b][p];
+          waiter_age[b][p] <= pick[p][b] ? '0 : waiter_aged[b][p];
         end
         if (waiter_go[b]) begin
           waiter_turn[b] <= !pick[1][b];
@@ -349,16 +406,23 @@ module rtm_sched
         end else if (!side_age[p][AGE_W-1]) begin
           side_age[p] <= side_age[p] + 1'b1;
         end
-        if (|pick[p]) begin
-          source_first[p] <= (int'(pick_index[p]) == SOURCES - 1) ? '0 : pick_index[p] + 1'b1;
-        end
       end
+      source_first <= first_next;
     end
   end
 
   // credit bounds
+  // registers start random in simulation, so the checks wait for the first reset
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       for (int p = 0; p < PIPES; p++) begin
         assert (!(take_two[p] && !pipe_two_ok[p]));
         assert (!(take_one[p] && !pipe_one_ok[p]));

@@ -6,9 +6,10 @@ module rtm_xlate
   input  logic                          scan_en,
 
   // compare ports
-  input  logic [PIPES-1:0][PAGE_W-1:0]  lookup_page,
-  output logic [PIPES-1:0]              lookup_hit,
-  output logic [PIPES-1:0][FRAME_W-1:0] lookup_frame,
+  input  logic [PIPES-1:0][PAGE_W-1:0]         next_page,
+  output logic [PIPES-1:0][XLATE_ENTRIES-1:0]  next_match,
+  input  logic [PIPES-1:0][XLATE_ENTRIES-1:0]  lookup_match,
+  output logic [PIPES-1:0][FRAME_W-1:0]        lookup_frame,
 
   // fill and clear
   input  logic                          fill_valid,
@@ -69,14 +70,31 @@ module rtm_xlate
     assign entry_frame[i] = frame;
   end
 
-  // page compare
+  // page compare against the entries in force next cycle
+  // an entry written this cycle compares with its new page, and a clear or reset drops every match
+  logic [PIPES-1:0] fill_match;
+
   always_comb begin
     for (int p = 0; p < PIPES; p++) begin
-      lookup_hit[p] = 1'b0;
+      fill_match[p] = (fill_page == next_page[p]);
+      for (int i = 0; i < XLATE_ENTRIES; i++) begin
+        if (!rst_n || clear) begin
+          next_match[p][i] = 1'b0;
+        end else if (entry_write[i]) begin
+          next_match[p][i] = fill_match[p];
+        end else begin
+          next_match[p][i] = entry_valid[i] && (entry_page[i] == next_page[p]);
+        end
+      end
+    end
+  end
+
+  // frame select, one-hot from the registered match
+  always_comb begin
+    for (int p = 0; p < PIPES; p++) begin
       lookup_frame[p] = '0;
       for (int i = 0; i < XLATE_ENTRIES; i++) begin
-        if (entry_valid[i] && (entry_page[i] == lookup_page[p])) begin
-          lookup_hit[p] = 1'b1;
+        if (lookup_match[p][i]) begin
           lookup_frame[p] = lookup_frame[p] | entry_frame[i];
         end
       end

@@ -50,3 +50,43 @@ estimates.
      - not routed
      - 8,910 at 52.5%
      - rtm_bank_first_place.rst
+   * - 4
+     - rtm_bank
+     - placement
+     - +19.4
+     - 0
+     - -10.1
+     - 0.099
+     - not routed
+     - 8,911 at 52.5%
+     - rtm_bank_first_place.rst
+   * - 5
+     - rtm
+     - placement
+     - -173.1
+     - -87,909
+     - -8.6
+     - 0.099
+     - not routed
+     - 78,114 with the bank abstracts
+     - rtm_first_place.rst
+   * - 6
+     - rtm
+     - placement
+     - -101.1
+     - -35,442
+     - -8.5
+     - 0.099
+     - not routed
+     - 78,566 with the bank abstracts
+     - rtm_first_place.rst
+   * - 7
+     - rtm
+     - stopped in detailed placement (DPL-0033)
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - 
+     - rtm_first_place.rst

@@ -2,7 +2,7 @@ First placement of the bank
 ===========================
 
 The bank was taken through synthesis, floorplan, scan swap, power grid and timing-driven
-placement three times. The runs fixed the outline and the way that the scan enable is
+placement four times. The runs fixed the outline and the way that the scan enable is
 handled in the flow.
 
 Outline
@@ -37,7 +37,8 @@ repair and the reports. Its tree took 320 buffers.
 Worst paths
 -----------
 
-After run 3 the worst setup paths are functional.
+After run 3 the worst setup paths are functional. Run 4 only lifted the lowest signal layer
+from M1 to M2 and ended at +19.4 ps with the same path on top.
 
 .. list-table::
    :header-rows: 1

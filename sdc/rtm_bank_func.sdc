@@ -19,7 +19,7 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $inputs
 set_load 2 [all_outputs]
 
 # partition budgets
-# the spine gets 60% of the period ahead of a bank input and 60% behind a bank output
+# the spine gets 40% of the period ahead of a bank input and 60% behind a bank output
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max [expr {0.40 * 943}] $inputs

@@ -29,8 +29,8 @@ set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
 
 # pipe requests, returns and spill
-set_input_delay {*}$core -max 330 [get_ports {pipe* spill_*}]
-set_input_delay {*}$core -min 0 [get_ports {pipe* spill_*}]
+set_input_delay {*}$core -max 330 [get_ports {pipe* spill_*} -filter "direction == input"]
+set_input_delay {*}$core -min 0 [get_ports {pipe* spill_*} -filter "direction == input"]
 set_output_delay {*}$core -max 330 [get_ports {pipe* spill_*} -filter "direction == output"]
 set_output_delay {*}$core -min 0 [get_ports {pipe* spill_*} -filter "direction == output"]
 

@@ -32,3 +32,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties the scan outputs low"
+
+# first partition budgets: 40% of the period outside the bank for inputs, 60% for outputs
+[[timing.port]]
+name = "*"
+input_pct = [0, 40]
+output_pct = [0, 60]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 2
