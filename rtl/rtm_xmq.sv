@@ -22,7 +22,7 @@ module rtm_xmq
 
   // response taken in this cycle
   output logic                            resp_usable,
-  output logic [PAGE_W-1:0]               resp_page,
+  output logic [PAGE_W-1:0]               resp_next_page,
   output logic [FRAME_W-1:0]              resp_frame,
   output logic                            resp_fault,
   output logic [SLOT_W-1:0]               resp_slot,
@@ -58,6 +58,7 @@ module rtm_xmq
   input  logic [PIPES-1:0]                lane_free,
   output logic [PIPES-1:0]                reenter_pending,
   output logic [PIPES-1:0]                reenter_valid,
+  output logic [PIPES-1:0][PAGE_W-1:0]    reenter_page,
   input  logic [PIPES-1:0]                reenter_take,
 
   // faulted requests to the frozen-ray table
@@ -121,7 +122,6 @@ module rtm_xmq
   assign head_mark = outstanding_mark[head] || invalidate_now;
 
   assign resp_usable = response_valid && !head_mark;
-  assign resp_page = outstanding_page[head];
   assign resp_frame = response_frame;
   assign resp_fault = response_fault;
   assign resp_slot = response_slot;
@@ -131,6 +131,13 @@ module rtm_xmq
   assign fill_page = outstanding_page[head];
   assign fill_frame = response_frame;
   assign clear = invalidate_now;
+
+  // page of the response that can be taken next cycle
+  // a page loaded this cycle cannot be answered before the cycle after next, so no bypass
+  logic [1:0] head_next;
+
+  assign head_next = head + {1'b0, response_valid};
+  assign resp_next_page = outstanding_page[head_next];
 
   // queue entries
   logic [XMQ_ENTRIES-1:0][2:0]         state;
@@ -193,6 +200,8 @@ module rtm_xmq
   assign admit_fresh = (free_count >= 4'd2);
 
   // mmu request for the lowest unasked entry
+  // a request is loaded only into an empty request register, so mmu_req_ready, which arrives
+  // late from the north edge, reaches nothing but the valid flop
   logic [XMQ_ENTRIES-1:0] unasked;
   logic                   candidate_valid;
   logic [2:0]             candidate;
@@ -212,7 +221,7 @@ module rtm_xmq
   end
 
   assign candidate_page = line[candidate][LINE_W-1:LINE_W-PAGE_W];
-  assign load = candidate_valid && (outstanding_count != 3'd4) && (!mmu_req_valid || mmu_req_ready);
+  assign load = candidate_valid && (outstanding_count != 3'd4) && !mmu_req_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -318,9 +327,36 @@ module rtm_xmq
 
   assign move_valid = out_valid && !out_reenter;
 
+  // re-entry of each pipe from its lowest waiting entry, which is the read port's choice whenever
+  // reenter_valid is set. move_room comes late from the frozen-ray table, so it meets only the
+  // last term, and the page for the early translation compare does not wait for the read port.
+  logic [PIPES-1:0]       reenter_found;
+  logic [PIPES-1:0][2:0]  reenter_first;
+  logic [PIPES-1:0]       reenter_blocked;
+  logic [PIPES-1:0]       reenter_blocked_room;
+
   always_comb begin
     for (int p = 0; p < PIPES; p++) begin
-      reenter_valid[p] = out_valid && out_reenter && (out_pipe == p[0]);
+      reenter_found[p] = 1'b0;
+      reenter_first[p] = '0;
+      reenter_blocked[p] = 1'b0;
+      reenter_blocked_room[p] = 1'b0;
+      for (int i = 0; i < XMQ_ENTRIES; i++) begin
+        if (!reenter_found[p]) begin
+          if ((state[i] == REENTER) && (pipe[i] == p[0])) begin
+            reenter_found[p] = 1'b1;
+            reenter_first[p] = i[2:0];
+          end else begin
+            reenter_blocked[p] = reenter_blocked[p] || reentering[i]
+                                 || ((state[i] == FAULTED) && !resolving[i] && replay[i]);
+            reenter_blocked_room[p] = reenter_blocked_room[p]
+                                      || ((state[i] == FAULTED) && !resolving[i] && !replay[i]);
+          end
+        end
+      end
+      reenter_valid[p] = reenter_found[p] && lane_free[p] && !reenter_blocked[p]
+                         && !(move_room && reenter_blocked_room[p]);
+      reenter_page[p] = line[reenter_first[p]][LINE_W-1:LINE_W-PAGE_W];
     end
   end
 
