@@ -37,8 +37,8 @@ signoff_step() {
   [ $status -eq 0 ] && verdict "build/ci/$out.run.log"
 }
 
-step bank_function signoff_step bank_function signoff/rtm_bank.toml --only lock,design,bench,mutants
-step top_function signoff_step top_function signoff/rtm.toml --only lock,design,bench
+step bank_function signoff_step bank_function signoff/rtm_bank.toml --only lock,design,bench
+step top_function signoff_step top_function signoff/rtm.toml --only lock,design,bench,mutants
 step bank_place make bank-place
 step bank_early signoff_step bank_early signoff/rtm_bank.toml --early build/rtm_bank/placed.odb
 step bank_floorplan make bank-check
