@@ -418,10 +418,11 @@ request waits in the core until the first is done.
        reads are not counted
 
 The counters belong to the core and are cleared by ``rst_n``. They wrap at 2^32 and count
-only while ``CTRL.COUNT_EN`` is set, as synchronized into the core. A front event (translation
-miss, freeze, stack return) is counted two cycles after its cycle in stage 1 or in the
-frozen-ray table, and a bank event (hit, miss, parity error) three cycles after the lookup's
-stage 4. Waiter returns and fill bubbles are not counted.
+only while ``CTRL.COUNT_EN`` is set, as synchronized into the core. A front event is counted
+two cycles after it occurs. A translation miss and a refreeze occur in stage 1, a freeze from
+the translation miss queue in the cycle in which the request leaves the queue, and a stack
+return in the cycle of its grant. A bank event (hit, miss, parity error) is counted three
+cycles after the lookup's stage 4. Waiter returns and fill bubbles are not counted.
 
 Scan
 ----

@@ -428,9 +428,12 @@ Freezing
 A response with fault set freezes every request of its group. Faulted requests move from the
 queue to the frozen-ray table one a cycle, lowest queue entry first, each into the lowest free
 frozen-ray entry. The table has 32 entries of {pipe, ray, line, slot} with their state. Entry i
-owns words 2i and 2i + 1 of the spill SRAM. A faulted request that finds no free frozen-ray entry
-stays in the miss queue with its slot and is frozen when an entry frees. Every freeze, including
-a refreeze of a replay, is counted in ``FAULTS``.
+owns words 2i and 2i + 1 of the spill SRAM. A request taken from the queue in cycle t is written
+into its entry in cycle t + 1 and is frozen from cycle t + 2, which is when its notice can be
+asked and its time-out starts. The table reports room from a register. There is room in a cycle
+when an entry is free and is not being written in that cycle. A faulted request that is not a
+replay leaves the queue only while there is room, and otherwise stays in the queue with its slot
+until an entry frees. Every freeze, including a refreeze of a replay, is counted in ``FAULTS``.
 
 Each pipe has one side return asked at a time, and a stack return goes before a fault notice. The
 notice asked next is for the lowest frozen entry of that pipe whose notice has not been asked. The
@@ -453,38 +456,44 @@ in reset and until every bank has raised ``init_done``.
 Resolution and time-out
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``fault_resolve_valid`` with slot s marks every frozen entry with slot s as resolved. It also
-releases every faulted request with slot s still in the miss queue, and a fault response for slot
-s taken in the same cycle, whose requests are resolved as soon as the response is applied. A
-faulted request resolved before it was frozen re-enters stage 1 as an ordinary fetch, with no
-notice and no stack, and is not counted in ``REPLAYS``.
+``fault_resolve_valid`` with slot s marks every frozen entry with slot s as resolved, including
+an entry that is being written in that cycle. It also releases every faulted request with slot s
+still in the miss queue, and a fault response for slot s taken in the same cycle, whose requests
+are resolved as soon as the response is applied. A faulted request resolved before it was frozen
+re-enters stage 1 as an ordinary fetch, with no notice and no stack, and is not counted in
+``REPLAYS``.
 
 A frozen ray whose stack is in is also replayed after a time-out. A prescaler divides ``clk`` by
 2^e, where e is ``CTRL.TIMEOUT_EXP``, and each frozen entry counts two of its ticks from the cycle
 in which it is frozen. The ray is treated as resolved once both ticks have passed, which is
-between 2^e + 1 and 2^(e + 1) cycles after the freeze (65,537 to 131,072 at the reset value 16),
+between 2^e + 1 and 2^(e + 1) cycles after it is frozen (65,537 to 131,072 at the reset value 16),
 and its stack return follows once both beats of its stack are in. A change of e applies at once to rays already frozen.
 A needless replay only faults again.
 
 Stack return and replay
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Stack returns and replays go one ray at a time. The lowest frozen entry that has both beats in
-and is resolved or timed out asks for a two-beat stack return on its pipe. The grant in cycle g
+Stack returns and replays go one ray at a time. A frozen entry is ready once both beats of its
+stack are in and it is resolved or timed out. The choice among ready entries is registered. An
+entry therefore asks for a two-beat stack return on its pipe from the cycle after it becomes
+ready, and the lowest entry that was ready in the previous cycle is chosen. The grant in cycle g
 is counted in ``REPLAYS``. The stack leaves the frozen-ray table in cycle g + 6, in the slot of a
 bank's spine register, and reaches the port in cycles g + 7 and g + 8.
 
 From cycle g + 1 the replay of the saved fetch is offered to the lane of its pipe, which takes it
 when empty and no re-entry waits. The replay's grant is therefore in cycle g + 2 or later, and the
 node of a replayed fetch always follows its stack. The next stack return starts once the replay
-has been granted to a bank, has taken a queue entry or has been frozen again.
+has been granted to a bank, has taken a queue entry or has faulted again in stage 1.
 
-A replay keeps its frozen-ray entry until it is granted to a bank, which frees the entry. A replay
-that misses in the translation cache takes a queue entry under the admission rule above, or
+A replay keeps its frozen-ray entry until it is granted to a bank. An entry whose replay is
+granted to a bank in cycle r is free from cycle r + 2, and a freeze can take it from then. A
+replay that misses in the translation cache takes a queue entry under the admission rule above, or
 leaves stage 1 and is offered again. In the queue it waits and re-enters like any miss. A replay
 that faults again, from its MMU response or directly in stage 1 under the same-cycle rule, is
 frozen again in its own entry with the new slot, its stack marked absent and a new fault notice.
-A replay therefore never needs a second frozen-ray entry.
+A replay that faults directly in stage 1 in cycle t is written in cycle t + 1 and is frozen from
+cycle t + 2, as a request taken from the queue is. A replay therefore never needs a second
+frozen-ray entry.
 
 Control
 -------

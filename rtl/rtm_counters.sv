@@ -10,7 +10,7 @@ module rtm_counters
   input  logic [BANKS-1:0]      bank_miss,
   input  logic [BANKS-1:0][1:0] bank_parity,
 
-  // front events, each a count of 0 to 2
+  // front events, each a count of 0 to 3
   input  logic [1:0]            xlate_miss,
   input  logic [1:0]            fault,
   input  logic [1:0]            replay,

@@ -85,13 +85,19 @@ module rtm_freeze
   // time-out prescaler
   logic [31:0] prescaler;
   logic [31:0] prescaler_mask;
+  logic        prescaler_carry;
   logic        tick;
 
+  // the upper half counts the cycle after the lower half wraps, which halves the carry chain;
+  // for time-outs above 2^16 the ticks keep their period, but the first comes 2^16 cycles early
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prescaler <= '0;
+      prescaler_carry <= 1'b0;
     end else begin
-      prescaler <= prescaler + 32'd1;
+      prescaler[15:0] <= prescaler[15:0] + 16'd1;
+      prescaler[31:16] <= prescaler[31:16] + {15'd0, prescaler_carry};
+      prescaler_carry <= (prescaler[15:0] == 16'hffff);
     end
   end
 
@@ -103,30 +109,148 @@ module rtm_freeze
 
   assign tick = ((prescaler & prescaler_mask) == '0);
 
+  // lowest set bit, in groups of eight to keep the or chains short
+  localparam int GROUPS = ENTRIES / 8;
+
+  function automatic logic [ENTRIES-1:0] lowest(input logic [ENTRIES-1:0] bits);
+    logic [GROUPS-1:0]  group_any;
+    logic [7:0]         group_bits;
+    logic [ENTRIES-1:0] first;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_any[g] = |bits[g*8 +: 8];
+    end
+    for (int i = 0; i < ENTRIES; i++) begin
+      group_bits = bits[(i / 8) * 8 +: 8];
+      first[i] = bits[i] && !(|(group_bits & ((8'd1 << (i % 8)) - 8'd1)))
+                 && !(|(group_any & ((GROUPS'(1) << (i / 8)) - 1'b1)));
+    end
+    return first;
+  endfunction
+
   // entry selections, lowest index first
-  logic [ENTRIES-1:0]             free_entries;
-  logic [ENTRIES-1:0]             free_first;
-  logic [ENTRIES-1:0]             return_entries;
-  logic [ENTRIES-1:0]             return_first;
-  logic [PIPES-1:0][ENTRIES-1:0]  notice_entries;
-  logic [PIPES-1:0][ENTRIES-1:0]  notice_first;
+  logic [ENTRIES-1:0] free_entries;
+  logic [ENTRIES-1:0] return_entries;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       free_entries[i] = (state[i] == FREE);
       return_entries[i] = (state[i] == FROZEN) && (beats[i] == 2'd2) && (resolved[i] || (timer[i] == 2'd2));
-      for (int p = 0; p < PIPES; p++) begin
-        notice_entries[p][i] = (state[i] == FROZEN) && !noticed[i] && (pipe[i] == p[0]);
-      end
-    end
-    free_first = free_entries & (~free_entries + 1'b1);
-    return_first = return_entries & (~return_entries + 1'b1);
-    for (int p = 0; p < PIPES; p++) begin
-      notice_first[p] = notice_entries[p] & (~notice_entries[p] + 1'b1);
     end
   end
 
-  assign move_room = |free_entries;
+  // moves and lane events arrive late in the cycle, so they are held for a cycle and written into
+  // the entries from registers
+  logic                   moved_new;
+  logic                   moved_back;
+  logic [ENTRIES-1:0]     next_free;
+  logic [ENTRIES-1:0]     moved_entry;
+  logic [4:0]             moved_index;
+  logic                   moved_pipe;
+  logic [RAY_W-1:0]       moved_ray;
+  logic [LINE_W-1:0]      moved_line;
+  logic [SLOT_W-1:0]      moved_slot;
+  logic                   moved_resolved;
+  logic [PIPES-1:0]       lane_refrozen;
+  logic [PIPES-1:0]       lane_released;
+  logic [PIPES-1:0][4:0]  lane_index;
+  logic [SLOT_W-1:0]      refreeze_slot;
+  logic                   refreeze_resolved;
+  logic                   lane_resolved;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      moved_new <= 1'b0;
+      moved_back <= 1'b0;
+      lane_refrozen <= '0;
+      lane_released <= '0;
+    end else begin
+      moved_new <= move_valid && !move_replay;
+      moved_back <= move_valid && move_replay;
+      lane_refrozen <= refreeze;
+      lane_released <= lane_granted & lane_replay;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    moved_entry <= next_free;
+    moved_index <= move_frozen;
+    moved_pipe <= move_pipe;
+    moved_ray <= move_ray;
+    moved_line <= move_line;
+    moved_slot <= move_slot;
+    lane_index <= lane_frozen;
+    refreeze_slot <= resp_slot;
+    refreeze_resolved <= resp_resolved;
+  end
+
+  // a resolution in the cycle between the move and the write still counts
+  assign moved_resolved = resolve_valid && (resolve_slot == moved_slot);
+  assign lane_resolved = refreeze_resolved || (resolve_valid && (resolve_slot == refreeze_slot));
+
+  // entries they change
+  logic [ENTRIES-1:0] freezing_new;
+  logic [ENTRIES-1:0] freezing_back;
+  logic [ENTRIES-1:0] freezing_lane;
+  logic [ENTRIES-1:0] releasing;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      freezing_new[i] = moved_new && moved_entry[i];
+      freezing_back[i] = moved_back && (moved_index == 5'(i));
+      releasing[i] = 1'b0;
+      freezing_lane[i] = 1'b0;
+      for (int p = 0; p < PIPES; p++) begin
+        releasing[i] = releasing[i] || (lane_released[p] && (lane_index[p] == 5'(i)));
+        freezing_lane[i] = freezing_lane[i] || (lane_refrozen[p] && (lane_index[p] == 5'(i)));
+      end
+    end
+  end
+
+  // next free entry
+  logic [ENTRIES-1:0] available;
+  logic [ENTRIES-1:0] available_after;
+  logic [ENTRIES-1:0] first_free;
+  logic [ENTRIES-1:0] second_free;
+  logic               room;
+
+  // both candidates are registered because the move is known only late in the cycle, and
+  // moved_new picks one of them in the next
+  assign next_free = moved_new ? second_free : first_free;
+  assign available = (free_entries & ~freezing_new) | releasing;
+  assign available_after = available & ~next_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_free <= '0;
+      second_free <= '0;
+      room <= 1'b0;
+    end else begin
+      first_free <= lowest(available);
+      second_free <= lowest(available_after);
+      room <= (move_valid && !move_replay) ? (|available_after) : (|available);
+    end
+  end
+
+  assign move_room = room;
+
+  // allocation checks
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (!(move_valid && !move_replay && !move_room));
+      for (int i = 0; i < ENTRIES; i++) begin
+        assert (!(freezing_new[i] && (state[i] != FREE)));
+        assert (!((freezing_back[i] || freezing_lane[i] || releasing[i]) && (state[i] != REPLAY)));
+      end
+    end
+  end
 
   // spill beat register
   logic               beat_valid;
@@ -168,21 +292,22 @@ module rtm_freeze
 
   // a beat goes to the entry waiting for that ray's stack, beat 0 first
   logic [ENTRIES-1:0] beat_match;
+  logic [ENTRIES-1:0] beat_next;
   logic [4:0]         beat_index;
   logic               beat_in_order;
   logic               beat_write;
 
   always_comb begin
     beat_index = '0;
-    beat_in_order = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
       beat_match[i] = (state[i] == FROZEN) && noticed[i] && (beats[i] != 2'd2)
                       && (pipe[i] == beat_pipe) && (ray[i] == beat_ray);
+      beat_next[i] = beat_match[i] && (beat_last == beats[i][0]);
       if (beat_match[i]) begin
         beat_index = beat_index | i[4:0];
-        beat_in_order = beat_in_order || (beat_last == beats[i][0]);
       end
     end
+    beat_in_order = |beat_next;
   end
 
   assign beat_write = beat_valid && beat_in_order;
@@ -211,13 +336,28 @@ module rtm_freeze
   logic [RAY_W-1:0]   return_ray;
   logic [LINE_W-1:0]  return_line;
 
+  // the choice is registered, so a ray asks for its stack return a cycle after it is ready. A
+  // ready ray stays ready until it starts, and the next start is at least four cycles later.
+  logic [ENTRIES-1:0] return_next;
+  logic               return_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_next <= '0;
+      return_ready <= 1'b0;
+    end else begin
+      return_next <= lowest(return_entries);
+      return_ready <= |return_entries;
+    end
+  end
+
   always_comb begin
     return_index = '0;
     return_pipe = 1'b0;
     return_ray = '0;
     return_line = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if (return_first[i]) begin
+      if (return_next[i]) begin
         return_index = return_index | i[4:0];
         return_pipe = return_pipe | pipe[i];
         return_ray = return_ray | ray[i];
@@ -226,7 +366,7 @@ module rtm_freeze
     end
   end
 
-  assign return_start = (phase == IDLE) && (|return_entries);
+  assign return_start = (phase == IDLE) && return_ready;
 
   logic [PIPES-1:0] ask_load;
   logic [PIPES-1:0] ask_stack;
@@ -363,19 +503,51 @@ module rtm_freeze
   end
 
   // one ask a pipe, held until granted, stack returns first
-  logic [PIPES-1:0][RAY_W-1:0] notice_ray;
-  logic [PIPES-1:0][RAY_W-1:0] ask_ray;
+  logic [PIPES-1:0][ENTRIES-1:0]  notice_next;
+  logic [PIPES-1:0]               notice_ready;
+  logic [PIPES-1:0][RAY_W-1:0]    notice_ray;
+  logic [PIPES-1:0][RAY_W-1:0]    ask_ray;
 
   always_comb begin
     for (int p = 0; p < PIPES; p++) begin
       notice_ray[p] = '0;
       for (int i = 0; i < ENTRIES; i++) begin
-        if (notice_first[p][i]) begin
+        if (notice_next[p][i]) begin
           notice_ray[p] = notice_ray[p] | ray[i];
         end
       end
       ask_stack[p] = (phase == HELD) && (stack_pipe == p[0]);
-      ask_load[p] = !side_ask[p] && (ask_stack[p] || (|notice_entries[p]));
+      ask_load[p] = !side_ask[p] && (ask_stack[p] || notice_ready[p]);
+    end
+  end
+
+  // the next notice is chosen from the entries as they will stand in the next cycle, which are
+  // the frozen ones not yet asked for and those being frozen now, less the one asked for now
+  logic [PIPES-1:0]               noticing;
+  logic [PIPES-1:0][ENTRIES-1:0]  notice_entries;
+  logic [PIPES-1:0][ENTRIES-1:0]  notice_others;
+
+  always_comb begin
+    for (int p = 0; p < PIPES; p++) begin
+      noticing[p] = ask_load[p] && !ask_stack[p];
+      for (int i = 0; i < ENTRIES; i++) begin
+        notice_entries[p][i] = ((state[i] == FROZEN) && !noticed[i] && (pipe[i] == p[0]))
+                               || (freezing_new[i] && (moved_pipe == p[0]))
+                               || ((freezing_back[i] || freezing_lane[i]) && (pipe[i] == p[0]));
+      end
+      notice_others[p] = notice_entries[p] & ~notice_next[p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      notice_next <= '0;
+      notice_ready <= '0;
+    end else begin
+      for (int p = 0; p < PIPES; p++) begin
+        notice_next[p] <= noticing[p] ? lowest(notice_others[p]) : lowest(notice_entries[p]);
+        notice_ready[p] <= noticing[p] ? (|notice_others[p]) : (|notice_entries[p]);
+      end
     end
   end
 
@@ -436,24 +608,12 @@ module rtm_freeze
   logic [ENTRIES-1:0] entry_clk;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-    logic allocate;
-    logic move_back;
-    logic lane_refreeze;
-    logic [PIPES-1:0] lane_here;
     logic noticed_now;
 
-    assign allocate = move_valid && !move_replay && free_first[i];
-    assign move_back = move_valid && move_replay && (move_frozen == 5'(i));
-
     always_comb begin
-      lane_refreeze = 1'b0;
       noticed_now = 1'b0;
       for (int p = 0; p < PIPES; p++) begin
-        lane_here[p] = lane_replay[p] && (lane_frozen[p] == 5'(i));
-        if (lane_frozen[p] == 5'(i)) begin
-          lane_refreeze = lane_refreeze || refreeze[p];
-        end
-        noticed_now = noticed_now || (ask_load[p] && !ask_stack[p] && notice_first[p][i]);
+        noticed_now = noticed_now || (noticing[p] && notice_next[p][i]);
       end
     end
 
@@ -463,10 +623,10 @@ module rtm_freeze
       end else begin
         case (state[i])
           FREE: begin
-            if (allocate) begin
+            if (freezing_new[i]) begin
               state[i] <= FROZEN;
-              slot[i] <= move_slot;
-              resolved[i] <= 1'b0;
+              slot[i] <= moved_slot;
+              resolved[i] <= moved_resolved;
               noticed[i] <= 1'b0;
               beats[i] <= '0;
               timer[i] <= '0;
@@ -482,10 +642,10 @@ module rtm_freeze
             if (noticed_now) begin
               noticed[i] <= 1'b1;
             end
-            if (beat_write && beat_match[i]) begin
+            if (beat_valid && beat_next[i]) begin
               beats[i] <= beats[i] + 2'd1;
             end
-            if (return_start && return_first[i]) begin
+            if (return_start && return_next[i]) begin
               state[i] <= RETURN;
             end
           end
@@ -495,10 +655,10 @@ module rtm_freeze
             end
           end
           default: begin
-            if (lane_refreeze || move_back) begin
+            if (freezing_back[i] || freezing_lane[i]) begin
               state[i] <= FROZEN;
-              slot[i] <= lane_refreeze ? resp_slot : move_slot;
-              resolved[i] <= lane_refreeze && resp_resolved;
+              slot[i] <= freezing_lane[i] ? refreeze_slot : moved_slot;
+              resolved[i] <= freezing_lane[i] ? lane_resolved : moved_resolved;
               noticed[i] <= 1'b0;
               beats[i] <= '0;
               timer[i] <= '0;
@@ -506,7 +666,7 @@ module rtm_freeze
           end
         endcase
 
-        if (|(lane_here & lane_granted)) begin
+        if (releasing[i]) begin
           state[i] <= FREE;
         end
       end
@@ -518,15 +678,15 @@ module rtm_freeze
 
     rtm_clock_gate u_gate (
       .clk        (clk),
-      .enable     (allocate),
+      .enable     (freezing_new[i]),
       .test_enable(scan_en),
       .gated_clk  (entry_clk[i])
     );
 
     always_ff @(posedge entry_clk[i]) begin
-      entry_pipe <= move_pipe;
-      entry_ray <= move_ray;
-      entry_line <= move_line;
+      entry_pipe <= moved_pipe;
+      entry_ray <= moved_ray;
+      entry_line <= moved_line;
     end
 
     assign pipe[i] = entry_pipe;
