@@ -38,3 +38,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties the scan outputs low"
+
+# scan ports, which the specification gives no budget: shift data at the pipe ports' budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+# shift mode keeps the functional budgets of every port
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+# every port is driven by a plain buffer and loads a short wire to the neighbouring unit
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4

@@ -33,6 +33,8 @@ package rtm_ref_pkg;
   longint unsigned cycle = 0;
   int unsigned errors = 0;
   int timeout_exponent = -1;
+  longint unsigned timeout_slack = 48;
+  bit timeout_early_check = 1'b1;
   bit trace = 1'b0;
   int unsigned max_errors = 20;
   logic [31:0] image_salt = 32'h5a17_c0de;

@@ -1059,6 +1059,300 @@ module rtm_tb;
     reg_write(CTRL, CTRL_RESET);
   endtask
 
+  // one fault on each pipe, every counter exact
+  task automatic fault_count_case();
+    counters_t opening;
+    counters_t closing;
+    longint unsigned requests;
+    logic [32:0] page;
+    int ray;
+
+    for (int p = 0; p < 2; p++) begin
+      read_counters(opening);
+      requests = mmu_requests;
+      page = missing_page();
+      fetch(1'(p), {page, 10'($urandom)}, ray);
+      wait_ray(1'(p), ray);
+      wait_cycles(10);
+      read_counters(closing);
+
+      // the replay misses again, because a fault response fills no translation entry
+      expect_count("one fault: XLATE_MISSES", closing.xlate - opening.xlate, 2, 2);
+      expect_count("one fault: FAULTS", closing.faults - opening.faults, 1, 1);
+      expect_count("one fault: REPLAYS", closing.replays - opening.replays, 1, 1);
+      expect_count("one fault: lookups", (closing.hits + closing.misses) - (opening.hits + opening.misses), 1, 1);
+      expect_count("one fault: mmu requests", mmu_requests - requests, 2, 2);
+    end
+  endtask
+
+  // full translation cache, hit from both pipes
+  task automatic full_cache_case();
+    logic [32:0] page [XLATE_ENTRIES];
+    counters_t opening;
+    counters_t closing;
+    longint unsigned requests;
+    int latency;
+
+    foreach (page[i]) begin
+      page[i] = mapped_page();
+      fetch_wait(1'(i), {page[i], 10'($urandom)}, latency);
+    end
+    read_counters(opening);
+    requests = mmu_requests;
+    for (int p = 0; p < 2; p++) begin
+      foreach (page[i]) begin
+        fetch_wait(1'(p), {page[i], 10'($urandom)}, latency);
+      end
+    end
+    read_counters(closing);
+    expect_count("full cache: mmu requests", mmu_requests - requests, 0, 0);
+    expect_count("full cache: XLATE_MISSES", closing.xlate - opening.xlate, 0, 0);
+    expect_count("full cache: lookups", (closing.hits + closing.misses) - (opening.hits + opening.misses), 2 * XLATE_ENTRIES, 2 * XLATE_ENTRIES);
+  endtask
+
+  // waiter returns from every bank in turn
+  task automatic waiter_flood_case();
+    logic [32:0] page;
+    logic [32:0] missing;
+    longint unsigned requests;
+    int fault_ray;
+    int ray;
+    int waited;
+    int last_bank;
+    int turns;
+
+    page = mapped_page();
+    missing = missing_page();
+    fetch_wait(1'b1, {page, 10'h3ff}, ray);
+    u_mmu.hold = 1'b1;
+    fetch(1'b0, {missing, 10'($urandom)}, fault_ray);
+    wait (u_mmu.outstanding.size() != 0);
+
+    // a merge needs an entry credit too, so the last line of each bank has one ray and the others two
+    u_l1.hold = 1'b1;
+    requests = l1_requests;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < FILL_DEPTH; i++) begin
+        fetch(1'b0, make_line(page, b, 10 * i + b + 3, 1'b0), ray);
+        if (i < FILL_DEPTH - 1) begin
+          fetch(1'b0, make_line(page, b, 10 * i + b + 3, 1'b0), ray);
+        end
+      end
+    end
+    waited = 0;
+    while ((u_pipe0.queue.size() != 0 || l1_requests != requests + BANKS * FILL_DEPTH) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    expect_count("waiter flood: l1 requests", l1_requests - requests, BANKS * FILL_DEPTH, BANKS * FILL_DEPTH);
+    wait_cycles(20);
+
+    // the pipe withholds credit until every fill is in, so that every bank has waiters ready
+    u_pipe0.drain_percent = 0;
+    u_l1.hold = 1'b0;
+    wait_cycles(300);
+    u_pipe0.drain_percent = 100;
+    u_mmu.hold = 1'b0;
+
+    // no bank returns twice in a row while every bank still has waiters
+    last_bank = -1;
+    turns = 0;
+    while (!u_pipe0.idle() && turns < 200) begin
+      @(posedge clk);
+      if (pipe0_ret_valid && !pipe0_ret_last && pipe0_ret_kind == RET_NODE) begin
+        int bank;
+        int waiting [BANKS];
+        bank = ray_line[0][pipe0_ret_ray][1:0];
+        waiting = '{default: 0};
+        for (int r = 0; r < RAYS; r++) begin
+          if (ray_state[0][r] == RAY_FETCH && ray_line[0][r][42:10] == page) begin
+            waiting[ray_line[0][r][1:0]]++;
+          end
+        end
+        if (bank == last_bank && waiting[0] > 0 && waiting[1] > 0 && waiting[2] > 0 && waiting[3] > 0) begin
+          fail($sformatf("waiter flood: bank %0d returns twice in a row while every bank has waiters (%0d %0d %0d %0d)",
+                         bank, waiting[0], waiting[1], waiting[2], waiting[3]));
+        end
+        last_bank = bank;
+        turns++;
+      end
+    end
+    drain("waiter flood");
+    expect_count("waiter flood: notice cycles after the fault response", ray_notice[0][fault_ray] - u_mmu.response_cycle[missing], 1, 40);
+    $display("waiter flood: %0d waiter returns in turn, notice %0d cycles after the fault response",
+             turns, ray_notice[0][fault_ray] - u_mmu.response_cycle[missing]);
+  endtask
+
+  // fault taken by a re-entry after a marked response
+  task automatic marked_refault_case(int gap);
+    logic [32:0] page;
+    int ray_a;
+    int ray_b;
+    bit done;
+
+    page = missing_page();
+    u_mmu.slot_offset = 7 + gap;
+    u_mmu.hold = 1'b1;
+    fetch(1'b0, {page, 10'($urandom)}, ray_a);
+    wait (u_mmu.outstanding.size() == 1);
+    reg_write(INVALIDATE, 32'h1);
+    wait_invalidate_done(400, done);
+    fetch(1'b1, {page, 10'($urandom)}, ray_b);
+    wait (u_mmu.outstanding.size() == 2);
+
+    u_mmu.force_cycle = cycle + 2;
+    u_mmu.hold = 1'b0;
+    wait (mmu_resp_valid === 1'b1);
+    u_mmu.hold = 1'b1;
+    wait_cycles(gap);
+    u_mmu.force_cycle = cycle + 1;
+    u_mmu.hold = 1'b0;
+    drain("marked refault", 4000);
+    u_mmu.slot_offset = 0;
+  endtask
+
+  // stacks held past the time-out
+  task automatic check_overdue(int exponent);
+    longint unsigned limit;
+    limit = (64'd1 << (exponent + 1)) + timeout_slack;
+    for (int p = 0; p < 2; p++) begin
+      for (int r = 0; r < RAYS; r++) begin
+        if (ray_state[p][r] == RAY_FROZEN && ray_stack_sent[p][r] && cycle > ray_stack_in[p][r] + limit) begin
+          fail($sformatf("pipe %0d ray %0d: stack in for %0d cycles without a time-out replay", p, r, cycle - ray_stack_in[p][r]));
+          ray_stack_in[p][r] = cycle;
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_notices(longint unsigned count, string phase);
+    int waited;
+    waited = 0;
+    while (notices < count && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (notices < count) begin
+      fail($sformatf("%s: %0d fault notices, expected %0d", phase, notices, count));
+    end
+  endtask
+
+  // time-outs over the whole frozen-ray table
+  task automatic frozen_table_case();
+    localparam int EXPONENT = 8;
+    logic [32:0] held [6];
+    logic [32:0] late;
+    int ray;
+    int late_ray;
+    int waiting_ray;
+    longint unsigned start;
+    longint unsigned freed;
+    longint unsigned first_notice;
+    longint unsigned first_back;
+
+    reg_write(CTRL, CTRL_RESET & ~32'h1f00 | (32'(EXPONENT) << 8));
+    wait_cycles(20);
+    timeout_exponent = EXPONENT;
+
+    // stack returns go one ray at a time and notices wait behind them, so the late bound widens
+    // and the early bound is checked only for the ray that waits for entry 30
+    timeout_slack = 32 * 16;
+    timeout_early_check = 1'b0;
+    u_mmu.resolve_hold = 1'b1;
+    foreach (held[i]) begin
+      held[i] = missing_page();
+    end
+
+    // entries 0 to 29, then 30 and 31 in turn
+    start = notices;
+    for (int i = 0; i < 30; i++) begin
+      fetch(1'b0, {held[i % 6], 10'($urandom)}, ray);
+    end
+    wait_notices(start + 30, "frozen table");
+    late = missing_page();
+    fetch(1'b0, {late, 10'($urandom)}, late_ray);
+    wait_notices(start + 31, "frozen table");
+
+    // mapped without a resolution, so that only its time-out replays it and frees entry 30
+    resolve_page(late);
+    fetch(1'b0, {held[0], 10'($urandom)}, ray);
+    wait_notices(start + 32, "frozen table");
+    fetch(1'b1, {held[1], 10'($urandom)}, waiting_ray);
+
+    // time-out replays of the full table
+    start = cycle;
+    first_notice = 0;
+    first_back = 0;
+    while (cycle < start + 6 * (64'd1 << EXPONENT) && first_back == 0) begin
+      @(posedge clk);
+      if (first_notice == 0 && ray_state[1][waiting_ray] == RAY_FROZEN) begin
+        first_notice = cycle;
+      end
+      if (ray_stack_back[1][waiting_ray] > start) begin
+        first_back = ray_stack_back[1][waiting_ray];
+      end
+      if (cycle % 64 == 0) begin
+        check_overdue(EXPONENT);
+      end
+    end
+
+    // the waiting ray is frozen only once the late page's replay has been granted, which is
+    // at the earliest 5 cycles before its stack return reaches the port
+    freed = ray_stack_back[0][late_ray];
+    if (ray_state[0][late_ray] == RAY_FROZEN || freed < start) begin
+      fail("frozen table: the ray of the page mapped during its freeze was not replayed by its time-out");
+    end else if (first_back == 0) begin
+      fail("frozen table: the ray that waited for a free entry was never replayed");
+    end else if (first_back < freed + (64'd1 << EXPONENT)) begin
+      fail($sformatf("frozen table: the waiting ray's stack returned %0d cycles after entry 30 was replayed, before its time-out",
+                     first_back - freed));
+    end
+    $display("frozen table: entry 30 replayed at cycle %0d, the waiting ray's notice %0d and stack return %0d cycles later",
+             freed, longint'(first_notice) - longint'(freed), longint'(first_back) - longint'(freed));
+
+    timeout_exponent = -1;
+    timeout_slack = 48;
+    timeout_early_check = 1'b1;
+    u_mmu.resolve_hold = 1'b0;
+    drain("frozen table");
+    reg_write(CTRL, CTRL_RESET);
+  endtask
+
+  // side returns under full-rate hits
+  task automatic side_return_case(bit pipe);
+    logic [42:0] warm [$];
+    logic [32:0] page;
+    longint unsigned ready;
+    int ray;
+
+    page = mapped_page();
+    for (int i = 0; i < 16; i++) begin
+      warm.push_back(make_line(page, i % BANKS, 40 + i, 1'b0));
+    end
+    fetch_each(warm);
+    set_pipe_knobs(100, 0);
+    page = missing_page();
+    traffic_stop = 1'b0;
+    fork
+      traffic(pipe, warm, 4);
+      begin
+        wait_cycles(100);
+        fetch(pipe, {page, 10'($urandom)}, ray);
+        wait_ray(pipe, ray);
+        wait_cycles(100);
+        traffic_stop = 1'b1;
+      end
+    join
+    drain("side return");
+    if (!u_mmu.response_cycle.exists(page)) begin
+      fail("side return: no mmu response for the faulting page");
+    end else begin
+      expect_count("side return: notice cycles after the fault response", ray_notice[pipe][ray] - u_mmu.response_cycle[page], 1, 40);
+      ready = ray_stack_in[pipe][ray] > pages[page].since ? ray_stack_in[pipe][ray] : pages[page].since;
+      expect_count("side return: stack return cycles after the spill and resolution", ray_stack_back[pipe][ray] - ready, 1, 40);
+    end
+  endtask
+
   task automatic test_faults();
     logic [32:0] missing [8];
     logic [42:0] warm [$];
@@ -1102,7 +1396,19 @@ module rtm_tb;
     invalidate_case();
     timeout_case();
     check_counters("faults end");
+
+    fault_count_case();
+    full_cache_case();
+    side_return_case(1'b0);
+    side_return_case(1'b1);
+    waiter_flood_case();
+    for (int gap = 0; gap < 8; gap++) begin
+      marked_refault_case(gap);
+    end
+    frozen_table_case();
+    check_counters("faults directed");
     $display("checked: r3 twice, 40 faulting rays, r6 x4, r5 at offsets -5 to 5 with and without fault, invalidate with a response outstanding, time-out replays");
+    $display("checked: exact counts of one fault on each pipe, a full translation cache hit from both pipes, side returns under full-rate hits and among waiters of every bank, a fault taken by a re-entry after a marked response at gaps 0 to 7, time-outs over the whole frozen-ray table");
   endtask
 
   // registers

@@ -48,6 +48,7 @@ module rtm_tb_mmu (
   bit in_reset_last = 1'b0;
   bit resolve_hold = 1'b0;
   bit resolve_with_response = 1'b0;
+  int unsigned slot_offset = 0;
   longint unsigned force_cycle = 0;
   int unsigned epoch = 0;
   bit invalidating = 1'b0;
@@ -74,7 +75,9 @@ module rtm_tb_mmu (
     if (slot_of_page.exists(page)) begin
       return slot_of_page[page];
     end
-    foreach (slots[s]) begin
+    for (int k = 0; k < 32; k++) begin
+      int s;
+      s = (k + slot_offset) % 32;
       if (!slots[s].busy) begin
         slots[s].busy = 1'b1;
         slots[s].page = page;

@@ -132,7 +132,7 @@ module rtm_tb_pipe #(
         longint unsigned stack_in;
         frozen = ray_notice[PIPE][ray];
         stack_in = ray_stack_in[PIPE][ray] > frozen ? ray_stack_in[PIPE][ray] : frozen;
-        if (cycle + 16 < frozen + (64'd1 << timeout_exponent) || cycle > stack_in + (64'd1 << (timeout_exponent + 1)) + 48) begin
+        if ((timeout_early_check && cycle + 16 < frozen + (64'd1 << timeout_exponent)) || cycle > stack_in + (64'd1 << (timeout_exponent + 1)) + timeout_slack) begin
           fail($sformatf("%s: stack back %0d cycles after the notice and %0d after the spill, outside the time-out",
                          name(ray), cycle - frozen, cycle - stack_in));
         end
