@@ -5,6 +5,7 @@ WRAPPERS := rtl/rtm_pkg.sv rtl/rtm_sram_tag.sv rtl/rtm_sram_data.sv rtl/rtm_sram
   rtl/rtm_clock_gate.sv rtl/rtm_sync.sv rtl/rtm_reset_sync.sv
 BANK_RTL := $(WRAPPERS) $(sort $(wildcard rtl/rtm_bank*.sv))
 TOP_RTL := $(WRAPPERS) $(filter-out $(WRAPPERS) rtl/rtm_bank%,$(sort $(wildcard rtl/rtm*.sv)))
+BANK_VIEWS := $(BANK_DIR)/views/rtm_bank.lef $(foreach corner,SS TT FF,$(BANK_DIR)/views/rtm_bank_$(corner).lib)
 
 .PHONY: bank-synth bank-floorplan bank-scan bank-pdn bank-place bank-abstract bank-check check-floorplan-test
 .PHONY: top-synth top-floorplan top-scan top-pdn top-place top-check
@@ -14,7 +15,7 @@ bank-floorplan: $(BANK_DIR)/floorplan.odb
 bank-scan: $(BANK_DIR)/scan.odb
 bank-pdn: $(BANK_DIR)/pdn.odb
 bank-place: $(BANK_DIR)/placed.odb
-bank-abstract: $(BANK_DIR)/rtm_bank.lef
+bank-abstract: $(BANK_VIEWS)
 
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/floorplan.odb
@@ -39,14 +40,18 @@ $(BANK_DIR)/pdn.odb: $(BANK_DIR)/scan.odb flow/pdn_bank.tcl
 $(BANK_DIR)/placed.odb: $(BANK_DIR)/pdn.odb flow/place.tcl sdc/rtm_bank_func.sdc
 	DESIGN=rtm_bank OUT=$(@D) openroad -exit -no_init -log $(@D)/place.log flow/place.tcl
 
-$(BANK_DIR)/rtm_bank.lef: $(BANK_DIR)/placed.odb flow/abstract.tcl
-	DESIGN=rtm_bank OUT=$(@D) openroad -exit -no_init -log $(@D)/abstract.log flow/abstract.tcl
+# the slow session also writes the lef
+$(BANK_DIR)/views/rtm_bank_SS.lib $(BANK_DIR)/views/rtm_bank.lef &: $(BANK_DIR)/placed.odb flow/abstract.tcl
+	DESIGN=rtm_bank OUT=$(BANK_DIR) CORNER=SS openroad -exit -no_init -log $(BANK_DIR)/abstract_SS.log flow/abstract.tcl
+
+$(BANK_DIR)/views/rtm_bank_TT.lib $(BANK_DIR)/views/rtm_bank_FF.lib: $(BANK_DIR)/views/rtm_bank_%.lib: $(BANK_DIR)/placed.odb flow/abstract.tcl
+	DESIGN=rtm_bank OUT=$(BANK_DIR) CORNER=$* openroad -exit -no_init -log $(BANK_DIR)/abstract_$*.log flow/abstract.tcl
 
 bank-check: $(BANK_DIR)/placed.odb
 	DESIGN=rtm_bank SETTINGS=flow/rtm_bank.tcl ODB=$< openroad -exit -no_init scripts/check_floorplan.tcl
 
 # top, with the bank as its abstract
-$(TOP_DIR)/synth.v: $(TOP_RTL) $(BANK_DIR)/rtm_bank.lef flow/synth.tcl flow/asap7.tcl flow/rtm.tcl
+$(TOP_DIR)/synth.v: $(TOP_RTL) $(BANK_VIEWS) flow/synth.tcl flow/asap7.tcl flow/rtm.tcl
 	mkdir -p $(@D)
 	DESIGN=rtm OUT=$(@D) RTL="$(TOP_RTL)" yosys -q -l $(@D)/synth.log -c flow/synth.tcl
 

@@ -6,8 +6,15 @@ set_thread_count 8
 foreach lef [list $tech_lef {*}$cell_lefs {*}$ram_lefs {*}$block_lefs] {
   read_lef $lef
 }
+
+# one corner a session, the slow one unless CORNER names another
+set corner SS
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+}
+
 # the kit's liberty has harmless timing groups on output pins
 suppress_message STA 1212
-foreach lib [list {*}$slow_libs {*}$ram_libs {*}$black_boxes] {
+foreach lib [list {*}[corner_libs $corner] {*}$ram_libs {*}$black_boxes] {
   read_liberty $lib
 }

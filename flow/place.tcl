@@ -6,8 +6,36 @@ set_wire_rc -clock -layer M5
 set_dont_use $dont_use
 set_routing_layers -signal $min_layer-$max_layer
 
+# port buffers
+# each is held at its pin through global placement, or the placer pulls it to its loads and
+# the port's own driver is left with the long wire
+buffer_ports
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {![regexp {^(input|output)[0-9]+$} [$buffer getName]]} {
+    continue
+  }
+  set master [$buffer getMaster]
+  lassign [$bterm getFirstPinLocation] found x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus FIRM
+  lappend port_buffers $buffer
+}
+
 # global placement, timing driven
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+foreach buffer $port_buffers {
+  $buffer setPlacementStatus PLACED
+}
 
 # electrical repair and setup repair on estimated wires
 estimate_parasitics -placement
@@ -17,7 +45,10 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10 -skip_pin_swap
 
-# legal placement
+# legal placement, then a second setup repair on the legal wires
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10 -skip_pin_swap
 detailed_placement
 check_placement -verbose
 optimize_mirroring

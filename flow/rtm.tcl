@@ -1,7 +1,7 @@
 # synthesis
 set clock_period 943
-set black_boxes {build/rtm_bank/rtm_bank.lib}
-set block_lefs {build/rtm_bank/rtm_bank.lef}
+set black_boxes {build/rtm_bank/views/rtm_bank_SS.lib}
+set block_lefs {build/rtm_bank/views/rtm_bank.lef}
 
 # floorplan
 # two bank widths and the spine across, two bank heights and the channel up, on whole sites and rows
@@ -35,13 +35,15 @@ set strap_pitch 5.4
 set m7_pitch 10.8
 
 # placement
-set place_density 0.40
+# the spine is a third full, and at 0.40 the placer spread its logic over the whole spine
+set place_density 0.55
 set min_layer M2
 set max_layer M7
 set sdc_func sdc/rtm_func.sdc
 
 # floorplan targets held by scripts/check_floorplan.tcl
 set aspect {1.30 0.02}
+set max_slvt 32.0
 set max_channel $channel
 set bank_columns {u_bank0 u_bank2 u_bank1 u_bank3}
 foreach {bank orient row column} $bank_places {

@@ -37,5 +37,6 @@ set sdc_func sdc/rtm_bank_func.sdc
 
 # floorplan targets held by scripts/check_floorplan.tcl
 set utilization {50.0 54.0}
+set max_slvt 32.0
 set macro_orient($data_ram) $data_orient
 set macro_orient($tag_ram) $tag_orient

@@ -23,8 +23,8 @@ The die is 359.424 x 276.21 um (aspect 1.301). The banks are 129.708 x 133.11 um
 In runs 5 and 6 the placer spread spine logic along both channels up to 100 um from the spine. The
 channels now carry a hard placement blockage. The first run with it (run 7) stopped in
 ``check_placement`` (DPL-0033), because the tap cells of the channel rows lay under the
-blockage. Those taps are now removed after ``tapcell``. The run after that fix had not
-finished when this record was written.
+blockage. Those taps are now removed after ``tapcell``, and run 9 then passed detailed placement
+(``rtm_spine_density.rst``).
 
 Size
 ----

@@ -136,6 +136,25 @@ foreach net [$block getNets] {
   }
 }
 
+# vt mix over the standard cells, taps aside
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set share [expr {100.0 * $slvt / max($cells, 1)}]
+puts [format "slvt %d of %d cells, %.1f%%" $slvt $cells $share]
+if {$share > $max_slvt} {
+  fail [format "slvt share %.1f%% above %s%%" $share $max_slvt]
+}
+
 # outline, aspect and channels at the top
 if {[info exists aspect]} {
   set ratio [expr {double([$die dx]) / [$die dy]}]

@@ -16,6 +16,11 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 # every input is driven by a spine register and every output loads one, a short wire away
 set inputs [delete_from_list [all_inputs] [get_ports clk]]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $inputs
+# the timing views leave the clock driver out, because write_timing_model would add its
+# delay to every arc
+if {![info exists ::bank_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports clk]
+}
 set_load 2 [all_outputs]
 
 # partition budgets

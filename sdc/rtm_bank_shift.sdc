@@ -15,6 +15,7 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 # boundary electrical
 set inputs [delete_from_list [all_inputs] [get_ports clk]]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports clk]
 set_load 2 [all_outputs]
 
 # ports at 40% and 60% of the shift period, as in functional mode

@@ -18,10 +18,9 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_64x256 */fa
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128 */fakeram7_128x64}]
 
 # boundary electrical
-# no driver or load is given for the ports, so a plain BUFx2 and 4 fF stand for the
-# neighbouring unit's output flop and a short wire to its input
-set inputs [delete_from_list [all_inputs] [get_ports {clk pclk}]]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $inputs
+# a plain BUFx2 and 4 fF stand for the neighbouring unit's output flop, or the clock tap,
+# and a short wire to its input
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
