@@ -17,20 +17,27 @@ routing, GDS and the full sign-off run have not been made yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 943 ps at SS | bank +19.4 ps WNS, top -101.1 ps WNS after placement (ideal clocks, estimated wires) | runs 4 and 6 in `runs/README.rst` |
+| clock | 943 ps at SS | after placement, ideal clocks and estimated wires: bank +14.5 ps WNS, top +12.9 ps, TNS 0 at both | runs 15 and 16 in `runs/README.rst` |
 | hit latency, all four banks | equal, at most 8 cycles | 8 cycles from every bank (max 8, min 8) | testbench `test=hits`, sign-off bench check |
 | hit throughput | at least 0.8 node per cycle | 1.000 node per cycle | testbench `test=workload` |
-| bank cells | about 20,000 placed | 16,466 placed at FILL_DEPTH 6 (15,007 synthesized) | run 4 |
-| top cells | about 18,000 | about 47,800 placed (35,445 synthesized) | run 6 |
-| bank outline | 52% utilization | 129.708 x 133.11 um, 52.5% | run 4 |
-| top outline | 1.3 wide for 1 tall | 359.424 x 276.21 um, 1.301 | run 6 |
+| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 16 of 20 | sign-off mutant check at the top |
+| bank cells | about 20,000 placed | 17,302 placed at FILL_DEPTH 6 (15,007 synthesized), before the clock tree and hold repair | run 15 |
+| top cells | about 18,000 | 45,671 placed (35,445 synthesized); see the size note below | run 16 |
+| bank outline | 52% utilization | 129.708 x 133.11 um, 52.9% after placement | run 15 |
+| top outline | 1.3 wide for 1 tall | 359.424 x 276.21 um, 1.301, channels 9.99 um | run 16 |
 | clock insertion and skew | at most 595 ps, skew within 100 ps | no clock tree yet | not run |
-| SLVT share | at most 32% of cells | 4.1% at the top after placement | run 6 |
+| SLVT share | at most 32% of cells | bank 0.04%, top 1.9% after placement | runs 15 and 16 |
 | static IR drop | 2.5% per rail | not run | not run |
 | flat timing at both levels | closed with extracted parasitics | not run | not run |
 
 Figures from placement use ideal clocks, and every figure that involves an SRAM rests on its
-typical-only Liberty and is an estimate.
+typical-only Liberty and is an estimate. Bank-port timing at the top rests on views of the
+placed bank before its clock tree, so it is an estimate too.
+
+The top is far larger than the plan's 18,000 cells. Most of it is planned function: the 32
+frozen-ray entries with their spill path (the front alone synthesizes to about 19,000 cells) and
+the four 520-bit stage-6 registers beside the banks with the return select. The specification
+(Sizes) gives the breakdown.
 
 ## Status
 
@@ -39,9 +46,10 @@ Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the design revi
 the self-checking testbench (eleven runs, all passing), the bank, front and spine unit tests,
 constraints for both levels in the `func` and `shift` modes, and the flow through placement.
 
-Open: the top's placed timing (-101 ps against the -47 ps aim), scan stitching, clock trees,
-routing, abstract views from a routed bank, flat timing, IR drop, DRC and LVS, and the sign-off
-run. `signoff/pending` lists each miss of the sign-off command with its figure.
+Open: scan stitching, clock trees, routing, abstract views from a routed bank, flat timing, IR
+drop, DRC and LVS, coverage, and the full sign-off run at both levels. Until that run is made its
+misses are not known, so no pending list is kept yet; every check that `make test` runs passes.
+RTL freeze has not been declared.
 
 ## Tools
 
