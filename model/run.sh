@@ -6,6 +6,11 @@ out=$root/build/model
 mkdir -p "$out"
 status=0
 
+# the model checker comes from Debian
+if ! command -v rumur > /dev/null; then
+    apt-get update -q && apt-get install -y -q rumur || { echo "rumur could not be installed"; exit 1; }
+fi
+
 check() {
     local name=$1
     local source=$2
