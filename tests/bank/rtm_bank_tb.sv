@@ -441,7 +441,7 @@ module rtm_bank_tb;
     end
   end
 
-  // sequencing helpers, all acting between clock edges
+  // sequencing tasks, all acting between clock edges
   task automatic idle(input int cycles);
     repeat (cycles) @(negedge clk);
   endtask
