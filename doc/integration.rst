@@ -66,10 +66,12 @@ The supply pins are VDD and VSS straps on M7 over the whole block. The static IR
 from its M6 supply pins, and the top's grid 1.5% from the feed points to the bank pins.
 
 Top-level analysis feeds the grid where the chip's M8 straps cross the block's M7 straps. The M8
-straps are assumed at a 20 um pitch, which gives about 14 straps of each net across the 276.4 um
-height, each feeding every M7 strap of its net that it crosses. That pitch must be confirmed by
-the chip's own IR analysis, because a wider pitch lengthens the M7 paths and moves drop into the
-block's budget. The drop in the chip grid above M8 is outside this budget.
+straps of each net are assumed 21.6 um apart, VDD at y = 5.4 + 21.6k um and VSS at
+y = 16.2 + 21.6k um in the block's coordinates, which gives 13 straps of each net across the
+276.2 um height. Every crossing with an M7 strap of the same net is a feed point (430 for VDD and
+442 for VSS, generated from the routed grid by ``flow/power_sources.tcl``). That pitch must be
+confirmed by the chip's own IR analysis, because a wider pitch lengthens the M7 paths and moves
+drop into the block's budget. The drop in the chip grid above M8 is outside this budget.
 
 Scan
 ----
@@ -78,9 +80,16 @@ The block has 21 scan chains on the south edge: ``scan_in[20:0]``, ``scan_out[20
 ``scan_en``. Chains 0 to 15 belong to the banks (bank k has chains 4k to 4k + 3), chains 16 to
 19 to the top's ``clk`` registers, and chain 20 to the ``pclk`` registers. Chains 0 to 19 shift
 on ``clk`` and chain 20 on ``pclk``, both at 10 ns, with ``scan_en`` high. Every scan flop has
-only an inverted output, so a bit is inverted once for each flop that it passes. Lockup latches
-join the chain parts of different levels and clock trees, and ``scan_en`` also drives the test
-enable of every clock gate.
+only an inverted output, so a bit is inverted once for each flop that it passes. Each bank chain
+runs from its top-level scan input straight into the bank and leaves it through a lockup latch
+in the top, which is transparent while ``clk`` is low, so the bank's later clock cannot make a
+bit pass early. The latch adds no shift cycle. ``scan_en`` also drives the test enable of every
+clock gate. The chain order and length of each chain are written by the flow to
+``build/rtm/scan/chains.txt``.
+
+``scan_out`` is meaningful only in shift mode, with ``scan_en`` high. In functional mode it
+follows the last register of each chain and must not be sampled, so the functional constraints
+leave it untimed.
 
 Hand-off views
 --------------

@@ -1,13 +1,24 @@
 source flow/open.tcl
-read_db $out/placed.odb
+set views $out/views
+set source final
+if {[info exists ::env(VIEWS)]} {
+  set views $::env(VIEWS)
+  set source placed
+}
+read_db $out/$source.odb
 set bank_views 1
+set ::clock_tree_built [expr {$source eq "final"}]
 read_sdc $sdc_func
-source $rc_script
-estimate_parasitics -placement
+if {$source eq "final"} {
+  read_spef $out/final.spef
+} else {
+  source $rc_script
+  estimate_parasitics -placement
+}
 
-# views for the top, ideal clock until the tree is built
-file mkdir $out/views
-write_timing_model $out/views/rtm_bank_$corner.lib
+# one corner a session, since with several loaded the fast view gets the slow delays
+file mkdir $views
+write_timing_model $views/rtm_bank_$corner.lib
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $out/views/rtm_bank.lef
+  write_abstract_lef -bloat_occupied_layers $views/rtm_bank.lef
 }

@@ -39,8 +39,20 @@ foreach ram $ram_names {
 }
 
 # physical cells
+set lockup_cell DLLx1_ASAP7_75t_L
+set port_buffer BUFx2_ASAP7_75t_L
 set tap_cell TAPCELL_ASAP7_75t_L
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set rc_script $platform/setRC.tcl
+set rcx_rules $platform/rcx_patterns.rules
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set hold_buffer BUFx2_ASAP7_75t_L
+set gds_files {}
+foreach vt $vt_order {
+  lappend gds_files $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+set layer_file $platform/KLayout/asap7.lyt
 set track_script $platform/openRoad/make_tracks.tcl

@@ -6,15 +6,22 @@ WRAPPERS := rtl/rtm_pkg.sv rtl/rtm_sram_tag.sv rtl/rtm_sram_data.sv rtl/rtm_sram
 BANK_RTL := $(WRAPPERS) $(sort $(wildcard rtl/rtm_bank*.sv))
 TOP_RTL := $(WRAPPERS) $(filter-out $(WRAPPERS) rtl/rtm_bank%,$(sort $(wildcard rtl/rtm*.sv)))
 BANK_VIEWS := $(BANK_DIR)/views/rtm_bank.lef $(foreach corner,SS TT FF,$(BANK_DIR)/views/rtm_bank_$(corner).lib)
+EARLY_VIEWS := $(BANK_DIR)/early/rtm_bank.lef $(foreach corner,SS TT FF,$(BANK_DIR)/early/rtm_bank_$(corner).lib)
 
-.PHONY: bank-synth bank-floorplan bank-scan bank-pdn bank-place bank-abstract bank-check check-floorplan-test
-.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-check
+.PHONY: bank-synth bank-floorplan bank-scan bank-pdn bank-place bank-cts bank-grt bank-route bank-final bank-gds
+.PHONY: bank-abstract bank-check bank-check-final top-check-final power-sources check-floorplan-test
+.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-cts top-grt top-route top-final top-gds top-check
 
 bank-synth: $(BANK_DIR)/synth.v
 bank-floorplan: $(BANK_DIR)/floorplan.odb
 bank-scan: $(BANK_DIR)/scan.odb
 bank-pdn: $(BANK_DIR)/pdn.odb
 bank-place: $(BANK_DIR)/placed.odb
+bank-cts: $(BANK_DIR)/cts.odb
+bank-grt: $(BANK_DIR)/grt.odb
+bank-route: $(BANK_DIR)/routed.odb
+bank-final: $(BANK_DIR)/final.odb
+bank-gds: $(BANK_DIR)/final.gds
 bank-abstract: $(BANK_VIEWS)
 
 top-synth: $(TOP_DIR)/synth.v
@@ -22,6 +29,11 @@ top-floorplan: $(TOP_DIR)/floorplan.odb
 top-scan: $(TOP_DIR)/scan.odb
 top-pdn: $(TOP_DIR)/pdn.odb
 top-place: $(TOP_DIR)/placed.odb
+top-cts: $(TOP_DIR)/cts.odb
+top-grt: $(TOP_DIR)/grt.odb
+top-route: $(TOP_DIR)/routed.odb
+top-final: $(TOP_DIR)/final.odb
+top-gds: $(TOP_DIR)/final.gds
 
 # bank
 $(BANK_DIR)/synth.v: $(BANK_RTL) flow/synth.tcl flow/asap7.tcl flow/rtm_bank.tcl
@@ -37,38 +49,86 @@ $(BANK_DIR)/scan.odb: $(BANK_DIR)/floorplan.odb flow/scan_swap.tcl
 $(BANK_DIR)/pdn.odb: $(BANK_DIR)/scan.odb flow/pdn_bank.tcl
 	DESIGN=rtm_bank OUT=$(@D) openroad -exit -no_init -log $(@D)/pdn.log flow/pdn_bank.tcl
 
-$(BANK_DIR)/placed.odb: $(BANK_DIR)/pdn.odb flow/place.tcl sdc/rtm_bank_func.sdc
+$(BANK_DIR)/placed.odb: $(BANK_DIR)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/rtm_bank.tcl sdc/rtm_bank_func.sdc
 	DESIGN=rtm_bank OUT=$(@D) openroad -exit -no_init -log $(@D)/place.log flow/place.tcl
 
+# clock tree, routing and the final database, the same scripts at both levels
+STAGE_SETTINGS = flow/asap7.tcl flow/open.tcl flow/$(if $(filter $(BANK_DIR)/%,$@),rtm_bank,rtm).tcl
+$(BANK_DIR)/cts.odb $(TOP_DIR)/cts.odb: %/cts.odb: %/placed.odb flow/cts.tcl
+$(TOP_DIR)/cts.odb: flow/clock_top.tcl
+$(BANK_DIR)/grt.odb $(TOP_DIR)/grt.odb: %/grt.odb: %/cts.odb flow/grt.tcl
+$(BANK_DIR)/routed.odb $(TOP_DIR)/routed.odb: %/routed.odb: %/grt.odb flow/drt.tcl
+$(BANK_DIR)/final.odb $(TOP_DIR)/final.odb: %/final.odb: %/routed.odb flow/final.tcl
+
+$(BANK_DIR)/cts.odb $(BANK_DIR)/grt.odb $(BANK_DIR)/routed.odb $(BANK_DIR)/final.odb: flow/rtm_bank.tcl $(KIT)
+	DESIGN=rtm_bank OUT=$(@D) openroad -exit -no_init -log $(@D)/$(basename $(@F)).log flow/$(STAGE_$(basename $(@F))).tcl
+
+$(TOP_DIR)/cts.odb $(TOP_DIR)/grt.odb $(TOP_DIR)/routed.odb $(TOP_DIR)/final.odb: flow/rtm.tcl $(KIT)
+	DESIGN=rtm OUT=$(@D) openroad -exit -no_init -log $(@D)/$(basename $(@F)).log flow/$(STAGE_$(basename $(@F))).tcl
+
+STAGE_cts := cts
+STAGE_grt := grt
+STAGE_routed := drt
+STAGE_final := final
+
+# gds: the def with every cell's layout, the bank's own for the top
+$(BANK_DIR)/final.gds: $(BANK_DIR)/final.odb flow/gds.py flow/gds.tcl
+	DESIGN=rtm_bank OUT=$(BANK_DIR) openroad -exit -no_init -log $(BANK_DIR)/gds.log flow/gds.tcl
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(BANK_DIR)/final.gds flow/gds.py flow/gds.tcl
+	DESIGN=rtm OUT=$(TOP_DIR) openroad -exit -no_init -log $(TOP_DIR)/gds.log flow/gds.tcl
+
+# early views from the placed bank, for the top through placement
+$(BANK_DIR)/early/rtm_bank_SS.lib $(BANK_DIR)/early/rtm_bank.lef &: $(BANK_DIR)/placed.odb flow/abstract.tcl
+	DESIGN=rtm_bank OUT=$(BANK_DIR) VIEWS=$(BANK_DIR)/early CORNER=SS openroad -exit -no_init -log $(BANK_DIR)/early_SS.log flow/abstract.tcl
+
+$(BANK_DIR)/early/rtm_bank_TT.lib $(BANK_DIR)/early/rtm_bank_FF.lib: $(BANK_DIR)/early/rtm_bank_%.lib: $(BANK_DIR)/placed.odb flow/abstract.tcl
+	DESIGN=rtm_bank OUT=$(BANK_DIR) VIEWS=$(BANK_DIR)/early CORNER=$* openroad -exit -no_init -log $(BANK_DIR)/early_$*.log flow/abstract.tcl
+
 # the slow session also writes the lef
-$(BANK_DIR)/views/rtm_bank_SS.lib $(BANK_DIR)/views/rtm_bank.lef &: $(BANK_DIR)/placed.odb flow/abstract.tcl
+$(BANK_DIR)/views/rtm_bank_SS.lib $(BANK_DIR)/views/rtm_bank.lef &: $(BANK_DIR)/final.odb flow/abstract.tcl
 	DESIGN=rtm_bank OUT=$(BANK_DIR) CORNER=SS openroad -exit -no_init -log $(BANK_DIR)/abstract_SS.log flow/abstract.tcl
 
-$(BANK_DIR)/views/rtm_bank_TT.lib $(BANK_DIR)/views/rtm_bank_FF.lib: $(BANK_DIR)/views/rtm_bank_%.lib: $(BANK_DIR)/placed.odb flow/abstract.tcl
+$(BANK_DIR)/views/rtm_bank_TT.lib $(BANK_DIR)/views/rtm_bank_FF.lib: $(BANK_DIR)/views/rtm_bank_%.lib: $(BANK_DIR)/final.odb flow/abstract.tcl
 	DESIGN=rtm_bank OUT=$(BANK_DIR) CORNER=$* openroad -exit -no_init -log $(BANK_DIR)/abstract_$*.log flow/abstract.tcl
 
 bank-check: $(BANK_DIR)/placed.odb
 	DESIGN=rtm_bank SETTINGS=flow/rtm_bank.tcl ODB=$< openroad -exit -no_init scripts/check_floorplan.tcl
 
 # top, with the bank as its abstract
-$(TOP_DIR)/synth.v: $(TOP_RTL) $(BANK_VIEWS) flow/synth.tcl flow/asap7.tcl flow/rtm.tcl
+$(TOP_DIR)/synth.v: $(TOP_RTL) $(EARLY_VIEWS) flow/synth.tcl flow/asap7.tcl flow/rtm.tcl
 	mkdir -p $(@D)
-	DESIGN=rtm OUT=$(@D) RTL="$(TOP_RTL)" yosys -q -l $(@D)/synth.log -c flow/synth.tcl
+	BANK_VIEWS=$(BANK_DIR)/early DESIGN=rtm OUT=$(@D) RTL="$(TOP_RTL)" yosys -q -l $(@D)/synth.log -c flow/synth.tcl
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth.v flow/floorplan_top.tcl $(KIT) flow/rtm.tcl
-	DESIGN=rtm OUT=$(@D) openroad -exit -no_init -log $(@D)/floorplan.log flow/floorplan_top.tcl
+	BANK_VIEWS=$(BANK_DIR)/early DESIGN=rtm OUT=$(@D) openroad -exit -no_init -log $(@D)/floorplan.log flow/floorplan_top.tcl
 
 $(TOP_DIR)/scan.odb: $(TOP_DIR)/floorplan.odb flow/scan_swap.tcl
-	DESIGN=rtm OUT=$(@D) openroad -exit -no_init -log $(@D)/scan.log flow/scan_swap.tcl
+	BANK_VIEWS=$(BANK_DIR)/early DESIGN=rtm OUT=$(@D) openroad -exit -no_init -log $(@D)/scan.log flow/scan_swap.tcl
 
 $(TOP_DIR)/pdn.odb: $(TOP_DIR)/scan.odb flow/pdn_top.tcl
-	DESIGN=rtm OUT=$(@D) openroad -exit -no_init -log $(@D)/pdn.log flow/pdn_top.tcl
+	BANK_VIEWS=$(BANK_DIR)/early DESIGN=rtm OUT=$(@D) openroad -exit -no_init -log $(@D)/pdn.log flow/pdn_top.tcl
 
-$(TOP_DIR)/placed.odb: $(TOP_DIR)/pdn.odb flow/place.tcl sdc/rtm_func.sdc
-	DESIGN=rtm OUT=$(@D) openroad -exit -no_init -log $(@D)/place.log flow/place.tcl
+$(TOP_DIR)/placed.odb: $(TOP_DIR)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/rtm.tcl sdc/rtm_func.sdc
+	BANK_VIEWS=$(BANK_DIR)/early DESIGN=rtm OUT=$(@D) openroad -exit -no_init -log $(@D)/place.log flow/place.tcl
 
 top-check: $(TOP_DIR)/placed.odb
+	BANK_VIEWS=$(BANK_DIR)/early DESIGN=rtm SETTINGS=flow/rtm.tcl ODB=$< openroad -exit -no_init scripts/check_floorplan.tcl
+
+# the same targets on the final databases
+bank-check-final: $(BANK_DIR)/final.odb
+	DESIGN=rtm_bank SETTINGS=flow/rtm_bank.tcl ODB=$< openroad -exit -no_init scripts/check_floorplan.tcl
+
+top-check-final: $(TOP_DIR)/final.odb
 	DESIGN=rtm SETTINGS=flow/rtm.tcl ODB=$< openroad -exit -no_init scripts/check_floorplan.tcl
+
+# feed points of the top's IR analysis, committed with this generator
+power-sources: $(TOP_DIR)/pdn.odb flow/power_sources.tcl
+	BANK_VIEWS=$(BANK_DIR)/early DESIGN=rtm OUT=$(TOP_DIR) openroad -exit -no_init flow/power_sources.tcl
+
+# routed layout pictures for the run records
+$(BANK_DIR)/final.png $(TOP_DIR)/final.png: %/final.png: %/final.gds flow/layout_png.py
+	klayout -zz -r flow/layout_png.py -rd gds=$< -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=$@ -rd width=900
 
 # the floorplan check must fail on a settings file with the data srams mirrored
 check-floorplan-test: $(BANK_DIR)/placed.odb

@@ -15,6 +15,6 @@ if {[info exists ::env(CORNER)]} {
 
 # the kit's liberty has harmless timing groups on output pins
 suppress_message STA 1212
-foreach lib [list {*}[corner_libs $corner] {*}$ram_libs {*}$black_boxes] {
+foreach lib [list {*}[corner_libs $corner] {*}$ram_libs {*}[string map [list _SS.lib _$corner.lib] $black_boxes]] {
   read_liberty $lib
 }

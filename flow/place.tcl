@@ -37,6 +37,9 @@ foreach buffer $port_buffers {
   $buffer setPlacementStatus PLACED
 }
 
+# scan chains by location
+source flow/scan_stitch.tcl
+
 # electrical repair and setup repair on estimated wires
 estimate_parasitics -placement
 # repair skips a net held by case analysis, so scan_en is released while it is buffered

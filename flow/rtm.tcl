@@ -1,7 +1,13 @@
 # synthesis
 set clock_period 943
-set black_boxes {build/rtm_bank/views/rtm_bank_SS.lib}
-set block_lefs {build/rtm_bank/views/rtm_bank.lef}
+
+# bank views, from the placed bank up to placement and from the routed bank after it
+set bank_view_dir build/rtm_bank/views
+if {[info exists ::env(BANK_VIEWS)]} {
+  set bank_view_dir $::env(BANK_VIEWS)
+}
+set black_boxes [list $bank_view_dir/rtm_bank_SS.lib]
+set block_lefs [list $bank_view_dir/rtm_bank.lef]
 
 # floorplan
 # two bank widths and the spine across, two bank heights and the channel up, on whole sites and rows
@@ -30,9 +36,17 @@ set port_edges {
   bottom {pipe* spill_* scan_*}
 }
 
+# scan: bank chains 0 to 15 pass through, then four core chains and one pclk chain
+set scan_groups {clk 4 pclk 1}
+set scan_first 16
+set scan_banks {u_bank0 0 u_bank1 1 u_bank2 2 u_bank3 3}
+set bank_chains 4
+
 # power grid
 set strap_pitch 5.4
 set m7_pitch 10.8
+# the chip's M8 straps over the block, for static IR
+set m8_pitch 21.6
 
 # placement
 # the spine is a third full, and at 0.40 the placer spread its logic over the whole spine
@@ -40,6 +54,11 @@ set place_density 0.55
 set min_layer M2
 set max_layer M7
 set sdc_func sdc/rtm_func.sdc
+
+# clock tree and routing
+set hold_margin 10
+set clock_min_layer M4
+set route_adjustment 0.25
 
 # floorplan targets held by scripts/check_floorplan.tcl
 set aspect {1.30 0.02}

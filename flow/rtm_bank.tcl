@@ -26,6 +26,12 @@ set pin_bands {
   return   {ret_*}                                    1.0 54.0
 }
 
+# scan, four chains on the bank's own ports
+set scan_groups {clk 4}
+set scan_first 0
+set scan_banks {}
+set bank_chains 4
+
 # power grid
 set strap_pitch 5.4
 
@@ -34,6 +40,18 @@ set place_density 0.62
 set min_layer M2
 set max_layer M6
 set sdc_func sdc/rtm_bank_func.sdc
+
+# clock tree and routing
+# small leaf clusters keep the gated fill-buffer halves within a few ps of the ungated flops
+set clock_cluster_size 20
+set clock_cluster_diameter 25
+# an sram's own clock buffer adds about 20 ps, and the wire to it about 0.3 ps a micron
+set ram_clock_buffer BUFx4f_ASAP7_75t_L
+set ram_clock_offset 20.0
+set ram_clock_wire 0.3
+set hold_margin 10
+set clock_min_layer M4
+set route_adjustment 0.25
 
 # floorplan targets held by scripts/check_floorplan.tcl
 set utilization {50.0 54.0}

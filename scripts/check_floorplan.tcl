@@ -171,6 +171,101 @@ if {[info exists aspect]} {
   }
 }
 
+# scan chains, traced in the netlist from each scan input port
+# a chain passes buffers and delay cells, scan flops from SI to QN, lockup latches from D to Q,
+# and a bank from its scan_in pin to the scan_out pin of the same index
+proc scan_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI" && [string match SDFH* $master]} {
+      lappend found [list flop $inst]
+    } elseif {$pin eq "D" && [string match DLL* $master]} {
+      lappend found [list latch $inst]
+    } elseif {[regexp {^scan_in\[([0-9]+)\]$} $pin -> index] && [[$inst getMaster] isBlock]} {
+      lappend found [list bank $inst $index]
+    } elseif {$pin eq "A" && [regexp {^(BUF|HB)} $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[scan_loads $output]
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend found [list port [$bterm getName]]
+    }
+  }
+  return $found
+}
+
+if {[info exists scan_groups]} {
+  set chains [expr {$scan_first + [tcl::mathop::+ {*}[dict values $scan_groups]]}]
+  set visited 0
+  for {set index 0} {$index < $chains} {incr index} {
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set flops 0
+    set latches 0
+    set last ""
+    set end ""
+    while {$end eq ""} {
+      set loads [scan_loads $net]
+      if {[llength $loads] != 1} {
+        fail "chain $index: [llength $loads] scan loads after [expr {$flops + $latches}] elements"
+        break
+      }
+      lassign [lindex $loads 0] kind inst bank_index
+      switch $kind {
+        flop {
+          incr flops
+          set last $inst
+          set net [[$inst findITerm QN] getNet]
+        }
+        latch {
+          incr latches
+          set net [[$inst findITerm Q] getNet]
+        }
+        bank {
+          set net [[$inst findITerm "scan_out\[$bank_index\]"] getNet]
+        }
+        port {
+          set end $inst
+        }
+      }
+      if {$net eq "NULL"} {
+        fail "chain $index: open after [expr {$flops + $latches}] elements"
+        break
+      }
+    }
+    incr visited $flops
+    if {$end ne "" && $end ne "scan_out\[$index\]"} {
+      fail "chain $index ends on $end"
+    }
+    if {$last ne "" && [string match *sync.stage1* [$last getName]]} {
+      fail "chain $index ends on the synchronizer stage [$last getName]"
+    }
+    if {$index < $scan_first && $latches != 1} {
+      fail "bank chain $index has $latches lockup latches"
+    }
+    puts "chain $index: $flops flops, $latches latches, to $end"
+  }
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      incr scan_flops
+    }
+  }
+  puts "chains hold $visited of $scan_flops scan flops"
+  if {$visited != $scan_flops} {
+    fail "[expr {$scan_flops - $visited}] scan flops are on no chain"
+  }
+}
+
 if {$failures > 0} {
   puts "check_floorplan: $failures failures"
   exit 1

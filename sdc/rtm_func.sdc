@@ -49,11 +49,15 @@ set_output_delay {*}$core -min 0 [get_ports mmu_* -filter "direction == output"]
 set_input_delay {*}$core -max 515 [get_ports fault_*]
 set_input_delay {*}$core -min 0 [get_ports fault_*]
 
-# scan ports, idle in functional mode but kept timed like the pipe ports beside them
+# scan ports carry shift data only and are timed in shift mode
+# the bank chains leave through lockup latches that open on the falling edge, so scan_out would
+# miss a functional budget that no functional transfer uses; the chip reads scan_out only in
+# shift mode, with scan_en high
 set_input_delay {*}$core -max 330 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 330 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set_false_path -to [get_ports scan_out*]
 
 # apb
 set_input_delay {*}$apb -max 2500 [get_ports apb_* -filter "direction == input"]
