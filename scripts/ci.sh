@@ -37,14 +37,14 @@ signoff_step() {
   [ $status -eq 0 ] && verdict "build/ci/$out.run.log"
 }
 
-step bank_function signoff_step bank_function signoff/rtm_bank.toml --only lock,design,bench
-step top_function signoff_step top_function signoff/rtm.toml --only lock,design,bench,mutants
+step bank_function signoff_step bank_function signoff/rtm_bank.toml --only lock,design,bench,coverage
+step top_function signoff_step top_function signoff/rtm.toml --only lock,design,bench,mutants,coverage
 step bank_place make bank-place
 step bank_early signoff_step bank_early signoff/rtm_bank.toml --early build/rtm_bank/placed.odb
 step bank_floorplan make bank-check
 step floorplan_check_fails scripts/check_floorplan_fails.sh
 step top_synth make top-synth
-step top_early signoff_step top_early signoff/rtm.toml --early build/rtm/synth.v
+step top_early signoff_step top_early signoff/rtm.toml --early build/rtm/synth.v -D bank_views=build/rtm_bank/early
 
 echo
 echo "$passed passed, $failed failed"

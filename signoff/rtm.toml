@@ -1,6 +1,10 @@
-include = "signoff/rtm.limits.toml"
+include = ["signoff/rtm.limits.toml", "signoff/rtm.coverage.toml", "signoff/rtm.power.toml"]
 design = "design.json"
 patience = 3
+
+# the routed bank's views; CI's early run names the placed bank's (build/rtm_bank/early)
+[vars]
+bank_views = "build/rtm_bank/views"
 
 [files]
 synth = "build/rtm/synth.v"
@@ -9,9 +13,9 @@ gds = "build/rtm/final.gds"
 
 [[macro]]
 name = "rtm_bank"
-lef = "build/rtm_bank/views/rtm_bank.lef"
+lef = "$bank_views/rtm_bank.lef"
 gds = "build/rtm_bank/final.gds"
-lib = { slow = "build/rtm_bank/views/rtm_bank_SS.lib", typical = "build/rtm_bank/views/rtm_bank_TT.lib", fast = "build/rtm_bank/views/rtm_bank_FF.lib" }
+lib = { slow = "$bank_views/rtm_bank_SS.lib", typical = "$bank_views/rtm_bank_TT.lib", fast = "$bank_views/rtm_bank_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
@@ -42,7 +46,7 @@ reason = "scan chains are stitched after global placement; the RTL ties the scan
 # scan ports, which the specification gives no budget: shift data at the pipe ports' budget
 [[timing.port]]
 name = "scan_*"
-modes = ["func", "shift"]
+modes = ["shift"]
 input_ns = [0.0, 0.330]
 output_ns = [0.0, 0.330]
 
@@ -58,3 +62,9 @@ output_ns = [0.0, 0.330]
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
+
+# scan lockup latches where each bank chain leaves its bank
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold the last bit of each bank chain for half a shift cycle"

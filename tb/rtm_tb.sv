@@ -941,15 +941,18 @@ module rtm_tb;
     expect_count("r3: mmu requests", mmu_requests - requests, pages_asked, pages_asked);
   endtask
 
-  // a request in stage 1 in each cycle around its page's response
-  task automatic r5_case(bit fault, int offset);
+  // a request in stage 1 in each cycle around its page's response, which may come with the
+  // resolution of its slot
+  task automatic r5_case(bit fault, int offset, bit resolved = 1'b0);
     logic [32:0] page;
     longint unsigned base;
+    longint unsigned same_cycle;
     int ray_a;
     int ray_b;
     int waited;
 
     page = fault ? missing_page() : mapped_page();
+    same_cycle = u_mmu.same_cycle_resolutions;
     u_mmu.hold = 1'b1;
     fetch(1'b0, {page, 10'($urandom)}, ray_a);
     waited = 0;
@@ -964,14 +967,21 @@ module rtm_tb;
     base = cycle + 8;
     fetch(1'b1, {page, 10'($urandom)}, ray_b, base);
     u_mmu.force_cycle = longint'(base) + 2 + longint'(offset);
+    u_mmu.resolve_with_response = resolved;
     u_mmu.hold = 1'b0;
     if (trace) begin
       $display("%0d r5 base %0d force %0d outstanding %0d", cycle, base, u_mmu.force_cycle, u_mmu.outstanding.size());
     end
+
+    // a resolution lost on the way would hold the ray until the time-out, far beyond these limits
     wait_ray(1'b1, ray_b, 4000);
     drain("r5");
-    $display("r5: fault %0d offset %0d, first response %0d cycles after the second fetch's stage 1",
-             fault, offset, longint'(u_mmu.response_cycle[page]) - longint'(ray_issue[1][ray_b] + 1));
+    if (resolved) begin
+      expect_count("r5: resolutions with the fault response", u_mmu.same_cycle_resolutions - same_cycle, 1, 1);
+      u_mmu.resolve_with_response = 1'b0;
+    end
+    $display("r5: fault %0d resolved %0d offset %0d, first response %0d cycles after the second fetch's stage 1",
+             fault, resolved, offset, longint'(u_mmu.response_cycle[page]) - longint'(ray_issue[1][ray_b] + 1));
   endtask
 
   // a resolution in the cycle of a fault response naming its slot
@@ -1183,14 +1193,16 @@ module rtm_tb;
              turns, ray_notice[0][fault_ray] - u_mmu.response_cycle[missing]);
   endtask
 
-  // fault taken by a re-entry after a marked response
-  task automatic marked_refault_case(int gap);
+  // fault taken by a re-entry after a marked response, with or without its resolution
+  task automatic marked_refault_case(int gap, bit resolved = 1'b0);
     logic [32:0] page;
+    longint unsigned same_cycle;
     int ray_a;
     int ray_b;
     bit done;
 
     page = missing_page();
+    same_cycle = u_mmu.same_cycle_resolutions;
     u_mmu.slot_offset = 7 + gap;
     u_mmu.hold = 1'b1;
     fetch(1'b0, {page, 10'($urandom)}, ray_a);
@@ -1204,11 +1216,70 @@ module rtm_tb;
     u_mmu.hold = 1'b0;
     wait (mmu_resp_valid === 1'b1);
     u_mmu.hold = 1'b1;
+    u_mmu.resolve_with_response = resolved;
     wait_cycles(gap);
     u_mmu.force_cycle = cycle + 1;
     u_mmu.hold = 1'b0;
     drain("marked refault", 4000);
+    if (resolved) begin
+      expect_count("marked refault: resolutions with the fault response", u_mmu.same_cycle_resolutions - same_cycle, 1, 1);
+      u_mmu.resolve_with_response = 1'b0;
+    end
     u_mmu.slot_offset = 0;
+  endtask
+
+  // a time-out replay sent back to its lane by a marked response, where a fault response for
+  // its page can meet it
+  task automatic replay_refault_case(int gap);
+    localparam int EXPONENT = 5;
+    logic [32:0] page;
+    counters_t opening;
+    counters_t closing;
+    longint unsigned notices_start;
+    longint unsigned stacks_start;
+    int ray_a;
+    int ray_b;
+    bit done;
+
+    read_counters(opening);
+    notices_start = notices;
+    stacks_start = stacks;
+    page = missing_page();
+    u_mmu.resolve_hold = 1'b1;
+    reg_write(CTRL, CTRL_RESET & ~32'h1f00 | (32'(EXPONENT) << 8));
+    wait_cycles(20);
+
+    // frozen, then replayed by the time-out, and its new mmu request held
+    fetch(1'b0, {page, 10'($urandom)}, ray_a);
+    wait (ray_state[0][ray_a] == RAY_FROZEN);
+    u_mmu.hold = 1'b1;
+    wait (ray_state[0][ray_a] == RAY_FETCH);
+    wait (u_mmu.outstanding.size() == 1);
+    reg_write(CTRL, CTRL_RESET);
+    reg_write(INVALIDATE, 32'h1);
+    wait_invalidate_done(400, done);
+    fetch(1'b1, {page, 10'($urandom)}, ray_b);
+    wait (u_mmu.outstanding.size() == 2);
+
+    u_mmu.force_cycle = cycle + 2;
+    u_mmu.hold = 1'b0;
+    wait (mmu_resp_valid === 1'b1);
+    u_mmu.hold = 1'b1;
+    wait_cycles(gap);
+    u_mmu.force_cycle = cycle + 1;
+    u_mmu.hold = 1'b0;
+
+    // the replay is frozen again however the responses meet it, and the other ray once, and
+    // the slot is resolved after both stacks are in
+    wait_notices(notices_start + 3, "replay refault");
+    wait_cycles(100);
+    u_mmu.resolve_hold = 1'b0;
+    drain("replay refault", 4000);
+    read_counters(closing);
+    expect_count("replay refault: fault notices", notices - notices_start, 3, 3);
+    expect_count("replay refault: stack returns", stacks - stacks_start, 3, 3);
+    expect_count("replay refault: FAULTS", closing.faults - opening.faults, 3, 3);
+    expect_count("replay refault: REPLAYS", closing.replays - opening.replays, 3, 3);
   endtask
 
   // stacks held past the time-out
@@ -1392,6 +1463,9 @@ module rtm_tb;
         r5_case(1'(fault), offset);
       end
     end
+    for (int offset = -5; offset <= 5; offset++) begin
+      r5_case(1'b1, offset, 1'b1);
+    end
     invalidate_case();
     invalidate_case();
     timeout_case();
@@ -1404,11 +1478,13 @@ module rtm_tb;
     waiter_flood_case();
     for (int gap = 0; gap < 8; gap++) begin
       marked_refault_case(gap);
+      marked_refault_case(gap, 1'b1);
+      replay_refault_case(gap);
     end
     frozen_table_case();
     check_counters("faults directed");
-    $display("checked: r3 twice, 40 faulting rays, r6 x4, r5 at offsets -5 to 5 with and without fault, invalidate with a response outstanding, time-out replays");
-    $display("checked: exact counts of one fault on each pipe, a full translation cache hit from both pipes, side returns under full-rate hits and among waiters of every bank, a fault taken by a re-entry after a marked response at gaps 0 to 7, time-outs over the whole frozen-ray table");
+    $display("checked: r3 twice, 40 faulting rays, r6 x4, r5 at offsets -5 to 5 with and without fault and with a resolution in the fault response's cycle, invalidate with a response outstanding, time-out replays");
+    $display("checked: exact counts of one fault on each pipe, a full translation cache hit from both pipes, side returns under full-rate hits and among waiters of every bank, a fault with and without its resolution taken by a re-entry after a marked response at gaps 0 to 7, a time-out replay frozen again at gaps 0 to 7, time-outs over the whole frozen-ray table");
   endtask
 
   // registers
