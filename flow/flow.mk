@@ -55,21 +55,25 @@ $(BANK_DIR)/placed.odb: $(BANK_DIR)/pdn.odb flow/place.tcl flow/scan_stitch.tcl 
 # clock tree, routing and the final database, the same scripts at both levels
 STAGE_SETTINGS = flow/asap7.tcl flow/open.tcl flow/$(if $(filter $(BANK_DIR)/%,$@),rtm_bank,rtm).tcl
 $(BANK_DIR)/cts.odb $(TOP_DIR)/cts.odb: %/cts.odb: %/placed.odb flow/cts.tcl
-$(TOP_DIR)/cts.odb: flow/clock_top.tcl
+$(TOP_DIR)/cts.odb: flow/clock_top.tcl flow/bank_facing.tcl flow/clock_arrivals.tcl $(BANK_VIEWS)
 $(BANK_DIR)/grt.odb $(TOP_DIR)/grt.odb: %/grt.odb: %/cts.odb flow/grt.tcl
 $(BANK_DIR)/routed.odb $(TOP_DIR)/routed.odb: %/routed.odb: %/grt.odb flow/drt.tcl
 $(BANK_DIR)/final.odb $(TOP_DIR)/final.odb: %/final.odb: %/routed.odb flow/final.tcl
 
 $(BANK_DIR)/cts.odb $(BANK_DIR)/grt.odb $(BANK_DIR)/routed.odb $(BANK_DIR)/final.odb: flow/rtm_bank.tcl $(KIT)
-	DESIGN=rtm_bank OUT=$(@D) openroad -exit -no_init -log $(@D)/$(basename $(@F)).log flow/$(STAGE_$(basename $(@F))).tcl
+	DESIGN=rtm_bank OUT=$(@D) $(STAGE_CORNERS_$(basename $(@F))) openroad -exit -no_init -log $(@D)/$(basename $(@F)).log flow/$(STAGE_$(basename $(@F))).tcl
 
 $(TOP_DIR)/cts.odb $(TOP_DIR)/grt.odb $(TOP_DIR)/routed.odb $(TOP_DIR)/final.odb: flow/rtm.tcl $(KIT)
-	DESIGN=rtm OUT=$(@D) openroad -exit -no_init -log $(@D)/$(basename $(@F)).log flow/$(STAGE_$(basename $(@F))).tcl
+	DESIGN=rtm OUT=$(@D) $(STAGE_CORNERS_$(basename $(@F))) openroad -exit -no_init -log $(@D)/$(basename $(@F)).log flow/$(STAGE_$(basename $(@F))).tcl
 
 STAGE_cts := cts
 STAGE_grt := grt
 STAGE_routed := drt
 STAGE_final := final
+
+# timing repair after the tree sees the slow and the fast corner at once
+STAGE_CORNERS_cts := REPAIR_CORNERS="SS FF"
+STAGE_CORNERS_grt := REPAIR_CORNERS="SS FF"
 
 # gds: the def with every cell's layout, the bank's own for the top
 $(BANK_DIR)/final.gds: $(BANK_DIR)/final.odb flow/gds.py flow/gds.tcl

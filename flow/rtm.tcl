@@ -56,9 +56,13 @@ set max_layer M7
 set sdc_func sdc/rtm_func.sdc
 
 # clock tree and routing
+# routing estimates read about 40 ps better than extraction at the SRAM write data
+set setup_margin 40
 set hold_margin 10
 set clock_min_layer M4
 set route_adjustment 0.25
+set route_threads 12
+set route_iterations 64
 
 # floorplan targets held by scripts/check_floorplan.tcl
 set aspect {1.30 0.02}

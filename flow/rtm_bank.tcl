@@ -49,9 +49,13 @@ set clock_cluster_diameter 25
 set ram_clock_buffer BUFx4f_ASAP7_75t_L
 set ram_clock_offset 20.0
 set ram_clock_wire 0.3
+# routing estimates read about 40 ps better than extraction at the SRAM write data
+set setup_margin 40
 set hold_margin 10
 set clock_min_layer M4
 set route_adjustment 0.25
+set route_threads 8
+set route_iterations 64
 
 # floorplan targets held by scripts/check_floorplan.tcl
 set utilization {50.0 54.0}

@@ -34,3 +34,8 @@ set_output_delay {*}$outside -max [expr {0.60 * 943}] [all_outputs]
 # 290 ps of bank tree adds about 15 ps more; the 28 ps of clock-to-output at FF is credited
 set_input_delay {*}$outside -min [expr {28 - 15 - 15}] $inputs
 set_output_delay {*}$outside -min [expr {-15 - 15}] [all_outputs]
+
+# scan data is timed in shift mode only
+# with scan_en held low no flop takes its SI pin, which the equivalence check proves with
+# scan_en at 0, so scan_in carries no functional data
+set_false_path -from [get_ports scan_in*]

@@ -40,3 +40,10 @@ input_pct = [0, 40]
 output_pct = [0, 60]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 2
+
+# one waiter at most is freed in a cycle, so the waiter credit's upper bit is always zero;
+# the port keeps the width of the entry credit beside it
+[[allow]]
+what = "constant_output"
+names = ["credit_waiter[1]"]
+reason = "at most one waiter is freed in a cycle, so the upper bit of the waiter credit stays zero"

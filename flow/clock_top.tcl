@@ -1,0 +1,547 @@
+# clock tree settings
+set trunk_cell BUFx16f_ASAP7_75t_L
+set bank_drive_cell BUFx24_ASAP7_75t_L
+set clock_delay_cell BUFx2_ASAP7_75t_L
+set delay_step_guess 18.0
+set trunk_pitch 90.0
+set insertion_window {510 565}
+set spine_balance 15
+
+source flow/bank_facing.tcl
+set block [ord::get_db_block]
+
+# bank tree insertion, from the bank's own tree once it is built
+array set bank_tree {insertion_ps 290 min_ps 270 max_ps 310}
+set bank_tree_view $bank_view_dir/clock.txt
+if {[file exists $bank_tree_view]} {
+  set view [open $bank_tree_view]
+  foreach line [split [read $view] "\n"] {
+    if {[llength $line] == 2 && [info exists bank_tree([lindex $line 0])]} {
+      set bank_tree([lindex $line 0]) [lindex $line 1]
+    }
+  }
+  close $view
+}
+puts "bank tree: insertion $bank_tree(insertion_ps) min $bank_tree(min_ps) max $bank_tree(max_ps) ps"
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc clock_buffer {name cell x y input} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $cell]
+  set inst [odb::dbInst_create $block $master $name]
+  set core [$block getCoreArea]
+  set x [expr {min(max(round($x * $dbu), [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(round($y * $dbu), [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# buffers spaced evenly along a path of corner points, the last one at its end
+proc clock_path {name cell points input} {
+  global trunk_pitch
+  set segments {}
+  set length 0.0
+  foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+    set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    lappend segments [list $x0 $y0 $x1 $y1 $step]
+    set length [expr {$length + $step}]
+  }
+  set count [expr {max(1, int(ceil($length / $trunk_pitch)))}]
+  set net $input
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$length * $index / $count}]
+    foreach segment $segments {
+      lassign $segment x0 y0 x1 y1 step
+      set fraction [expr {$step > 0 ? min($along / $step, 1.0) : 1.0}]
+      set along [expr {$along - $step}]
+      if {$along <= 1e-6} {
+        break
+      }
+    }
+    set x [expr {$x0 + ($x1 - $x0) * $fraction}]
+    set y [expr {$y0 + ($y1 - $y0) * $fraction}]
+    set net [clock_buffer ${name}_$index $cell $x $y $net]
+  }
+  return $net
+}
+
+# die, banks and the spine between them
+set die [$block getDieArea]
+set centre_x [um [expr {([$die xMin] + [$die xMax]) / 2}]]
+set centre_y [um [expr {([$die yMin] + [$die yMax]) / 2}]]
+set spine_west 0.0
+set spine_east [um [$die xMax]]
+set banks {}
+foreach {bank orient row column} $bank_places {
+  lappend banks $bank
+  set box [[$block findInst $bank] getBBox]
+  set bank_middle($bank) [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {[um [$box xMax]] <= $centre_x} {
+    set spine_west [expr {max($spine_west, [um [$box xMax]])}]
+  } else {
+    set spine_east [expr {min($spine_east, [um [$box xMin]])}]
+  }
+  set bank_row($bank) $row
+}
+set spine_x [expr {($spine_west + $spine_east) / 2}]
+foreach row {north south} {
+  set sum 0.0
+  set count 0
+  foreach bank $banks {
+    if {$bank_row($bank) eq $row} {
+      set sum [expr {$sum + $bank_middle($bank)}]
+      incr count
+    }
+  }
+  set pair_y($row) [expr {$sum / $count}]
+}
+
+# clock loads by group
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set facing [bank_facing $clock_net $banks]
+foreach index [dict keys $facing] {
+  foreach inst [dict get $facing $index] {
+    set group([$inst getName]) $index
+  }
+}
+foreach index [lsort [dict keys $facing]] {
+  puts "bank [lindex $banks $index]: [llength [dict get $facing $index]] spine registers"
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $spill_ram} {
+    set spill $inst
+  }
+}
+foreach iterm [$spill getITerms] {
+  if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+    set spill_clock $iterm
+  }
+}
+set clk_registers [clock_registers $clock_net]
+set pclk_registers [clock_registers [[$block findBTerm pclk] getNet]]
+
+# a gate joins a bank branch when every register behind it does
+set loads {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  if {[info exists bank_middle($name)]} {
+    set key bank:$name
+  } elseif {$inst eq $spill} {
+    set key spill
+  } elseif {[cone_kind $inst] eq "gate"} {
+    set behind [lsort -unique [lmap register [clock_registers [[$inst findITerm GCLK] getNet]] {
+      expr {[info exists group([$register getName])] ? $group([$register getName]) : "core"}}]]
+    set key [expr {[llength $behind] == 1 && $behind ne "core" ? "spine:$behind" : "core"}]
+    if {$key eq "core"} {
+      foreach register [clock_registers [[$inst findITerm GCLK] getNet]] {
+        unset -nocomplain group([$register getName])
+      }
+    }
+  } elseif {[info exists group($name)]} {
+    set key spine:$group($name)
+  } else {
+    set key core
+  }
+  dict lappend loads $key $iterm
+  $iterm disconnect
+}
+
+# trunk from the port to the die centre
+lassign [$clock_port getFirstPinLocation] found port_x port_y
+set port_x [um $port_x]
+set port_y [um $port_y]
+set trunk [clock_buffer clk_port $trunk_cell $port_x $port_y $clock_net]
+set centre [clock_path clk_trunk $trunk_cell [list $port_x $port_y $spine_x $port_y $spine_x $centre_y] $trunk]
+
+# core tap at the centre
+set core_root [clock_buffer clk_core $clock_root_buffer $spine_x $centre_y $centre]
+foreach iterm [dict get $loads core] {
+  $iterm connect $core_root
+}
+
+# one leg to each bank pair, then a branch to each bank pin with its spine tap beside it
+set clock_nets [list [$core_root getName]]
+foreach row {north south} {
+  set pair [clock_path clk_$row $trunk_cell [list $spine_x $centre_y $spine_x $pair_y($row)] $centre]
+  foreach bank $banks {
+    if {$bank_row($bank) ne $row} {
+      continue
+    }
+    set index [lsearch $banks $bank]
+    set pin [lindex [dict get $loads bank:$bank] 0]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set pin_x [expr {min(max([um $pin_x], $spine_west), $spine_east)}]
+    set pin_y [um $pin_y]
+    set branch [clock_buffer clk_${bank}_pin $bank_drive_cell $pin_x $pin_y $pair]
+    $pin connect $branch
+    set tap_x [expr {$pin_x < $spine_x ? $pin_x + 2.0 : $pin_x - 2.0}]
+    set tap [clock_buffer clk_${bank}_spine $clock_root_buffer $tap_x $pin_y $pair]
+    foreach iterm [dict get $loads spine:$index] {
+      $iterm connect $tap
+    }
+    lappend clock_nets [$tap getName]
+  }
+}
+set trunk_insts [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] clk_*]
+
+# legal trunk, held through the tree and repair
+detailed_placement
+foreach name $trunk_insts {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# trees below the taps, gated branches listed with their parent
+foreach name $clock_nets {
+  foreach register [[$block findNet $name] getITerms] {
+    set inst [$register getInst]
+    if {[cone_kind $inst] eq "gate"} {
+      lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+  }
+}
+lappend clock_nets [[[$block findBTerm pclk] getNet] getName]
+clock_tree_synthesis -clk_nets [join $clock_nets] -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -repair_clock_nets
+
+# spill sram on the nearest leaf of the core register tree
+set leaves {}
+set pending [list $core_root]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    switch [cone_kind [$iterm getInst]] {
+      register {incr registers}
+      logic {
+        set output [[$iterm getInst] findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  if {$registers > 0} {
+    lappend leaves $net
+  }
+}
+lassign [$spill_clock getAvgXY] found spill_x spill_y
+set nearest ""
+foreach net $leaves {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $spill_x) + abs($y - $spill_y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $net
+        set best $distance
+      }
+    }
+  }
+}
+$spill_clock connect $nearest
+puts "spill sram clock on [$nearest getName], [format %.1f [um $best]] um from its driver"
+
+
+# sinks by group
+proc clock_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return [sta::find_pin "[$inst getName]/clk"]
+}
+
+set sinks(core) [list [clock_pin $spill]]
+foreach index [dict keys $facing] {
+  set sinks(spine$index) {}
+}
+foreach inst $clk_registers {
+  if {[info exists group([$inst getName])]} {
+    lappend sinks(spine$group([$inst getName])) [clock_pin $inst]
+  } else {
+    lappend sinks(core) [clock_pin $inst]
+  }
+}
+set sinks(pclk) [lmap inst $pclk_registers {clock_pin $inst}]
+foreach bank $banks {
+  set sinks($bank) [list [clock_pin [$block findInst $bank]]]
+}
+
+proc arrival_stats {pins} {
+  set values [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  return [list [lindex $values 0] [expr {$sum / [llength $values]}] [lindex $values end]]
+}
+
+proc mean_arrival {pins} {
+  return [lindex [arrival_stats $pins] 1]
+}
+
+proc early_arrival {pins} {
+  return [lindex [arrival_stats $pins] 0]
+}
+
+proc middle_arrival {pins} {
+  lassign [arrival_stats $pins] low mean high
+  return [expr {($low + $high) / 2.0}]
+}
+
+# the load pin on the tap net, or the clock gate, that a sink hangs from
+proc clock_branch {pin root} {
+  set load [sta::sta_to_db_pin $pin]
+  set net [$load getNet]
+  while {$net ne "NULL" && [$net getName] ne [$root getName]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set load [$driver findITerm [expr {[cone_kind $driver] eq "gate" ? "CLK" : "A"}]]
+    if {[cone_kind $driver] eq "gate"} {
+      return $load
+    }
+    set net [$load getNet]
+  }
+  if {$net eq "NULL" || [$net getName] ne [$root getName]} {
+    error "[get_full_name $pin] is not below [$root getName]"
+  }
+  return $load
+}
+
+proc delay_buffers {name load count} {
+  global clock_delay_cell
+  set pin [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+  lassign [$load getAvgXY] found x y
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $clock_delay_cell -load_pins $pin -location [list [um $x] [um $y]] \
+      -buffer_name ${name}_delay -net_name ${name}_delay_net
+  }
+}
+
+# delay buffers ahead of each root until its sinks' arrival meets its target; the step
+# of one buffer is measured on the root itself, from a first buffer when it is not known yet
+proc balance {roots rounds} {
+  global delay_step_guess delay_step
+  foreach {name load pins target measure} $roots {
+    set added($name) 0
+    set total($name) 0
+  }
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    foreach {name load pins target measure} $roots {
+      set arrival [$measure $pins]
+      if {$added($name) != 0} {
+        set delay_step($name) [expr {max(($arrival - $before($name)) / $added($name), 1.0)}]
+      }
+      if {[info exists delay_step($name)]} {
+        set count [expr {int(round(($target - $arrival) / $delay_step($name)))}]
+      } else {
+        set count [expr {$target - $arrival > $delay_step_guess / 2 ? 1 : 0}]
+      }
+      set before($name) $arrival
+      set added($name) 0
+      if {$count > 0} {
+        delay_buffers $name $load $count
+        set added($name) $count
+      }
+      incr total($name) $added($name)
+    }
+  }
+  estimate_parasitics -placement
+  set buffers 0
+  set changed 0
+  set residuals {}
+  foreach {name load pins target measure} $roots {
+    set residual [expr {[$measure $pins] - $target}]
+    lappend residuals $residual
+    incr buffers $total($name)
+    if {$total($name) != 0} {
+      incr changed
+    }
+    if {[llength $roots] <= 40} {
+      puts [format "%s: %+d delay buffers, %.1f ps from target %.1f" $name $total($name) $residual $target]
+    }
+  }
+  puts [format "%s: %+d delay buffers on %d of %d roots, %.1f to %.1f ps from targets" \
+    [regsub {[0-9]+$} [lindex $roots 0] ""] $buffers $changed [expr {[llength $roots] / 5}] \
+    [tcl::mathfunc::min {*}$residuals] [tcl::mathfunc::max {*}$residuals]]
+}
+
+# the input of the buffer or gate that drives a sink, unless the tap drives it
+proc clock_leaf {pin root} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {[$net getName] eq [$root getName]} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      return [$driver findITerm [expr {[cone_kind $driver] eq "gate" ? "CLK" : "A"}]]
+    }
+  }
+  return ""
+}
+
+# roots that bring the middle of every group of a tap's sinks, keyed by the given proc, to that of
+# its latest group, which leaves the tree spread by its widest group
+proc spread_roots {prefix tap_nets key} {
+  global sinks
+  set roots {}
+  set count 0
+  foreach {tree root} $tap_nets {
+    array unset grouped
+    foreach pin $sinks($tree) {
+      set load [$key $pin $root]
+      if {$load ne ""} {
+        lappend grouped($load) $pin
+      }
+    }
+    set slowest 0.0
+    foreach load [lsort [array names grouped]] {
+      set slowest [expr {max($slowest, [middle_arrival $grouped($load)])}]
+    }
+    foreach load [lsort [array names grouped]] {
+      lappend roots $prefix[incr count] $load $grouped($load) $slowest middle_arrival
+    }
+  }
+  return $roots
+}
+
+# arrivals at the slow corner without derates, which the constraints add back when read again
+set_propagated_clock [all_clocks]
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+estimate_parasitics -placement
+
+# branches of each tap tree to its latest branch
+set tap_nets [list core $core_root]
+foreach index [dict keys $facing] {
+  lappend tap_nets spine$index [$block findNet clk_[lindex $banks $index]_spine_net]
+}
+balance [spread_roots clk_branch $tap_nets clock_branch] 3
+
+# taps to their targets, the delay that they share ahead of the whole trunk
+lassign $insertion_window earliest latest
+set pin_target [expr {(($earliest - $bank_tree(min_ps)) + ($latest - $bank_tree(max_ps))) / 2.0}]
+set roots {}
+set shared {}
+foreach bank $banks {
+  set index [lsearch $banks $bank]
+  set pin_arrival [mean_arrival $sinks($bank)]
+  set target [expr {max($pin_target, $pin_arrival)}]
+  lappend roots clk_${bank}_pin [[$block findInst clk_${bank}_pin] findITerm A] $sinks($bank) $target mean_arrival
+  lappend shared [expr {$target - $pin_arrival}]
+  set spine_target [expr {$target + $bank_tree(insertion_ps)}]
+  lappend roots clk_${bank}_spine [[$block findInst clk_${bank}_spine] findITerm A] $sinks(spine$index) \
+    $spine_target mean_arrival
+  lappend shared [expr {$spine_target - [mean_arrival $sinks(spine$index)]}]
+}
+
+# the core tree spreads wider than a bank's, so the middle of its range goes to the window's centre
+set core_target [expr {($earliest + $latest) / 2.0}]
+lappend roots clk_core [[$block findInst clk_core] findITerm A] $sinks(core) $core_target middle_arrival
+lappend shared [expr {$core_target - [middle_arrival $sinks(core)]}]
+set shared_delay [tcl::mathfunc::min {*}$shared]
+if {$shared_delay > 0} {
+  set all_pins {}
+  foreach bank $banks {
+    lappend all_pins {*}$sinks($bank)
+  }
+  balance [list clk_trunk [[$block findInst clk_trunk_1] findITerm A] $all_pins \
+    [expr {[mean_arrival $all_pins] + $shared_delay}] mean_arrival] 3
+}
+balance $roots 3
+
+# legal, a last correction on the legal places
+detailed_placement
+balance $roots 2
+
+# leaves clocked ahead of the window, which the spread of their own tree leaves there
+set leaves {}
+set count 0
+foreach {tree root} $tap_nets {
+  array unset grouped
+  foreach pin $sinks($tree) {
+    set load [clock_leaf $pin $root]
+    if {$load ne ""} {
+      lappend grouped($load) $pin
+    }
+  }
+  foreach load [lsort [array names grouped]] {
+    if {[early_arrival $grouped($load)] < $earliest} {
+      lappend leaves clk_leaf[incr count] $load $grouped($load) [expr {$earliest + $delay_step_guess / 2}] \
+        early_arrival
+    }
+  }
+}
+if {[llength $leaves] > 0} {
+  balance $leaves 2
+}
+detailed_placement
+
+# held
+set held 0
+foreach inst [$block getInsts] {
+  if {[string match clk_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    set_dont_touch [sta::find_instance [$inst getName]]
+    incr held
+  }
+}
+estimate_parasitics -placement
+
+# arrival table
+puts [format "%-24s %6s %8s %8s %8s" group sinks min mean max]
+set all_min 1e9
+set all_max -1e9
+foreach bank $banks {
+  set index [lsearch $banks $bank]
+  set pin_arrival [mean_arrival $sinks($bank)]
+  set rows [list "$bank pin" 1 $pin_arrival $pin_arrival $pin_arrival \
+    "$bank flops" - [expr {$pin_arrival + $bank_tree(min_ps)}] [expr {$pin_arrival + $bank_tree(insertion_ps)}] \
+      [expr {$pin_arrival + $bank_tree(max_ps)}] \
+    "$bank spine registers" [llength $sinks(spine$index)] {*}[arrival_stats $sinks(spine$index)]]
+  foreach {label count minimum mean maximum} $rows {
+    puts [format "%-24s %6s %8.1f %8.1f %8.1f" $label $count $minimum $mean $maximum]
+  }
+  set offset [expr {[mean_arrival $sinks(spine$index)] - $pin_arrival - $bank_tree(insertion_ps)}]
+  if {abs($offset) > $spine_balance} {
+    puts [format "WARNING: %s spine registers %+.1f ps from its port registers" $bank $offset]
+  }
+  set all_min [expr {min($all_min, $pin_arrival + $bank_tree(min_ps), [lindex [arrival_stats $sinks(spine$index)] 0])}]
+  set all_max [expr {max($all_max, $pin_arrival + $bank_tree(max_ps), [lindex [arrival_stats $sinks(spine$index)] 2])}]
+}
+foreach tree {core pclk} {
+  puts [format "%-24s %6s %8.1f %8.1f %8.1f" "$tree tree" [llength $sinks($tree)] {*}[arrival_stats $sinks($tree)]]
+}
+set all_min [expr {min($all_min, [lindex [arrival_stats $sinks(core)] 0])}]
+set all_max [expr {max($all_max, [lindex [arrival_stats $sinks(core)] 2])}]
+puts [format "clk insertion %.1f to %.1f ps, skew %.1f ps, window %d to %d ps" $all_min $all_max \
+  [expr {$all_max - $all_min}] $earliest $latest]
+if {$all_min < $earliest || $all_max > $latest} {
+  puts "WARNING: clk insertion outside its window"
+}
+puts "clock cells held: $held"

@@ -1,0 +1,178 @@
+source flow/open.tcl
+read_db $out/placed.odb
+read_sdc $sdc_func
+source $rc_script
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use
+set_routing_layers -signal $min_layer-$max_layer
+set block [ord::get_db_block]
+
+# clock trees
+if {$::env(DESIGN) eq "rtm"} {
+  source flow/clock_top.tcl
+} else {
+  # the tree builder would give the srams a macro tree of their own, clocked well before the
+  # flops, so they leave the clock net here and join the register tree's nearest leaf after it
+  set ram_clocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set pin [$inst findITerm clk]
+      lappend ram_clocks $pin
+      $pin disconnect
+    }
+  }
+
+  # a leaf behind a clock gate is no place for an sram
+  proc gated {net} {
+    while {[llength [$net getBTerms]] == 0} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
+        return 1
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    return 0
+  }
+
+  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+
+  # each sram gets a buffer of its own beside its clock pin, fed from the ungated tree net
+  # whose arrival, with that buffer and the wire to it, lands nearest the flops' mean
+  source flow/clock_arrivals.tcl
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set flops [arrival_summary [all_registers -clock_pins]]
+  set target [lindex $flops 2]
+  set sources {}
+  foreach cell [get_cells clkbuf_*] {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set net [[sta::sta_to_db_pin $output] getNet]
+    if {[gated $net]} {
+      continue
+    }
+    set arrival [clock_arrival $output]
+    lassign [[sta::sta_to_db_pin $output] getAvgXY] found x y
+    lappend sources [list $net $x $y $arrival]
+  }
+  set micron [$block getDbUnitsPerMicron]
+  set ram_buffer_master [[ord::get_db] findMaster $ram_clock_buffer]
+  set index 0
+  foreach pin $ram_clocks {
+    set buffer [odb::dbInst_create $block $ram_buffer_master clkbuf_ram_$index]
+    lassign [$pin getAvgXY] found x y
+    $buffer setLocation [expr {$x - 2 * $micron}] $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_ram_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    set offset($index) $ram_clock_offset
+    incr index
+  }
+
+  # the estimate is corrected from the measured arrival, three rounds at most
+  for {set round 0} {$round < 3} {incr round} {
+    sta::worst_slack_cmd max
+    set index 0
+    set settled 1
+    foreach pin $ram_clocks {
+      set input [[$block findInst clkbuf_ram_$index] findITerm A]
+      if {$round > 0} {
+        set error [expr {[clock_arrival [get_pins [[$pin getInst] getName]/clk]] - $target}]
+        if {abs($error) < 10.0} {
+          incr index
+          continue
+        }
+        set offset($index) [expr {$offset($index) + $error}]
+      }
+      set settled 0
+      lassign [$pin getAvgXY] found x y
+      set best ""
+      foreach source $sources {
+        lassign $source net source_x source_y arrival
+        set distance [expr {(abs($source_x - $x) + abs($source_y - $y)) / double($micron)}]
+        set cost [expr {abs($arrival + $offset($index) + $ram_clock_wire * $distance - $target)}]
+        if {$best eq "" || $cost < $best_cost} {
+          set best $net
+          set best_cost $cost
+        }
+      }
+      $input disconnect
+      $input connect $best
+      puts [format "round %d: %s clock from %s, offset %.1f ps" $round [[$pin getInst] getName] [$best getName] $offset($index)]
+      incr index
+    }
+    if {$settled} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  unset_propagated_clock [all_clocks]
+}
+detailed_placement
+
+# constraints again, now against the built tree
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+estimate_parasitics -placement
+
+# setup in functional mode
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+
+# hold with scan_en free, so that the shift paths between neighbouring flops are repaired too
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# reports
+set reports $out/cts
+file mkdir $reports
+report_worst_slack -max > $reports/wns.rpt
+report_tns >> $reports/wns.rpt
+report_worst_slack -min >> $reports/wns.rpt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/hold.rpt
+report_clock_skew > $reports/skew.rpt
+report_clock_latency > $reports/latency.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_design_area > $reports/area.rpt
+tee -quiet -file $reports/cells.rpt {report_cell_usage -verbose}
+
+write_db $out/cts.odb
+write_verilog $out/cts.v
+
+# clock arrivals at the port registers and at every sink, which the top's tree is balanced to
+source flow/clock_arrivals.tcl
+set_case_analysis 0 [get_ports scan_en]
+if {$::env(DESIGN) eq "rtm_bank"} {
+  set data_inputs [get_ports {req_* fill_*}]
+  set port_flops [concat [get_fanin -to [all_outputs] -startpoints_only -only_cells] \
+    [get_fanout -from $data_inputs -endpoints_only -only_cells]]
+  set port_pins [get_pins -of_objects $port_flops -filter "is_register_clock"]
+  lassign [arrival_summary $port_pins] count low mean high
+  lassign [arrival_summary [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"]] ram_count ram_low ram_mean ram_high
+  lassign [arrival_summary [all_registers -clock_pins]] all_count all_low all_mean all_high
+  file mkdir $out/views
+  set summary [open $out/views/clock.txt w]
+  puts $summary [format "insertion_ps %.1f" $mean]
+  puts $summary [format "min_ps %.1f" [expr {min($low, $all_low)}]]
+  puts $summary [format "max_ps %.1f" [expr {max($high, $all_high)}]]
+  puts $summary [format "port_registers %d %.1f %.1f %.1f" $count $low $mean $high]
+  puts $summary [format "srams %d %.1f %.1f %.1f" $ram_count $ram_low $ram_mean $ram_high]
+  puts $summary [format "all_sinks %d %.1f %.1f %.1f" $all_count $all_low $all_mean $all_high]
+  close $summary
+  file copy -force $out/views/clock.txt $reports/clock.txt
+}

@@ -1,0 +1,14 @@
+FLAT_CORNERS := SS TT FF
+FLAT_INPUTS := build/rtm_bank/final.odb build/rtm/final.odb
+
+.PHONY: flat flat-test $(addprefix flat-,$(FLAT_CORNERS))
+
+# flat timing across both levels, one sta session a corner
+flat: $(addprefix flat-,$(FLAT_CORNERS))
+
+$(addprefix flat-,$(FLAT_CORNERS)): flat-%: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/flat_timing.sh sdc/rtm_func.sdc
+	scripts/flat_timing.sh --corner $*
+
+# the check must fail on a bank clock 200 ps late
+flat-test: $(FLAT_INPUTS) tests/cases/flat_late_bank_clock.sdc
+	scripts/flat_timing_fails.sh

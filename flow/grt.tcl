@@ -1,0 +1,41 @@
+source flow/open.tcl
+read_db $out/cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+source $rc_script
+set_dont_use $dont_use
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
+
+# global routing
+set reports $out/grt
+file mkdir $reports
+# the guides stay in the database, where the incremental repair below updates them
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# repair on routed estimates, with the changed nets routed again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+
+# reports, in functional mode again
+set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -max > $reports/wns.rpt
+report_tns >> $reports/wns.rpt
+report_worst_slack -min >> $reports/wns.rpt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_design_area > $reports/area.rpt
+
+write_db $out/grt.odb

@@ -1,0 +1,405 @@
+source flow/asap7.tcl
+set corner $::env(CORNER)
+set out $::env(OUT)
+file mkdir $out
+sta::set_thread_count 4
+set start [clock seconds]
+proc progress {step} {
+  puts "$step done at [expr {[clock seconds] - $::start}] s"
+}
+
+# libraries
+# the kit's liberty has harmless timing groups on output pins
+sta::suppress_msg 1212
+# clk and pclk are asynchronous and share no period
+sta::suppress_msg 1010
+foreach lib [list {*}[corner_libs $corner] {*}$ram_libs] {
+  read_liberty $lib
+}
+
+# netlists, the bank flat in every copy
+# tap cells have no liberty and stay black boxes
+sta::suppress_msg 198
+read_verilog $::env(BANK_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design rtm
+set banks {}
+foreach cell [get_cells * -filter "ref_name == rtm_bank"] {
+  lappend banks [get_full_name $cell]
+}
+set banks [lsort $banks]
+progress link
+
+# parasitics, each bank copy under its own instance
+if {$::env(TOP_SPEF) ne ""} {
+  read_spef $::env(TOP_SPEF)
+  foreach bank $banks {
+    read_spef -path $bank $::env(BANK_SPEF)
+  }
+  report_parasitic_annotation -report_unannotated > $out/parasitics.rpt
+  progress parasitics
+}
+
+# drivers left without parasitics, other than those of nets with no load
+proc unannotated_drivers {report} {
+  set count 0
+  set stream [open $report]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^Found (\d+) partially} $line -> partial]} {
+      incr count $partial
+      break
+    }
+    if {![regexp {^ (\S+)$} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      incr count
+      continue
+    }
+    set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+    if {[$edges has_next]} {
+      incr count
+    }
+    $edges finish
+  }
+  close $stream
+  return $count
+}
+
+# constraints on the built tree
+# the sdc measures its port budgets from the propagated arrival at every register
+set ::clock_tree_built 1
+read_sdc sdc/rtm_func.sdc
+set_propagated_clock [all_clocks]
+if {$::env(EXTRA_SDC) ne ""} {
+  read_sdc $::env(EXTRA_SDC)
+}
+progress constraints
+
+proc ps {seconds} {
+  return [format %.1f [sta::time_sta_ui $seconds]]
+}
+
+proc level_of {name} {
+  global banks
+  set head [lindex [split $name /] 0]
+  if {$head in $banks} {
+    return $head
+  }
+  return top
+}
+
+# design slack
+set figures {}
+foreach {side check} {max setup min hold} {
+  dict set figures $check all [list [ps [sta::worst_slack_cmd $side]] [ps [sta::total_negative_slack_cmd $side]]]
+  report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/${check}_all.rpt
+}
+
+progress "design slack"
+
+# slack of paths that start or end in each bank copy
+set bank_registers {}
+foreach cell [all_registers -cells] {
+  dict lappend bank_registers [level_of [get_full_name $cell]] $cell
+}
+
+# worst slack at every endpoint of a path that starts or ends in the bank
+# path ends live only until the next search, so their figures are copied at once
+proc bank_slacks {registers side count slack_max} {
+  set worst {}
+  foreach direction {-from -to} {
+    foreach end [find_timing_paths $direction $registers -path_delay $side -group_path_count $count \
+                   -endpoint_path_count 1 -slack_max $slack_max] {
+      set pin [get_full_name [[$end vertex] pin]]
+      set slack [sta::time_sta_ui [$end slack]]
+      if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
+        dict set worst $pin $slack
+      }
+    }
+  }
+  return [dict values $worst]
+}
+
+foreach bank $banks {
+  set registers [dict get $bank_registers $bank]
+  foreach {side check} {max setup min hold} {
+    set total 0.0
+    set slacks [bank_slacks $registers $side 1000000 0]
+    foreach slack $slacks {
+      set total [expr {$total + $slack}]
+    }
+    if {![llength $slacks]} {
+      set slacks [bank_slacks $registers $side 1 1e30]
+    }
+    set worst ""
+    if {[llength $slacks]} {
+      set worst [format %.1f [tcl::mathfunc::min {*}$slacks]]
+    }
+    dict set figures $check $bank [list $worst [format %.1f $total]]
+    set report $out/${check}_$bank.rpt
+    report_checks -from $registers -path_delay $side -group_path_count 20 -endpoint_path_count 1 \
+      -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report
+    report_checks -to $registers -path_delay $side -group_path_count 20 -endpoint_path_count 1 \
+      -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+  }
+}
+
+progress "bank slack"
+
+# clock arrivals of the rising source edge, early and late
+proc arrivals {pin clock} {
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  foreach side {min max} {
+    foreach transition {rise fall} {
+      set paths [$vertex path_iterator $transition $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name] || $name ne $clock} continue
+        set time [sta::time_sta_ui [$path arrival]]
+        if {![dict exists $found $side] || ($side eq "min" ? $time < [dict get $found $side] : $time > [dict get $found $side])} {
+          dict set found $side $time
+        }
+      }
+      $paths finish
+    }
+  }
+  if {[dict size $found] != 2} {
+    return {}
+  }
+  return [list [dict get $found min] [dict get $found max]]
+}
+
+proc clock_driver {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set driver ""
+  set edges [$vertex in_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[sta::is_clock [$edge from_pin]]} {
+      set driver [$edge from_pin]
+      break
+    }
+  }
+  $edges finish
+  return $driver
+}
+
+# clock sinks
+# a clock gate drives the clock on, so it is part of the tree and no sink
+proc sink_kind {pin} {
+  if {[string match fakeram* [get_property [$pin instance] ref_name]]} {
+    return sram
+  }
+  set kind flop
+  set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] ni {"Reg Clk to Q" "Latch En to Q" combinational}} continue
+    if {[sta::is_clock [$edge to_pin]]} {
+      set kind gate
+    } elseif {[$edge role] eq "Latch En to Q"} {
+      set kind latch
+    }
+  }
+  $edges finish
+  return $kind
+}
+
+sta::worst_slack_cmd max
+set sink_file [open $out/sinks.tsv w]
+puts $sink_file "sink\tcell\tlevel\tclock\tkind\tearly_ps\tlate_ps"
+set sinks {}
+set unclocked 0
+foreach pin [all_registers -clock_pins] {
+  set kind [sink_kind $pin]
+  if {$kind eq "gate"} continue
+  set name [get_full_name $pin]
+  set cell [get_property [$pin instance] ref_name]
+  set timed 0
+  foreach clock {clk pclk} {
+    set times [arrivals $pin $clock]
+    if {$times eq ""} continue
+    set timed 1
+    lassign $times early late
+    puts $sink_file [format "%s\t%s\t%s\t%s\t%s\t%.1f\t%.1f" $name $cell [level_of $name] $clock $kind $early $late]
+    if {$clock eq "clk" && $kind ne "latch"} {
+      dict set sinks $pin [list $early $late]
+    }
+  }
+  if {!$timed} {
+    puts $sink_file "$name\t$cell\t[level_of $name]\t-\t$kind\t-\t-"
+    incr unclocked
+  }
+}
+close $sink_file
+progress sinks
+
+# insertion at each level
+set insertion {}
+dict for {pin times} $sinks {
+  set late [lindex $times 1]
+  foreach scope [list all [level_of [get_full_name $pin]]] {
+    if {![dict exists $insertion $scope]} {
+      dict set insertion $scope [list $late $pin $late $pin]
+    }
+    lassign [dict get $insertion $scope] low low_pin high high_pin
+    if {$late < $low} {
+      set low $late
+      set low_pin $pin
+    }
+    if {$late > $high} {
+      set high $late
+      set high_pin $pin
+    }
+    dict set insertion $scope [list $low $low_pin $high $high_pin]
+  }
+}
+
+# clock tree from every sink up to the port
+set children {}
+set depth {}
+dict for {pin times} $sinks {
+  set chain {}
+  set node $pin
+  while {![dict exists $depth $node]} {
+    lappend chain $node
+    set driver [clock_driver $node]
+    if {$driver eq ""} {
+      dict set depth $node 0
+      set chain [lrange $chain 0 end-1]
+      break
+    }
+    dict lappend children $driver $node
+    set node $driver
+  }
+  set level [dict get $depth $node]
+  foreach node [lreverse $chain] {
+    incr level
+    dict set depth $node $level
+  }
+}
+
+# skew after common-path credit
+# a pair of sinks is charged the late arrival of one less the early arrival of the other,
+# less the late-early difference at the pin where their paths divide
+set spread {}
+set skew {0.0 {} {} {}}
+set order {}
+dict for {node level} $depth {
+  lappend order [list $level $node]
+}
+foreach item [lsort -integer -decreasing -index 0 $order] {
+  set node [lindex $item 1]
+  if {[dict exists $sinks $node]} {
+    lassign [dict get $sinks $node] early late
+    dict set spread $node [list $late $node $early $node]
+    continue
+  }
+  if {![dict exists $children $node]} continue
+  set branches {}
+  foreach child [dict get $children $node] {
+    if {[dict exists $spread $child]} {
+      lappend branches [dict get $spread $child]
+    }
+  }
+  if {![llength $branches]} continue
+  set high [lindex [lsort -real -decreasing -index 0 $branches] 0]
+  set lows [lsort -real -index 2 $branches]
+  dict set spread $node [list {*}[lrange $high 0 1] {*}[lrange [lindex $lows 0] 2 3]]
+  if {[llength $branches] < 2} continue
+  set credit 0.0
+  set times [arrivals $node clk]
+  if {$times ne ""} {
+    set credit [expr {[lindex $times 1] - [lindex $times 0]}]
+  }
+  foreach branch $branches {
+    set other [lindex $lows 0]
+    if {$other eq $branch} {
+      set other [lindex $lows 1]
+    }
+    set value [expr {[lindex $branch 0] - [lindex $other 2] - $credit}]
+    if {$value > [lindex $skew 0]} {
+      set skew [list $value [lindex $branch 1] [lindex $other 3] $node]
+    }
+  }
+}
+
+progress skew
+
+# summary
+set result PASS
+set lines {}
+proc judge {item scope value limit sense {note ""}} {
+  global lines result
+  set verdict PASS
+  if {$value eq "" || ($sense eq ">=" ? $value < $limit : $value > $limit)} {
+    set verdict FAIL
+    set result FAIL
+  }
+  lappend lines [format "%-14s %-8s %9s %4s %-5s %s %s" $item $scope $value $sense $limit $verdict $note]
+}
+proc record {item scope value note} {
+  global lines
+  lappend lines [format "%-14s %-8s %9.1f %4s %-5s %s %s" $item $scope $value "" "" "" $note]
+}
+proc name_of {pin} {
+  if {$pin eq ""} {
+    return -
+  }
+  return [get_full_name $pin]
+}
+
+foreach check {setup hold} {
+  foreach scope [list all {*}$banks] {
+    lassign [dict get $figures $check $scope] worst total
+    judge ${check}_wns $scope $worst 0 >=
+    judge ${check}_tns $scope $total 0 >=
+  }
+}
+foreach scope [list all top {*}$banks] {
+  if {![dict exists $insertion $scope]} {
+    judge insertion_max $scope "" 595 <= "no sink"
+    continue
+  }
+  lassign [dict get $insertion $scope] low low_pin high high_pin
+  judge insertion_max $scope [format %.1f $high] 595 <= [name_of $high_pin]
+  record insertion_min $scope $low [name_of $low_pin]
+}
+set port_drive 0.0
+set edges [[lindex [[sta::find_pin clk] vertices] 0] out_edge_iterator]
+while {[$edges has_next]} {
+  set times [arrivals [[$edges next] to_pin] clk]
+  if {$times ne ""} {
+    set port_drive [expr {max($port_drive, [lindex $times 1])}]
+  }
+}
+$edges finish
+record port_drive clk $port_drive "sdc driving cell and port wire, part of every insertion"
+lassign $skew value late_pin early_pin divide
+judge skew all [format %.1f $value] 100 <= "late [name_of $late_pin] early [name_of $early_pin] from [name_of $divide]"
+if {[dict exists $insertion all]} {
+  lassign [dict get $insertion all] low low_pin high high_pin
+  record late_spread all [expr {$high - $low}] "without common-path credit"
+}
+judge sinks clk [dict size $sinks] 1 >= "flops and srams on clk"
+judge unclocked all $unclocked 0 <= "register clock pins without an arrival"
+if {$::env(TOP_SPEF) eq ""} {
+  judge parasitics none "" 0 >= "estimate only, no spef read"
+} else {
+  judge unannotated all [unannotated_drivers $out/parasitics.rpt] 0 <= "loaded drivers without parasitics"
+}
+
+set summary [open $out/summary.txt w]
+puts $summary "corner $corner"
+puts $summary "netlists $::env(BANK_NETLIST) $::env(TOP_NETLIST)"
+puts $summary "parasitics [expr {$::env(TOP_SPEF) eq "" ? "none" : "$::env(TOP_SPEF), $::env(BANK_SPEF) on $banks"}]"
+puts $summary "extra constraints [expr {$::env(EXTRA_SDC) eq "" ? "none" : $::env(EXTRA_SDC)}]"
+puts $summary "times in ps, insertion is the late arrival of the clk rising edge with the sdc's derates"
+puts $summary ""
+puts $summary [join $lines \n]
+puts $summary ""
+puts $summary "result $result"
+close $summary
+puts "flat timing $corner $result"
