@@ -26,18 +26,18 @@ model:
 test:
 	scripts/ci.sh
 
-# full sign-off of both levels from a clean checkout, then the project's own checks;
-# the bank's run must be in build/signoff/rtm_bank, where the top's levels check reads it
+# full sign-off of both levels from a clean checkout, then the project's own checks; each run
+# records its figures in runs/signoff.csv, and the bank's run must be in build/signoff/rtm_bank,
+# where the top's levels check reads it
 signoff: signoff-bank signoff-top checks
-	scripts/signoff_csv.py build/signoff/rtm_bank/report.json build/signoff/rtm/report.json > runs/signoff.csv
 
 signoff-bank: bank-gds bank-abstract
 	mkdir -p build/signoff
-	-signoff run signoff/rtm_bank.toml --out build/signoff/rtm_bank -j 8 > build/signoff/rtm_bank.log 2>&1
+	-signoff run signoff/rtm_bank.toml --out build/signoff/rtm_bank -j 8 --record > build/signoff/rtm_bank.log 2>&1
 	tail -n 1 build/signoff/rtm_bank.log
 
 signoff-top: signoff-bank top-gds
-	-signoff run signoff/rtm.toml --out build/signoff/rtm -j 8 > build/signoff/rtm.log 2>&1
+	-signoff run signoff/rtm.toml --out build/signoff/rtm -j 8 --record > build/signoff/rtm.log 2>&1
 	tail -n 1 build/signoff/rtm.log
 
 checks: bank-check-final top-check-final flat scan-sim-bank scan-sim-top reset-xsim

@@ -121,6 +121,8 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
+# sign-off holds clock pins to 60 ps at TT, so the tree is repaired to that at SS
+set_max_transition $clock_slew -clock_path [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
@@ -131,7 +133,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 # hold with scan_en free, so that the shift paths between neighbouring flops are repaired too
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -59,6 +59,8 @@ set sdc_func sdc/rtm_func.sdc
 # routing estimates read about 40 ps better than extraction at the SRAM write data
 set setup_margin 40
 set hold_margin 10
+set hold_buffer_percent 40
+set clock_slew 60
 set clock_min_layer M4
 set route_adjustment 0.25
 set route_threads 12

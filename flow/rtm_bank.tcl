@@ -52,6 +52,10 @@ set ram_clock_wire 0.3
 # routing estimates read about 40 ps better than extraction at the SRAM write data
 set setup_margin 40
 set hold_margin 10
+# the fill data crosses from the beat gate's tree into the line gates' trees, about 3,000 bits
+# that need hold buffers at FF
+set hold_buffer_percent 40
+set clock_slew 60
 set clock_min_layer M4
 set route_adjustment 0.25
 set route_threads 8
