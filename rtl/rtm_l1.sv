@@ -82,9 +82,9 @@ module rtm_l1
     pick_any = 1'b0;
     pick_bank = '0;
     for (int k = BANKS - 1; k >= 0; k--) begin
-      if (queue_ready[2'(int'(bank_first) + k)]) begin
+      if (queue_ready[bank_first + 2'(k)]) begin
         pick_any = 1'b1;
-        pick_bank = 2'(int'(bank_first) + k);
+        pick_bank = bank_first + 2'(k);
       end
     end
   end
