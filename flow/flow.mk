@@ -8,9 +8,9 @@ TOP_RTL := $(WRAPPERS) $(filter-out $(WRAPPERS) rtl/rtm_bank%,$(sort $(wildcard 
 BANK_VIEWS := $(BANK_DIR)/views/rtm_bank.lef $(foreach corner,SS TT FF,$(BANK_DIR)/views/rtm_bank_$(corner).lib)
 EARLY_VIEWS := $(BANK_DIR)/early/rtm_bank.lef $(foreach corner,SS TT FF,$(BANK_DIR)/early/rtm_bank_$(corner).lib)
 
-.PHONY: bank-synth bank-floorplan bank-scan bank-pdn bank-place bank-cts bank-grt bank-route bank-final bank-gds
+.PHONY: bank-synth bank-floorplan bank-scan bank-pdn bank-place bank-cts bank-grt bank-route bank-eco bank-final bank-gds
 .PHONY: bank-abstract bank-check bank-check-final top-check-final power-sources check-floorplan-test
-.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-cts top-grt top-route top-final top-gds top-check
+.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-cts top-grt top-route top-eco top-final top-gds top-check
 
 bank-synth: $(BANK_DIR)/synth.v
 bank-floorplan: $(BANK_DIR)/floorplan.odb
@@ -20,6 +20,7 @@ bank-place: $(BANK_DIR)/placed.odb
 bank-cts: $(BANK_DIR)/cts.odb
 bank-grt: $(BANK_DIR)/grt.odb
 bank-route: $(BANK_DIR)/routed.odb
+bank-eco: $(BANK_DIR)/eco.odb
 bank-final: $(BANK_DIR)/final.odb
 bank-gds: $(BANK_DIR)/final.gds
 bank-abstract: $(BANK_VIEWS)
@@ -32,6 +33,7 @@ top-place: $(TOP_DIR)/placed.odb
 top-cts: $(TOP_DIR)/cts.odb
 top-grt: $(TOP_DIR)/grt.odb
 top-route: $(TOP_DIR)/routed.odb
+top-eco: $(TOP_DIR)/eco.odb
 top-final: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds
 
@@ -58,22 +60,25 @@ $(BANK_DIR)/cts.odb $(TOP_DIR)/cts.odb: %/cts.odb: %/placed.odb flow/cts.tcl
 $(TOP_DIR)/cts.odb: flow/clock_top.tcl flow/bank_facing.tcl flow/clock_arrivals.tcl $(BANK_VIEWS)
 $(BANK_DIR)/grt.odb $(TOP_DIR)/grt.odb: %/grt.odb: %/cts.odb flow/grt.tcl
 $(BANK_DIR)/routed.odb $(TOP_DIR)/routed.odb: %/routed.odb: %/grt.odb flow/drt.tcl
-$(BANK_DIR)/final.odb $(TOP_DIR)/final.odb: %/final.odb: %/routed.odb flow/final.tcl
+$(BANK_DIR)/eco.odb $(TOP_DIR)/eco.odb: %/eco.odb: %/routed.odb flow/eco.tcl
+$(BANK_DIR)/final.odb $(TOP_DIR)/final.odb: %/final.odb: %/eco.odb flow/final.tcl
 
-$(BANK_DIR)/cts.odb $(BANK_DIR)/grt.odb $(BANK_DIR)/routed.odb $(BANK_DIR)/final.odb: flow/rtm_bank.tcl $(KIT)
+$(BANK_DIR)/cts.odb $(BANK_DIR)/grt.odb $(BANK_DIR)/routed.odb $(BANK_DIR)/eco.odb $(BANK_DIR)/final.odb: flow/rtm_bank.tcl $(KIT)
 	DESIGN=rtm_bank OUT=$(@D) $(STAGE_CORNERS_$(basename $(@F))) openroad -exit -no_init -log $(@D)/$(basename $(@F)).log flow/$(STAGE_$(basename $(@F))).tcl
 
-$(TOP_DIR)/cts.odb $(TOP_DIR)/grt.odb $(TOP_DIR)/routed.odb $(TOP_DIR)/final.odb: flow/rtm.tcl $(KIT)
+$(TOP_DIR)/cts.odb $(TOP_DIR)/grt.odb $(TOP_DIR)/routed.odb $(TOP_DIR)/eco.odb $(TOP_DIR)/final.odb: flow/rtm.tcl $(KIT)
 	DESIGN=rtm OUT=$(@D) $(STAGE_CORNERS_$(basename $(@F))) openroad -exit -no_init -log $(@D)/$(basename $(@F)).log flow/$(STAGE_$(basename $(@F))).tcl
 
 STAGE_cts := cts
 STAGE_grt := grt
 STAGE_routed := drt
+STAGE_eco := eco
 STAGE_final := final
 
 # timing repair after the tree sees the slow and the fast corner at once
 STAGE_CORNERS_cts := REPAIR_CORNERS="SS FF"
 STAGE_CORNERS_grt := REPAIR_CORNERS="SS FF"
+STAGE_CORNERS_eco := REPAIR_CORNERS="SS FF"
 
 # gds: the def with every cell's layout, the bank's own for the top
 $(BANK_DIR)/final.gds: $(BANK_DIR)/final.odb flow/gds.py flow/gds.tcl

@@ -3,10 +3,12 @@ Implementation runs
 
 Each row is one run of the flow in ``flow/flow.mk`` from a clean build directory, except
 runs 10, 11 and 14, which repeated only placement on the power-grid database of the run
-before them, with the change that their record describes. Timing is
+before them, and runs 18 to 25, which repeated the stages from the one that their record
+names, with the change that it describes. Timing is
 at SS with 5% OCV on cells and nets, 10% on the SRAMs and 30 ps setup and 8 ps hold
-uncertainty, on estimated wires and ideal clocks. Hold at this stage is only an indication,
-since no clock tree exists yet. Figures that rest on the SRAMs' typical-only Liberty are
+uncertainty, on estimated wires and ideal clocks up to placement, with propagated clocks from the clock
+tree on, and on extracted parasitics where the row says sign-off. Hold at placement is only an
+indication, since no clock tree exists yet. Figures that rest on the SRAMs' typical-only Liberty are
 estimates.
 
 .. list-table::
@@ -182,3 +184,93 @@ estimates.
      - not routed
      - 78,354 with the bank abstracts
      - rtm_spine_density.rst
+   * - 17
+     - rtm_bank
+     - placement, scan chains stitched
+     - +28.3
+     - 0
+     - +0.9
+     - 0.100
+     - not routed
+     - 8,976 at 52.9%
+     - rtm_bank_clock_tree.rst
+   * - 18
+     - rtm_bank
+     - clock tree, SRAMs on the nearest leaf
+     - +14.0
+     - 0
+     - +9.8
+     - not routed
+     - not routed
+     - 9,303 at 55%
+     - rtm_bank_clock_tree.rst
+   * - 19
+     - rtm_bank
+     - clock tree, -balance_levels
+     - +11.2
+     - 0
+     - +9.8
+     - not routed
+     - not routed
+     - not kept
+     - rtm_bank_clock_tree.rst
+   * - 20
+     - rtm_bank
+     - clock tree, SRAMs on buffers of their own
+     - +12.0
+     - 0
+     - +10.0
+     - not routed
+     - not routed
+     - 9,366 at 55%
+     - rtm_bank_clock_tree.rst
+   * - 21
+     - rtm_bank
+     - global route
+     - +4.3
+     - 0
+     - +10.1
+     - 0
+     - not routed
+     - 9,383 at 55%
+     - rtm_bank_clock_tree.rst
+   * - 22
+     - rtm_bank
+     - routed, GDS, full sign-off
+     - -38.8 (sign-off, SS)
+     - -675.7
+     - -21.1 (FF)
+     - 0
+     - 0 (router and DRC); 199 open nets
+     - 3,120 cells and 5,979 SRAM, 54.2%
+     - rtm_bank_first_signoff.rst
+   * - 23
+     - rtm_bank
+     - routed, GDS, full sign-off
+     - -5.0 (sign-off, SS)
+     - -10.5
+     - -35.6 (shift, SS)
+     - 0
+     - 0
+     - 3,537 cells and 5,979 SRAM, 56.6%
+     - rtm_first_full_pass.rst
+   * - 24
+     - rtm
+     - placement, scan chains stitched
+     - +10.1
+     - 0
+     - -1.0
+     - 0.100
+     - not routed
+     - 78,373 with the bank abstracts
+     - rtm_first_full_pass.rst
+   * - 25
+     - rtm
+     - clock tree (trunk and taps)
+     - -43.5
+     - -1,071
+     - +9.6
+     - not routed
+     - not routed
+     - 79,721 with the bank abstracts
+     - rtm_first_full_pass.rst

@@ -1,0 +1,100 @@
+First full pass of both levels
+==============================
+
+This pass took the bank from its stitched placement to a routed GDS with a full sign-off run,
+and the top from its stitched placement through its clock tree into global routing. The top
+was not routed in this pass, so its GDS, views and sign-off run are still to come.
+
+Bank, run 23
+------------
+
+Run 23 repeated the bank from placement with the fixes of run 22 (``rtm_bank_first_signoff.rst``):
+guides kept in the database, setup repair with a 40 ps margin, hold repair at SS and FF together,
+clock nets repaired to 60 ps, and ``scan_in`` false in functional mode. Detailed routing took
+47 minutes on 8 threads to 0 violations. Sign-off::
+
+  SIGNOFF FAIL rtm_bank (not signed off): 24 passed; failed: slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 22
+     - run 23
+   * - routing, lvs, parasitics
+     - 199 open nets
+     - pass
+   * - setup, SS
+     - -38.8 ps, 41 endpoints
+     - -5.0 ps, 4 endpoints (``stage4_kind[0]`` to ``u_data1.u_ram/wd_in[69]``)
+   * - hold
+     - -21.1 ps at FF, 530 endpoints
+     - functional mode clean at every corner; shift mode -35.6 ps at SS on 4 endpoints from
+       ``scan_in[3]``
+   * - clock-pin slew at TT
+     - 64.0 ps on one pin
+     - 63.3 ps on one pin (limit 60)
+   * - electrical
+     - pass
+     - 10 to 14 pins at up to 349 ps of slew (limit 320); ``scan_in[0:3]`` without a port buffer
+   * - clock latency, skew, port skew (SS)
+     - 251, 82, 14 ps
+     - 255, 85, 22 ps
+   * - cells, cell area, utilization
+     - 19,405, 3,120 um2, 54.2%
+     - 25,281, 3,537 um2, 56.6%
+   * - IR drop, power at SS
+     - 0.70%, 44.5 mW
+     - 0.70%, 44.7 mW (estimates)
+
+The hold repair with both corners loaded added 6,583 buffers after the tree and 508 after
+global routing, which is most of the 5,876 cells that run 23 gained over run 22. A trial of
+balancing the gated subtrees with delay at each clock gate's input narrowed the bank's spread
+from 82 to 46 ps but removed only 1,147 of those buffers: about 2,600 of the hold endpoints are
+shift paths (QN to SI) between neighbours in different gated trees, 256 are the fill inputs
+into the beat register and about 500 are SRAM write-data pins with 50 ps of hold. That trial is
+not in this flow yet. The shift-path share points at the chain order: chains cut from a
+location order cross gated trees at every band.
+
+The scan inputs have no port buffer because the chains are stitched after ``buffer_ports``, and
+the functional false path on ``scan_in`` kept the flow's hold repair off the shift paths from
+them. ``flow/eco.tcl`` is the scripted ECO on the routed database for these last misses: it
+reads the extracted parasitics at SS and FF, buffers the scan inputs, repairs slew, setup and
+hold (with ``scan_in`` timed again), moves only new and resized cells, and reroutes the changed
+nets.
+
+Top, runs 24 and 25
+-------------------
+
+The top was placed with its scan chains at +10.1 ps (run 24). The first placement after
+stitching showed -173 ps on paths from the bank-exit lockup latches to ``scan_out``, because a
+latch that opens on the falling edge cannot meet a functional output budget; ``scan_out`` is
+now untimed in functional mode, which the integration notes state.
+
+The clock tree of run 25 is the placed trunk of ``flow/clock_top.tcl``: 15 buffers from the
+north edge down the spine centre line, a pin driver and a spine tap beside each bank's clock
+pin, and delay buffers placed from measured arrivals. Its own arrival table at SS, with the
+bank's tree taken from run 23's ``clock.txt``::
+
+  group                     sinks      min     mean      max
+  u_bank0 pin                   1    274.0    274.0    274.0
+  u_bank0 flops                 -    503.2    563.4    585.1
+  u_bank0 spine registers     828    544.6    557.3    564.1
+  ...
+  u_bank3 spine registers     828    556.9    569.9    578.8
+  core tree                  7719    510.9    534.1    566.9
+  clk insertion 500.7 to 585.1 ps, skew 84.5 ps, window 510 to 565 ps
+
+That is an estimate on placement parasitics, with the bank's internal spread (217 to 319 ps)
+taken from its own tree; the flat timing script measures it through both levels once the top is
+routed. After the tree, setup repair left -43.5 ps (TNS -1,071 ps) on the path from
+``pipe0_req_valid`` through the translation compare into ``u_front.g_lane[0].u_lane.lookup_match``:
+the 330 ps input budget leaves 583 ps for the port buffer, a 100 um wire into the spine centre
+and the 16-entry compare. Hold repair at SS and FF inserted 11,954 buffers, most on the spill
+data into the frozen-ray lines and on shift paths. Both are for the next pass: the compare path
+needs either the lanes nearer the south edge or a change in the RTL's stage 1, and the
+hold-buffer count points at the same chain-order and gated-tree causes as in the bank.
+
+Not run in this pass: the top's detailed routing, GDS, views and sign-off run; flat timing and
+the top's scan shift simulation on routed netlists; the rebudget of the bank's port budgets from
+flat timing. The top's global routing was still running when the pass was recorded.
