@@ -1,10 +1,24 @@
 import pya
 
 # usage: klayout -zz -r flow/layout_png.py -rd gds=... -rd lyp=... -rd out=... -rd width=800
+# routing layers M2 to M7 drawn solid, the rest hidden, so that the wiring and the macros show
+shown = {20: "#a0a0a0", 30: "#4080ff", 40: "#40c040", 50: "#ff8000", 60: "#c040c0", 70: "#ff3030"}
 view = pya.LayoutView()
 view.load_layout(gds, 0)
 view.load_layer_props(lyp)
 view.max_hier()
+layers = view.begin_layers()
+while not layers.at_end():
+    properties = layers.current().dup()
+    number = properties.source_layer
+    visible = properties.source_datatype == 0 and number in shown
+    properties.visible = visible
+    if visible:
+        properties.dither_pattern = 1
+        properties.fill_color = int(shown[number][1:], 16)
+        properties.frame_color = int(shown[number][1:], 16)
+    view.set_layer_properties(layers, properties)
+    layers.next()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")

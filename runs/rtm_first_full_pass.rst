@@ -8,6 +8,12 @@ was not routed in this pass, so its GDS, views and sign-off run are still to com
 Bank, run 23
 ------------
 
+.. image:: rtm_bank_routed.png
+
+The routed bank of run 23 (M2 grey, M3 blue, M4 green, M5 orange, M6 magenta, drawn by
+``flow/layout_png.py``): the four data SRAMs along the north-east, the tag SRAM in the
+north-west corner, and the 512-bit return and fill buses crossing the SRAM row on M6.
+
 Run 23 repeated the bank from placement with the fixes of run 22 (``rtm_bank_first_signoff.rst``):
 guides kept in the database, setup repair with a 40 ps margin, hold repair at SS and FF together,
 clock nets repaired to 60 ps, and ``scan_in`` false in functional mode. Detailed routing took
