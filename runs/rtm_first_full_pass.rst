@@ -67,7 +67,18 @@ the functional false path on ``scan_in`` kept the flow's hold repair off the shi
 them. ``flow/eco.tcl`` is the scripted ECO on the routed database for these last misses: it
 reads the extracted parasitics at SS and FF, buffers the scan inputs, repairs slew, setup and
 hold (with ``scan_in`` timed again), moves only new and resized cells, and reroutes the changed
-nets.
+nets. Its first run (run 26) found the misses on the extracted database (setup -5.0 ps, hold
++1.7 ps in functional mode), added 4 scan-input buffers, 6 slew buffers and 10 hold buffers, and
+destroyed the wires of 10 nets, but the detailed router then worked on the whole bank again and
+reported 352,163 violations at 30% of its first pass::
+
+  eco: 10 nets to route again
+      Completing 20% with 0 violations.
+      Completing 30% with 352163 violations.
+
+It was stopped there. The final database of run 23 therefore comes straight from detailed
+routing, and the ECO stage stays out of the chain until its routing leaves the routed nets
+alone; the next thing to try is rerouting from the ECO's own guides only for the changed nets.
 
 Top, runs 24 and 25
 -------------------

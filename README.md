@@ -81,7 +81,7 @@ KLayout, Icarus Verilog, the ASAP7 platform of OpenROAD-flow-scripts
 | `make bench` | the top-level testbench, every run of `tb/runs.txt` |
 | `make bank-test` | the bank unit test at FILL_DEPTH 2 to 6 |
 | `make model` | the Murphi models of the freeze protocol and the bank pipeline (outside CI) |
-| `make bank-gds`, `make top-gds` | the flow of each level to its GDS: synthesis, floorplan, scan, power grid, placement with chain stitching, clock tree, global and detailed routing, the ECO stage, fill and extraction |
+| `make bank-gds`, `make top-gds` | the flow of each level to its GDS: synthesis, floorplan, scan, power grid, placement with chain stitching, clock tree, global and detailed routing, fill and extraction (`make bank-eco` runs the ECO stage on the routed bank, which is not yet part of the chain) |
 | `make bank-abstract` | the bank's LEF and its Liberty at SS, TT and FF, each corner in a session of its own |
 | `make lint` | Verilator lint of the RTL |
 
