@@ -101,14 +101,17 @@ checking, Counterexamples). A flow run or script marked pending has not been mad
        credit. The nominal window becomes 510 to 565 ps, with a trunk of about 240 ps, bank
        trees of 290 +/- 20 ps and port registers at 545 to 565 ps.
      - flat timing script with insertion and skew at every flop and SRAM clock pin of both
-       levels (pending)
+       levels (written, pending on routed netlists); the top's tree estimate puts every sink at
+       501 to 585 ps, a spread of 84.5 ps (Implementation runs, first full pass)
    * - R10
      - With a 100 ps skew window, a bank output straight from a register needs 113 ps of minimum
        delay against 28 ps of clock-to-output at FF, about 7,000 hold cells a bank.
      - medium
      - Spine registers facing a bank are clocked from its branch and balanced to its port
        registers within 15 ps. About one hold cell a bit remains and is counted in the bank.
-     - flat hold at FF across both levels and the hold-cell count per bank (pending)
+     - flat hold at FF across both levels (pending); hold cells per bank counted in the first
+       full pass: 7,091, far above one a bit, most of them on shift paths and SRAM inputs
+       inside the bank (Implementation runs, first full pass)
    * - R11
      - An 8 um pin channel beside each data SRAM holds 314 um2, but the fill buffer at
        ``FILL_DEPTH`` 6 needs 376 um2 there besides the escapes of 266 pins.
@@ -116,15 +119,15 @@ checking, Counterexamples). A flow run or script marked pending has not been mad
      - The channels hold only pin escapes and the hold cells of the SRAM inputs. The fill buffer
        lies in the strip south of the SRAM row.
      - bank placement at ``FILL_DEPTH`` 6 with its layout picture (Implementation runs,
-       First placement of the bank, overflow 0.099), routing and congestion after routing
-       (pending)
+       First placement of the bank, overflow 0.099), and the routed bank with no overflow and
+       no routing violation (run 23)
    * - R12
      - A bank outline of 128.5 x 132.3 um is at 52.8%, not 52%.
      - low
      - The bank becomes 129.7 x 133.2 um and the top 359.4 x 276.4 um, both recomputed after the
        first synthesis.
      - floorplan check script (``make bank-check``) on the placed bank, clean at 52.5%, and
-       the same check on the placed top (pending)
+       the same check on the placed top, clean at 1.301 and 9.99 um channels (run 24)
    * - R13
      - An ``INVALIDATE`` is written while the request for page P is outstanding. The response
        is marked and not entered, but a stage-1 request for P in the response cycle takes its
