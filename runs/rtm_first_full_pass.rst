@@ -14,7 +14,8 @@ The routed bank of run 23 (M2 grey, M3 blue, M4 green, M5 orange, M6 magenta, dr
 ``flow/layout_png.py``): the four data SRAMs along the north-east, the tag SRAM in the
 north-west corner, and the 512-bit return and fill buses crossing the SRAM row on M6.
 
-Run 23 repeated the bank from placement with the fixes of run 22 (``rtm_bank_first_signoff.rst``):
+Run 23 was made by the flow of commit eb7b3da. It repeated the bank from placement with the
+fixes of run 22 (``rtm_bank_first_signoff.rst``):
 guides kept in the database, setup repair with a 40 ps margin, hold repair at SS and FF together,
 clock nets repaired to 60 ps, and ``scan_in`` false in functional mode. Detailed routing took
 47 minutes on 8 threads to 0 violations. Sign-off::
@@ -83,7 +84,11 @@ alone; the next thing to try is rerouting from the ECO's own guides only for the
 Top, runs 24 and 25
 -------------------
 
-The top was placed with its scan chains at +10.1 ps (run 24). The first placement after
+Runs 24 and 25 were made by the flow of commit eb7b3da from a netlist synthesized before the
+L1 arbiter's index fix of commit 05e16a0, and run 24's placement was made before ``scan_in``
+became false in functional mode; neither stage was repeated for those changes, so a clean
+build gives a slightly different top. The top was placed with its scan chains at +10.1 ps
+(run 24). The first placement after
 stitching showed -173 ps on paths from the bank-exit lockup latches to ``scan_out``, because a
 latch that opens on the falling edge cannot meet a functional output budget; ``scan_out`` is
 now untimed in functional mode, which the integration notes state.
