@@ -12,7 +12,7 @@ if {$::env(DESIGN) eq "rtm"} {
   source flow/clock_top.tcl
 } else {
   # the tree builder would give the srams a macro tree of their own, clocked well before the
-  # flops, so they leave the clock net here and join the register tree's nearest leaf after it
+  # flops, so they leave the clock net here and join the ungated register tree after it
   set ram_clocks {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -42,13 +42,27 @@ if {$::env(DESIGN) eq "rtm"} {
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
-  # each sram gets a buffer of its own beside its clock pin, fed from the ungated tree net
-  # whose arrival, with that buffer and the wire to it, lands nearest the flops' mean
+  # single sinks hung a level above their tree's leaves go onto a leaf
+  source flow/bank_facing.tcl
+  source flow/clock_balance.tcl
   source flow/clock_arrivals.tcl
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  set flops [arrival_summary [all_registers -clock_pins]]
-  set target [lindex $flops 2]
+  set clock_net [[$block findBTerm clk] getNet]
+  set sinks(bank) {}
+  foreach pin [all_registers -clock_pins] {
+    if {[[sta::sta_to_db_pin $pin] getNet] ne "NULL"} {
+      lappend sinks(bank) $pin
+    }
+  }
+  puts "[leaf_sinks $sinks(bank) $clock_net] clock sinks moved onto leaf nets"
+
+  # each sram gets a buffer of its own beside its clock pin, fed from the ungated tree net
+  # whose arrival, with that buffer and the wire to it, lands nearest a delay step ahead of the
+  # flops' mean, so that the balance below can add the rest
+  estimate_parasitics -placement
+  set flops [arrival_summary $sinks(bank)]
+  set target [expr {[lindex $flops 2] - $delay_step_guess}]
   set sources {}
   foreach cell [get_cells clkbuf_*] {
     set output [get_pins -of_objects $cell -filter "direction == output"]
@@ -113,6 +127,18 @@ if {$::env(DESIGN) eq "rtm"} {
     }
     estimate_parasitics -placement
   }
+
+  # delay at every clock gate's CLK pin, ahead of the ungated tree and ahead of each sram's
+  # buffer brings each group's mean to that of the latest register group
+  set roots [spread_roots clk_group [list bank $clock_net] clock_branch mean_arrival]
+  set target [lindex $roots 3]
+  set index 0
+  foreach pin $ram_clocks {
+    lappend roots clk_ram$index [[$block findInst clkbuf_ram_$index] findITerm A] \
+      [list [get_pins [[$pin getInst] getName]/clk]] $target mean_arrival
+    incr index
+  }
+  balance $roots 3
   unset_propagated_clock [all_clocks]
 }
 detailed_placement
@@ -133,6 +159,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 # hold with scan_en free, so that the shift paths between neighbouring flops are repaired too
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+unset_path_exceptions -from [get_ports scan_in*]
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose

@@ -21,6 +21,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+unset_path_exceptions -from [get_ports scan_in*]
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt

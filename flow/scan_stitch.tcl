@@ -27,16 +27,29 @@ proc clock_source {inst} {
 }
 
 # the net that a scan input port feeds, past its port buffer
+# a port that had no load when the port buffers were placed gets one of its own at its pin
 proc input_net {name} {
-  global block
-  set net [[$block findBTerm $name] getNet]
+  global block db port_buffer
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[regexp {^input[0-9]+$} [$inst getName]]} {
       return [[$inst findITerm Y] getNet]
     }
   }
-  return $net
+  set master [$db findMaster $port_buffer]
+  set buffer [odb::dbInst_create $block $master "scan_[string map {[ _ ] {}} $name]_buffer"]
+  lassign [$bterm getFirstPinLocation] found x y
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set buffered [odb::dbNet_create $block "[$buffer getName]_out"]
+  [$buffer findITerm Y] connect $buffered
+  return $buffered
 }
 
 # drive a scan output port from a chain's last net, past its port buffer
@@ -93,6 +106,24 @@ proc serpentine {insts band} {
   }
   set ordered {}
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+
+  # flops behind one clock gate stay together, in the order of their group's first flop, so a
+  # chain passes between gated trees only at a group's end and shift hold needs few buffers
+  set first {}
+  set rank 0
+  set grouped {}
+  foreach inst $ordered {
+    set group [[[$inst findITerm CLK] getNet] getName]
+    if {![dict exists $first $group]} {
+      dict set first $group $rank
+    }
+    lappend grouped [list [dict get $first $group] $rank $inst]
+    incr rank
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $grouped]] {
     lappend ordered [lindex $item 2]
   }
   return $ordered

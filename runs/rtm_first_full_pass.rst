@@ -81,6 +81,38 @@ It was stopped there. The final database of run 23 therefore comes straight from
 routing, and the ECO stage stays out of the chain until its routing leaves the routed nets
 alone; the next thing to try is rerouting from the ECO's own guides only for the changed nets.
 
+Run 27: chains by clock gate and balanced gated trees
+-----------------------------------------------------
+
+Run 27 repeated the bank's placement and clock tree (not routing) with three changes that the
+hold counts above call for: the stitch keeps the flops behind one clock gate together in a chain,
+so a chain crosses between gated trees only at a group's end; scan inputs get their port buffer
+at stitch time; and after the tree, delay at each clock gate's input brings every gated group to
+the latest group's mean (``flow/clock_balance.tcl``, shared with the top). The hold repair also
+times ``scan_in`` again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the bank's tree, SS and FF loaded
+     - run 23
+     - run 27
+   * - hold buffers
+     - 6,583
+     - 1,787
+   * - every sink, min / mean / max (ps)
+     - 217 / 279 / 319
+     - 283 / 314 / 340
+   * - port registers, min / mean / max (ps)
+     - 261 / 280 / 296
+     - 299 / 319 / 340
+   * - setup / hold WNS (ps)
+     - +12.0 / +10.0
+     - +39.9 / +8.9
+
+The bank's insertion rises by about 35 ps, which the top's trunk gives back. Run 27 was not
+routed in this pass.
+
 Top, runs 24 and 25
 -------------------
 
