@@ -49,18 +49,20 @@ set_output_delay {*}$core -min 0 [get_ports mmu_* -filter "direction == output"]
 set_input_delay {*}$core -max 515 [get_ports fault_*]
 set_input_delay {*}$core -min 0 [get_ports fault_*]
 
-# scan ports carry shift data only and are timed in shift mode
-# with scan_en held low no flop takes its SI pin, which the equivalence check proves with
-# scan_en at 0, so scan_in carries no functional data
-# the bank chains leave through lockup latches that open on the falling edge, so scan_out would
-# miss a functional budget that no functional transfer uses; the chip reads scan_out only in
-# shift mode, with scan_en high
+# scan ports, timed in shift mode
 set_input_delay {*}$core -max 330 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 330 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
-set_false_path -to [get_ports scan_out*]
-set_false_path -from [get_ports scan_in*]
+
+# the chains exist from placement on, so these exceptions follow the lockup latches
+if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
+  # the bank chains leave through lockup latches that open on the falling edge, and the chip
+  # reads scan_out only in shift mode, with scan_en high
+  set_false_path -to [get_ports scan_out*]
+  # with scan_en held low no flop takes its SI pin, which the equivalence check proves
+  set_false_path -from [get_ports scan_in*]
+}
 
 # apb
 set_input_delay {*}$apb -max 2500 [get_ports apb_* -filter "direction == input"]

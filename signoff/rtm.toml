@@ -46,7 +46,7 @@ reason = "scan chains are stitched after global placement; the RTL ties the scan
 # scan ports, which the specification gives no budget: shift data at the pipe ports' budget
 [[timing.port]]
 name = "scan_*"
-modes = ["shift"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.330]
 output_ns = [0.0, 0.330]
 
