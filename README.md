@@ -56,6 +56,11 @@ the top's scan shift simulation and the rebudget of the bank's port budgets, all
 the routed top. RTL freeze has not been declared, because the top's pipe request path misses by
 43.5 ps after its clock tree and its fix may change the RTL's stage 1.
 
+The flow now keeps the scan flops behind one clock gate together in a chain and balances the
+bank's gated trees, which cut the bank's hold buffers after its tree from 6,583 to 1,787 (run 27);
+that flow has been run only through the bank's clock tree, so the routed figures above are those
+of the flow before it (run 23).
+
 Own checks, outside the sign-off command:
 
 | check | command | result |
