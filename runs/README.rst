@@ -3,7 +3,7 @@ Implementation runs
 
 Each row is one run of the flow in ``flow/flow.mk`` from a clean build directory, except
 runs 10, 11 and 14, which repeated only placement on the power-grid database of the run
-before them, and runs 18 to 27, which repeated the stages from the one that their record
+before them, and runs 18 to 28, which repeated the stages from the one that their record
 names, with the change that it describes. Timing is
 at SS with 5% OCV on cells and nets, 10% on the SRAMs and 30 ps setup and 8 ps hold
 uncertainty, on estimated wires and ideal clocks up to placement, with propagated clocks from the clock
@@ -293,4 +293,14 @@ estimates.
      - not routed
      - not routed
      - 9,216 at 54%
+     - rtm_first_full_pass.rst
+   * - 28
+     - rtm
+     - global route, stopped before writing its database
+     - -77.2
+     - not kept
+     - not kept
+     - 0
+     - not routed
+     - not kept
      - rtm_first_full_pass.rst

@@ -149,6 +149,14 @@ data into the frozen-ray lines and on shift paths. Both are for the next pass: t
 needs either the lanes nearer the south edge or a change in the RTL's stage 1, and the
 hold-buffer count points at the same chain-order and gated-tree causes as in the bank.
 
+Run 28, the top's global routing, found no overflow (34% of the routing resource used) and
+after its repair left -77.2 ps on the same compare path, with 2,972 more hold buffers. It then
+stopped before writing its database::
+
+  Error: grt.tcl, 42 invalid command name "_area"
+
+because ``flow/grt.tcl`` was edited while the run was reading it. The stage must be run again.
+
 Not run in this pass: the top's detailed routing, GDS, views and sign-off run; flat timing and
 the top's scan shift simulation on routed netlists; the rebudget of the bank's port budgets from
-flat timing. The top's global routing was still running when the pass was recorded.
+flat timing. 
