@@ -107,12 +107,14 @@ come from sign-off.
    * - LEF
      - abstracts of ``rtm`` and of ``rtm_bank``, with pins and blockages
    * - Liberty
-     - timing views of ``rtm`` and ``rtm_bank`` at SS and FF, each written in a session with
-       only its own corner loaded
+     - timing views of ``rtm_bank`` at SS, TT and FF (``make bank-abstract``), each written in a
+       session with only its own corner loaded, from an SDC without a driving cell on the clock;
+       the top's views are not written yet
    * - netlist
      - Verilog of each level after routing, with scan
    * - SPEF
-     - extracted parasitics of each level and corner
+     - extracted parasitics of each level (ASAP7 has one set of extraction rules for every
+       corner)
    * - SDC
      - constraints of each level in ``func`` and ``shift`` mode
    * - budgets and pin order
