@@ -54,6 +54,9 @@ clock nets repaired to 60 ps, and ``scan_in`` false in functional mode. Detailed
      - 0.70%, 44.5 mW
      - 0.70%, 44.7 mW (estimates)
 
+The scan shift simulation passes on run 23's routed netlist: all four chains shift a marker
+and a random pattern and hold every flop in its listed place (Icarus, 148 s).
+
 The hold repair with both corners loaded added 6,583 buffers after the tree and 508 after
 global routing, which is most of the 5,876 cells that run 23 gained over run 22. A trial of
 balancing the gated subtrees with delay at each clock gate's input narrowed the bank's spread

@@ -67,7 +67,7 @@ Own checks, outside the sign-off command:
 |---|---|---|
 | floorplan and chains: utilization, keep-outs, pin sides and layers, macro orientation, Vt mix, aspect, channels, every scan chain traced | `make bank-check top-check` | clean at both levels after placement; seen to fail on two bad settings files |
 | four-state reset simulation (Icarus) | `make reset-xsim` | no control output unknown after reset (RTL and netlists); seen to fail on a stuck-unknown case |
-| scan shift through every chain | `make scan-sim-bank scan-sim-top` | bank: 4 chains pass on its placed, tree and routed netlists; top: 21 chains pass on its placed netlist, not yet on a routed one |
+| scan shift through every chain | `make scan-sim-bank scan-sim-top` | bank: 4 chains pass on its placed, tree and routed netlists (run 23); top: 21 chains pass on its placed netlist, not yet on a routed one |
 | flat timing across both levels | `make flat` | written and seen to fail on a late bank clock; not yet run on routed netlists |
 
 ## Tools
