@@ -26,10 +26,27 @@ proc clock_source {inst} {
   return ""
 }
 
+# a port buffer at a scan port's pin, from the input net given, onto a new net
+proc port_buffer_at {bterm input} {
+  global block db port_buffer
+  set master [$db findMaster $port_buffer]
+  set buffer [odb::dbInst_create $block $master "scan_[string map {[ _ ] {}} [$bterm getName]]_buffer"]
+  lassign [$bterm getFirstPinLocation] found x y
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $block "[$buffer getName]_out"]
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
 # the net that a scan input port feeds, past its port buffer
 # a port that had no load when the port buffers were placed gets one of its own at its pin
 proc input_net {name} {
-  global block db port_buffer
+  global block
   set bterm [$block findBTerm $name]
   set net [$bterm getNet]
   foreach iterm [$net getITerms] {
@@ -38,21 +55,11 @@ proc input_net {name} {
       return [[$inst findITerm Y] getNet]
     }
   }
-  set master [$db findMaster $port_buffer]
-  set buffer [odb::dbInst_create $block $master "scan_[string map {[ _ ] {}} $name]_buffer"]
-  lassign [$bterm getFirstPinLocation] found x y
-  set core [$block getCoreArea]
-  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  set buffered [odb::dbNet_create $block "[$buffer getName]_out"]
-  [$buffer findITerm Y] connect $buffered
-  return $buffered
+  return [port_buffer_at $bterm $net]
 }
 
 # drive a scan output port from a chain's last net, past its port buffer
+# a port that the tie cell drove has no port buffer yet, so it gets one at its pin
 proc drive_output {name source} {
   global block
   set bterm [$block findBTerm $name]
@@ -66,20 +73,7 @@ proc drive_output {name source} {
       return
     }
   }
-
-  # a port that the tie cell drove has no port buffer yet, so it gets one at its pin
-  global db port_buffer
-  set master [$db findMaster $port_buffer]
-  set buffer [odb::dbInst_create $block $master "scan_[string map {[ _ ] {}} $name]_buffer"]
-  lassign [$bterm getFirstPinLocation] found x y
-  set core [$block getCoreArea]
-  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $source
-  set port_net [odb::dbNet_create $block "[$buffer getName]_out"]
-  [$buffer findITerm Y] connect $port_net
+  set port_net [port_buffer_at $bterm $source]
   $bterm disconnect
   $bterm connect $port_net
 }
