@@ -134,7 +134,10 @@ register of the pipe sends it as two beats.
 
 The translation compare of a request starts one cycle early. The page that the lane register
 will hold in the next cycle is compared with the entries that will be in force then, and the
-match lines are registered with the request. Stage 1 then only selects the frame.
+match lines are registered with the request. Stage 1 then only selects the frame. Two compares
+run side by side, one on the page at the pipe port and one on the page that the lane keeps or
+takes from a re-entry, a replay or its side register. The port transfer, which depends on the
+pipe's ``valid`` at the south edge, only selects between their results.
 
 Admission
 ---------
@@ -813,7 +816,9 @@ compare and way select to the address pins of four data SRAMs, a far bank's spin
 south return register (about 250 um), the lane register through the translation compare to
 admission, and fill data from the north edge to the south banks. With the whole compare in
 stage 1, the path from the lane register to ``s1_valid`` measured 622 ps at SS before placement.
-The compare therefore starts a cycle early (Request pipeline).
+The compare therefore starts a cycle early (Request pipeline). With one compare behind the
+port transfer's select, the path from ``pipe0_req_valid`` to the match registers missed by 43 ps
+after the clock tree (run 25), so the port page has a compare of its own.
 
 Area, Vt and IR drop
 ~~~~~~~~~~~~~~~~~~~~

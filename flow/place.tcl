@@ -40,6 +40,9 @@ foreach buffer $port_buffers {
 # scan chains by location
 source flow/scan_stitch.tcl
 
+# the scan ports' exceptions follow the lockup latches, which exist only from here on
+read_sdc $sdc_func
+
 # electrical repair and setup repair on estimated wires
 estimate_parasitics -placement
 # repair skips a net held by case analysis, so scan_en is released while it is buffered

@@ -70,8 +70,10 @@ module rtm_front
 );
 
   // translation cache
-  logic [PIPES-1:0][PAGE_W-1:0]         next_page;
-  logic [PIPES-1:0][XLATE_ENTRIES-1:0]  next_match;
+  logic [PIPES-1:0][PAGE_W-1:0]         staged_page;
+  logic [PIPES-1:0][PAGE_W-1:0]         port_page;
+  logic [PIPES-1:0][XLATE_ENTRIES-1:0]  staged_match;
+  logic [PIPES-1:0][XLATE_ENTRIES-1:0]  port_match;
   logic [PIPES-1:0][XLATE_ENTRIES-1:0]  lookup_match;
   logic [PIPES-1:0][FRAME_W-1:0]        lookup_frame;
   logic                          fill_valid;
@@ -83,8 +85,10 @@ module rtm_front
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
-    .next_page   (next_page),
-    .next_match  (next_match),
+    .staged_page (staged_page),
+    .port_page   (port_page),
+    .staged_match(staged_match),
+    .port_match  (port_match),
     .lookup_match(lookup_match),
     .lookup_frame(lookup_frame),
     .fill_valid  (fill_valid),
@@ -273,8 +277,10 @@ module rtm_front
       .port_enable       (port_enable),
       .banks_ready       (banks_ready),
       .block             (s1_block[p]),
-      .next_page         (next_page[p]),
-      .next_match        (next_match[p]),
+      .staged_page       (staged_page[p]),
+      .port_page         (port_page[p]),
+      .staged_match      (staged_match[p]),
+      .port_match        (port_match[p]),
       .lookup_match      (lookup_match[p]),
       .lookup_frame      (lookup_frame[p]),
       .resp_usable       (resp_usable),

@@ -14,8 +14,10 @@ module rtm_lane
   input  logic                block,
 
   // translation compare, one cycle ahead
-  output logic [PAGE_W-1:0]         next_page,
-  input  logic [XLATE_ENTRIES-1:0]  next_match,
+  output logic [PAGE_W-1:0]         staged_page,
+  output logic [PAGE_W-1:0]         port_page,
+  input  logic [XLATE_ENTRIES-1:0]  staged_match,
+  input  logic [XLATE_ENTRIES-1:0]  port_match,
   output logic [XLATE_ENTRIES-1:0]  lookup_match,
   input  logic [FRAME_W-1:0]        lookup_frame,
 
@@ -166,9 +168,9 @@ module rtm_lane
 
   // page held next cycle
   // the compare against the entries and the response head runs a cycle early and is registered
-  // with the request. a re-entry and the port transfer are known late, so they select last.
+  // with the request. a re-entry and the port transfer are known late, so they select last, and
+  // the port transfer selects between finished compares.
   logic [PAGE_W-1:0] held_page;
-  logic [PAGE_W-1:0] staged_page;
 
   always_comb begin
     if (valid) begin
@@ -183,11 +185,11 @@ module rtm_lane
   end
 
   assign staged_page = (reenter_valid && !valid) ? reenter_page : held_page;
-  assign next_page = transfer ? req_line[LINE_W-1:LINE_W-PAGE_W] : staged_page;
+  assign port_page = req_line[LINE_W-1:LINE_W-PAGE_W];
 
   always_ff @(posedge clk) begin
-    lookup_match <= next_match;
-    resp_match <= (resp_next_page == next_page);
+    lookup_match <= transfer ? port_match : staged_match;
+    resp_match <= transfer ? (resp_next_page == port_page) : (resp_next_page == staged_page);
   end
 
   assign side_valid_next = side_move || (side_valid && !load_side);

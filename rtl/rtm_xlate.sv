@@ -5,9 +5,11 @@ module rtm_xlate
   input  logic                          rst_n,
   input  logic                          scan_en,
 
-  // compare ports
-  input  logic [PIPES-1:0][PAGE_W-1:0]         next_page,
-  output logic [PIPES-1:0][XLATE_ENTRIES-1:0]  next_match,
+  // compare ports, for the page held in the lane and for the page at the pipe port
+  input  logic [PIPES-1:0][PAGE_W-1:0]         staged_page,
+  input  logic [PIPES-1:0][PAGE_W-1:0]         port_page,
+  output logic [PIPES-1:0][XLATE_ENTRIES-1:0]  staged_match,
+  output logic [PIPES-1:0][XLATE_ENTRIES-1:0]  port_match,
   input  logic [PIPES-1:0][XLATE_ENTRIES-1:0]  lookup_match,
   output logic [PIPES-1:0][FRAME_W-1:0]        lookup_frame,
 
@@ -71,19 +73,25 @@ module rtm_xlate
   end
 
   // page compare against the entries in force next cycle
-  // an entry written this cycle compares with its new page, and a clear or reset drops every match
-  logic [PIPES-1:0] fill_match;
+  // an entry written this cycle compares with its new page, and a clear or reset drops every match.
+  // both candidate pages are compared, so that the late port transfer only selects between results.
+  logic [PIPES-1:0] staged_fill_match;
+  logic [PIPES-1:0] port_fill_match;
 
   always_comb begin
     for (int p = 0; p < PIPES; p++) begin
-      fill_match[p] = (fill_page == next_page[p]);
+      staged_fill_match[p] = (fill_page == staged_page[p]);
+      port_fill_match[p] = (fill_page == port_page[p]);
       for (int i = 0; i < XLATE_ENTRIES; i++) begin
         if (!rst_n || clear) begin
-          next_match[p][i] = 1'b0;
+          staged_match[p][i] = 1'b0;
+          port_match[p][i] = 1'b0;
         end else if (entry_write[i]) begin
-          next_match[p][i] = fill_match[p];
+          staged_match[p][i] = staged_fill_match[p];
+          port_match[p][i] = port_fill_match[p];
         end else begin
-          next_match[p][i] = entry_valid[i] && (entry_page[i] == next_page[p]);
+          staged_match[p][i] = entry_valid[i] && (entry_page[i] == staged_page[p]);
+          port_match[p][i] = entry_valid[i] && (entry_page[i] == port_page[p]);
         end
       end
     end

@@ -1,10 +1,14 @@
 include = "signoff/rtm_bank.limits.toml"
 design = "designs/rtm_bank.json"
 
+# the build directory, which a run names with -D bank_dir=DIR to judge another build of the bank
+[vars]
+bank_dir = "build/rtm_bank"
+
 [files]
-synth = "build/rtm_bank/synth.v"
-odb = "build/rtm_bank/final.odb"
-gds = "build/rtm_bank/final.gds"
+synth = "$bank_dir/synth.v"
+odb = "$bank_dir/final.odb"
+gds = "$bank_dir/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
