@@ -136,8 +136,9 @@ The translation compare of a request starts one cycle early. The page that the l
 will hold in the next cycle is compared with the entries that will be in force then, and the
 match lines are registered with the request. Stage 1 then only selects the frame. Two compares
 run side by side, one on the page at the pipe port and one on the page that the lane keeps or
-takes from a re-entry, a replay or its side register. The port transfer, which depends on the
-pipe's ``valid`` at the south edge, only selects between their results.
+takes from a re-entry, a replay or its side register. Both results are registered, together with
+whether the port transfer took place, and that bit selects between them in stage 1. The pipe's
+``valid``, which arrives late from the south edge, therefore ends at a single register.
 
 Admission
 ---------
@@ -818,7 +819,9 @@ admission, and fill data from the north edge to the south banks. With the whole 
 stage 1, the path from the lane register to ``s1_valid`` measured 622 ps at SS before placement.
 The compare therefore starts a cycle early (Request pipeline). With one compare behind the
 port transfer's select, the path from ``pipe0_req_valid`` to the match registers missed by 43 ps
-after the clock tree (run 25), so the port page has a compare of its own.
+after the clock tree (run 25). With a compare of its own for the port page but the select still
+ahead of the register, synthesis moved the transfer into the compare tree and the path missed by
+37 ps (run 30), so the select now follows the register, where stage 1 had about 95 ps to spare.
 
 Area, Vt and IR drop
 ~~~~~~~~~~~~~~~~~~~~

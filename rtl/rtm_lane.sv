@@ -168,8 +168,7 @@ module rtm_lane
 
   // page held next cycle
   // the compare against the entries and the response head runs a cycle early and is registered
-  // with the request. a re-entry and the port transfer are known late, so they select last, and
-  // the port transfer selects between finished compares.
+  // with the request. a re-entry is known late, so it selects last.
   logic [PAGE_W-1:0] held_page;
 
   always_comb begin
@@ -187,10 +186,24 @@ module rtm_lane
   assign staged_page = (reenter_valid && !valid) ? reenter_page : held_page;
   assign port_page = req_line[LINE_W-1:LINE_W-PAGE_W];
 
+  // both results are registered, and the port transfer, which arrives late from the pipe,
+  // selects between them after the register
+  logic [XLATE_ENTRIES-1:0] port_lookup;
+  logic [XLATE_ENTRIES-1:0] staged_lookup;
+  logic                     port_resp_match;
+  logic                     staged_resp_match;
+  logic                     took_port;
+
   always_ff @(posedge clk) begin
-    lookup_match <= transfer ? port_match : staged_match;
-    resp_match <= transfer ? (resp_next_page == port_page) : (resp_next_page == staged_page);
+    port_lookup <= port_match;
+    staged_lookup <= staged_match;
+    port_resp_match <= (resp_next_page == port_page);
+    staged_resp_match <= (resp_next_page == staged_page);
+    took_port <= transfer;
   end
+
+  assign lookup_match = took_port ? port_lookup : staged_lookup;
+  assign resp_match = took_port ? port_resp_match : staged_resp_match;
 
   assign side_valid_next = side_move || (side_valid && !load_side);
   assign ready_base = banks_ready && port_enable && !block && !side_valid_next && !reenter_pending
