@@ -778,8 +778,8 @@ module rtm_tb;
     drain("r1 hits");
   endtask
 
-  // every entry and waiter of one bank busy
-  task automatic r2_case(int bank);
+  // every entry and waiter of one bank busy, the waiters on one pipe but the last
+  task automatic r2_case(int bank, bit pipe);
     logic [32:0] page;
     logic [42:0] miss [$];
     logic [42:0] other [$];
@@ -801,31 +801,33 @@ module rtm_tb;
     end
     same_bank = make_line(page, bank, 99, 1'b1);
     fetch_each(other);
-    fetch_wait(1'b0, same_bank, latency);
+    fetch_wait(pipe, same_bank, latency);
 
-    // merges need an entry credit too, so they go in before the last entry is taken
+    // merges need an entry credit too, so they go in before the last entry is taken, which the
+    // other pipe takes once every other waiter is in
     u_l1.hold = 1'b1;
     requests = l1_requests;
-    for (int i = 0; i < FILL_DEPTH; i++) begin
-      fetch(1'b0, miss[i], ray);
-      if (i < FILL_DEPTH - 1) begin
-        for (int k = 0; k < (i == 0 ? 2 : 1); k++) begin
-          fetch(1'b0, miss[i], ray);
-        end
+    for (int i = 0; i < FILL_DEPTH - 1; i++) begin
+      for (int k = 0; k < (i == 0 ? 3 : 2); k++) begin
+        fetch(pipe, miss[i], ray);
       end
     end
+    wait_l1_requests(requests + FILL_DEPTH - 1, "r2");
+    wait ((pipe ? u_pipe1.queue.size() : u_pipe0.queue.size()) == 0);
+    wait_cycles(10);
+    fetch(!pipe, miss[FILL_DEPTH - 1], ray);
     wait_cycles(60);
     expect_count("r2: l1 requests with the bank full", l1_requests - requests, FILL_DEPTH, FILL_DEPTH);
 
-    // a further miss waits for an entry while the other pipe hits elsewhere
-    fetch(1'b0, miss[FILL_DEPTH], held);
+    // a further miss waits for an entry while the other pipe hits, also in this bank
+    fetch(pipe, miss[FILL_DEPTH], held);
     foreach (other[i]) begin
-      fetch_wait(1'b1, other[i], latency);
+      fetch_wait(!pipe, other[i], latency);
     end
-    fetch(1'b1, same_bank, ray);
+    fetch(!pipe, same_bank, ray);
     wait_cycles(40);
     expect_count("r2: l1 requests while held", l1_requests - requests, FILL_DEPTH, FILL_DEPTH);
-    if (ray_state[0][held] == RAY_IDLE && !ray_queued[0][held]) begin
+    if (ray_state[pipe][held] == RAY_IDLE && !ray_queued[pipe][held]) begin
       fail("r2: a miss to a full bank returned while every fill was held");
     end
     u_l1.hold = 1'b0;
@@ -867,6 +869,146 @@ module rtm_tb;
     $display("r8: set %0d, %0d parity errors, %0d misses after the upset", set, finish.parity - start.parity, finish.misses - start.misses);
   endtask
 
+  function automatic int waiters_on(bit pipe, logic [32:0] page, output int waiting [BANKS]);
+    int count;
+    count = 0;
+    waiting = '{default: 0};
+    for (int r = 0; r < RAYS; r++) begin
+      if (ray_state[pipe][r] == RAY_FETCH && ray_line[pipe][r][42:10] == page) begin
+        waiting[ray_line[pipe][r][1:0]]++;
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // every waiter of one pipe in three banks, returned while the other pipe hits in the fourth at
+  // an uneven rate, so that waiter bubbles are granted both beside a lookup of the other pipe and
+  // without one. No bank may return twice in a row while the others have waiters.
+  task automatic waiter_turns_case(bit pipe);
+    logic [32:0] page;
+    logic [42:0] warm [$];
+    longint unsigned requests;
+    int ray;
+    int waited;
+    int last_bank;
+    int bank;
+    int turns;
+    int waiting [BANKS];
+
+    page = mapped_page();
+    for (int i = 0; i < 16; i++) begin
+      warm.push_back(make_line(page, BANKS - 1, 60 + i, 1'b0));
+    end
+    fetch_each(warm);
+
+    u_l1.hold = 1'b1;
+    requests = l1_requests;
+    for (int b = 0; b < BANKS - 1; b++) begin
+      for (int i = 0; i < FILL_DEPTH; i++) begin
+        for (int k = 0; k < (i == 0 ? 3 : i < FILL_DEPTH - 1 ? 2 : 1); k++) begin
+          fetch(pipe, make_line(page, b, 10 * i + b + 3, 1'b1), ray);
+        end
+      end
+    end
+    waited = 0;
+    while (((pipe ? u_pipe1.queue.size() : u_pipe0.queue.size()) != 0 || l1_requests != requests + (BANKS - 1) * FILL_DEPTH)
+           && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    expect_count("waiter turns: l1 requests", l1_requests - requests, (BANKS - 1) * FILL_DEPTH, (BANKS - 1) * FILL_DEPTH);
+    wait_cycles(20);
+
+    // every waiter asked before the pipe gives credit again
+    set_pipe_knobs(100, 0);
+    if (pipe) begin
+      u_pipe1.drain_percent = 0;
+      u_pipe0.hold_percent = 50;
+    end else begin
+      u_pipe0.drain_percent = 0;
+      u_pipe1.hold_percent = 50;
+    end
+    u_l1.hold = 1'b0;
+    wait_cycles(300);
+
+    traffic_stop = 1'b0;
+    fork
+      traffic(!pipe, warm, 4);
+      begin
+        if (pipe) begin
+          u_pipe1.drain_percent = 100;
+        end else begin
+          u_pipe0.drain_percent = 100;
+        end
+        last_bank = -1;
+        turns = 0;
+        waited = 0;
+        while (waiters_on(pipe, page, waiting) != 0 && waited < 2000) begin
+          @(posedge clk);
+          waited++;
+          if (pipe ? pipe1_ret_valid && !pipe1_ret_last && pipe1_ret_kind == RET_NODE
+                   : pipe0_ret_valid && !pipe0_ret_last && pipe0_ret_kind == RET_NODE) begin
+            bank = ray_line[pipe][pipe ? pipe1_ret_ray : pipe0_ret_ray][1:0];
+            void'(waiters_on(pipe, page, waiting));
+            if (bank == last_bank && waiting[0] > 0 && waiting[1] > 0 && waiting[2] > 0) begin
+              fail($sformatf("waiter turns: pipe %0d bank %0d returns twice in a row while banks 0 to 2 have waiters (%0d %0d %0d)",
+                             pipe, bank, waiting[0], waiting[1], waiting[2]));
+            end
+            last_bank = bank;
+            turns++;
+          end
+        end
+        traffic_stop = 1'b1;
+      end
+    join
+    drain("waiter turns");
+    set_pipe_knobs(100, 0);
+    $display("waiter turns: pipe %0d, %0d waiter returns checked", pipe, turns);
+  endtask
+
+  task automatic fetch_round(logic [42:0] lines [$], string phase);
+    int ray;
+    foreach (lines[i]) begin
+      fetch(1'(i), lines[i], ray);
+    end
+    drain(phase);
+  endtask
+
+  // fills with no hit between them leave the last two lines filled in every set, because a fill
+  // makes the other way the next victim. Four lines cover a first fill into either way.
+  task automatic victim_case();
+    logic [32:0] page [2];
+    logic [42:0] lines [$];
+    longint unsigned requests;
+
+    page[0] = mapped_page();
+    page[1] = mapped_page();
+    set_pipe_knobs(100, 0);
+    for (int k = 0; k < 4; k++) begin
+      lines.delete();
+      for (int set = 0; set < 128; set++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          lines.push_back(make_line(page[k / 2], b, set, 1'(k)));
+        end
+      end
+      requests = l1_requests;
+      fetch_round(lines, "victims");
+      expect_count("victims: l1 requests of a new line in every set", l1_requests - requests, lines.size(), lines.size());
+    end
+
+    lines.delete();
+    for (int set = 0; set < 128; set++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        lines.push_back(make_line(page[1], b, set, 1'b0));
+        lines.push_back(make_line(page[1], b, set, 1'b1));
+      end
+    end
+    requests = l1_requests;
+    fetch_round(lines, "victims");
+    expect_count("victims: l1 requests for the last two lines filled", l1_requests - requests, 0, 0);
+  endtask
+
   task automatic test_misses();
     logic [32:0] page [3];
     logic [42:0] pool [$];
@@ -877,9 +1019,13 @@ module rtm_tb;
     end
     check_counters("r1", 1'b0);
     for (int b = 0; b < BANKS; b++) begin
-      r2_case(b);
+      r2_case(b, 1'b0);
+      r2_case(b, 1'b1);
     end
     check_counters("r2", 1'b0);
+    waiter_turns_case(1'b0);
+    waiter_turns_case(1'b1);
+    check_counters("waiter turns", 1'b0);
 
     // small pool with evictions and merges
     foreach (page[i]) begin
@@ -904,9 +1050,12 @@ module rtm_tb;
     drain("pool");
     check_counters("pool", 1'b0);
 
+    victim_case();
+    check_counters("victims", 1'b0);
+
     r8_case();
     check_counters("r8", 1'b0, 6 * BANKS);
-    $display("checked: r1 x6, r2 in four banks, %0d-line pool with evictions and merges, r8 parity upset; %0d nodes, %0d l1 requests",
+    $display("checked: r1 x6, r2 in four banks on each pipe, waiters in turn beside lookups of the other pipe, %0d-line pool with evictions and merges, victims in every set, r8 parity upset; %0d nodes, %0d l1 requests",
              pool.size(), nodes, l1_requests);
   endtask
 
@@ -1193,10 +1342,15 @@ module rtm_tb;
              turns, ray_notice[0][fault_ray] - u_mmu.response_cycle[missing]);
   endtask
 
-  // fault taken by a re-entry after a marked response, with or without its resolution
-  task automatic marked_refault_case(int gap, bit resolved = 1'b0);
+  // fault taken by a re-entry after a marked response, with or without its resolution. With
+  // depth above zero, as many fetches ahead of it take the lowest miss queue entries and leave
+  // once it has taken the next.
+  task automatic marked_refault_case(int gap, bit resolved = 1'b0, int depth = 0);
     logic [32:0] page;
+    logic [32:0] ahead;
     longint unsigned same_cycle;
+    int rays_ahead [$];
+    int ray;
     int ray_a;
     int ray_b;
     bit done;
@@ -1205,7 +1359,24 @@ module rtm_tb;
     same_cycle = u_mmu.same_cycle_resolutions;
     u_mmu.slot_offset = 7 + gap;
     u_mmu.hold = 1'b1;
+    if (depth > 0) begin
+      ahead = mapped_page();
+    end
+    for (int i = 0; i < depth; i++) begin
+      fetch(1'b0, {ahead, 10'($urandom)}, ray);
+      rays_ahead.push_back(ray);
+    end
     fetch(1'b0, {page, 10'($urandom)}, ray_a);
+    if (depth > 0) begin
+      wait (u_mmu.outstanding.size() == 2);
+      u_mmu.force_cycle = cycle + 2;
+      u_mmu.hold = 1'b0;
+      wait (mmu_resp_valid === 1'b1);
+      u_mmu.hold = 1'b1;
+      foreach (rays_ahead[i]) begin
+        wait_ray(1'b0, rays_ahead[i]);
+      end
+    end
     wait (u_mmu.outstanding.size() == 1);
     reg_write(INVALIDATE, 32'h1);
     wait_invalidate_done(400, done);
@@ -1229,14 +1400,18 @@ module rtm_tb;
   endtask
 
   // a time-out replay sent back to its lane by a marked response, where a fault response for
-  // its page can meet it
-  task automatic replay_refault_case(int gap);
+  // its page can meet it. With depth above zero, as many rays frozen ahead of it take the lowest
+  // entries of the frozen-ray table and are resolved once it has taken the next.
+  task automatic replay_refault_case(int gap, int depth = 0);
     localparam int EXPONENT = 5;
     logic [32:0] page;
+    logic [32:0] ahead [4];
     counters_t opening;
     counters_t closing;
     longint unsigned notices_start;
     longint unsigned stacks_start;
+    int rays_ahead [$];
+    int ray;
     int ray_a;
     int ray_b;
     bit done;
@@ -1246,13 +1421,35 @@ module rtm_tb;
     stacks_start = stacks;
     page = missing_page();
     u_mmu.resolve_hold = 1'b1;
+    if (depth > 0) begin
+      foreach (ahead[i]) begin
+        ahead[i] = missing_page();
+      end
+      for (int i = 0; i < depth; i++) begin
+        fetch(1'(i), {ahead[i % 4], 10'($urandom)}, ray);
+        rays_ahead.push_back(ray);
+      end
+      wait_notices(notices_start + depth, "replay refault");
+      fetch(1'b0, {page, 10'($urandom)}, ray_a);
+      wait (ray_state[0][ray_a] == RAY_FROZEN);
+      u_mmu.held_pages[page] = 1'b1;
+      u_mmu.resolve_hold = 1'b0;
+      foreach (rays_ahead[i]) begin
+        wait_ray(1'(i), rays_ahead[i]);
+      end
+      u_mmu.resolve_hold = 1'b1;
+      u_mmu.held_pages.delete(page);
+      u_mmu.hold = 1'b1;
+    end
     reg_write(CTRL, CTRL_RESET & ~32'h1f00 | (32'(EXPONENT) << 8));
     wait_cycles(20);
 
     // frozen, then replayed by the time-out, and its new mmu request held
-    fetch(1'b0, {page, 10'($urandom)}, ray_a);
-    wait (ray_state[0][ray_a] == RAY_FROZEN);
-    u_mmu.hold = 1'b1;
+    if (depth == 0) begin
+      fetch(1'b0, {page, 10'($urandom)}, ray_a);
+      wait (ray_state[0][ray_a] == RAY_FROZEN);
+      u_mmu.hold = 1'b1;
+    end
     wait (ray_state[0][ray_a] == RAY_FETCH);
     wait (u_mmu.outstanding.size() == 1);
     reg_write(CTRL, CTRL_RESET);
@@ -1271,15 +1468,15 @@ module rtm_tb;
 
     // the replay is frozen again however the responses meet it, and the other ray once, and
     // the slot is resolved after both stacks are in
-    wait_notices(notices_start + 3, "replay refault");
+    wait_notices(notices_start + depth + 3, "replay refault");
     wait_cycles(100);
     u_mmu.resolve_hold = 1'b0;
     drain("replay refault", 4000);
     read_counters(closing);
-    expect_count("replay refault: fault notices", notices - notices_start, 3, 3);
-    expect_count("replay refault: stack returns", stacks - stacks_start, 3, 3);
-    expect_count("replay refault: FAULTS", closing.faults - opening.faults, 3, 3);
-    expect_count("replay refault: REPLAYS", closing.replays - opening.replays, 3, 3);
+    expect_count("replay refault: fault notices", notices - notices_start, depth + 3, depth + 3);
+    expect_count("replay refault: stack returns", stacks - stacks_start, depth + 3, depth + 3);
+    expect_count("replay refault: FAULTS", closing.faults - opening.faults, depth + 3, depth + 3);
+    expect_count("replay refault: REPLAYS", closing.replays - opening.replays, depth + 3, depth + 3);
   endtask
 
   // stacks held past the time-out
@@ -1306,6 +1503,27 @@ module rtm_tb;
     if (notices < count) begin
       fail($sformatf("%s: %0d fault notices, expected %0d", phase, notices, count));
     end
+  endtask
+
+  // every entry of the frozen-ray table taken, each by a ray on its own page, and then every
+  // slot resolved. A resolution that missed its entry would leave the ray to the time-out, far
+  // beyond the drain limit.
+  task automatic full_table_case();
+    logic [32:0] held [FROZEN_ENTRIES];
+    longint unsigned start;
+    int ray;
+
+    u_mmu.resolve_hold = 1'b1;
+    start = notices;
+    foreach (held[i]) begin
+      held[i] = missing_page();
+      fetch(1'(i), {held[i], 10'($urandom)}, ray);
+    end
+    wait_notices(start + FROZEN_ENTRIES, "full table");
+    wait (spill_queue.size() == 0);
+    wait_cycles(20);
+    u_mmu.resolve_hold = 1'b0;
+    drain("full table", 3000);
   endtask
 
   // time-outs over the whole frozen-ray table
@@ -1481,10 +1699,18 @@ module rtm_tb;
       marked_refault_case(gap, 1'b1);
       replay_refault_case(gap);
     end
+
+    // the same with the re-entry from a high miss queue entry and the replay from a middle entry
+    // of the frozen-ray table
+    for (int gap = 0; gap < 8; gap++) begin
+      marked_refault_case(gap, 1'b0, 5);
+      replay_refault_case(gap, 18);
+    end
+    full_table_case();
     frozen_table_case();
     check_counters("faults directed");
     $display("checked: r3 twice, 40 faulting rays, r6 x4, r5 at offsets -5 to 5 with and without fault and with a resolution in the fault response's cycle, invalidate with a response outstanding, time-out replays");
-    $display("checked: exact counts of one fault on each pipe, a full translation cache hit from both pipes, side returns under full-rate hits and among waiters of every bank, a fault with and without its resolution taken by a re-entry after a marked response at gaps 0 to 7, a time-out replay frozen again at gaps 0 to 7, time-outs over the whole frozen-ray table");
+    $display("checked: exact counts of one fault on each pipe, a full translation cache hit from both pipes, side returns under full-rate hits and among waiters of every bank, a fault with and without its resolution taken by a re-entry after a marked response at gaps 0 to 7, a time-out replay frozen again at gaps 0 to 7, both again from miss queue entry 5 and frozen-ray entry 18, every frozen-ray entry resolved, time-outs over the whole frozen-ray table");
   endtask
 
   // registers
@@ -1676,6 +1902,62 @@ module rtm_tb;
     expect_reg(BANK_MISSES, 32'(misses_before + 1), "BANK_MISSES after a miss and a hit");
   endtask
 
+  task automatic wait_l1_requests(longint unsigned count, string phase);
+    int waited;
+    waited = 0;
+    while (l1_requests < count && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    expect_count({phase, ": l1 requests"}, l1_requests, count, count);
+  endtask
+
+  // misses on the first count entries of every bank, outstanding together
+  task automatic entry_misses(logic [32:0] page, int count, int set_base);
+    longint unsigned requests;
+    int ray;
+    u_l1.hold = 1'b1;
+    requests = l1_requests;
+    for (int i = 0; i < count; i++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        fetch(1'(b), make_line(page, b, set_base + i, 1'b0), ray);
+      end
+    end
+    wait_l1_requests(requests + count * BANKS, "entry misses");
+    u_l1.hold = 1'b0;
+    drain("entry misses");
+  endtask
+
+  // core reset while every waiter of every bank waits for a held fill. Misses on one, three and
+  // six entries afterwards reach every entry that a waiter slot named before the reset.
+  task automatic held_waiters_reset_case();
+    logic [32:0] page;
+    longint unsigned requests;
+    int ray;
+
+    page = mapped_page();
+    u_l1.hold = 1'b1;
+    requests = l1_requests;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < FILL_DEPTH; i++) begin
+        for (int k = 0; k < (i == 0 ? 3 : i < FILL_DEPTH - 1 ? 2 : 1); k++) begin
+          fetch(1'(b), make_line(page, b, 16 * i + 5, 1'b1), ray);
+        end
+      end
+    end
+    wait_l1_requests(requests + BANKS * FILL_DEPTH, "held waiters");
+    wait_cycles(40);
+    core_reset();
+    u_l1.hold = 1'b0;
+    wait_ready();
+
+    page = mapped_page();
+    entry_misses(page, 1, 0);
+    entry_misses(page, 3, 10);
+    entry_misses(page, FILL_DEPTH, 20);
+    wait_cycles(40);
+  endtask
+
   task automatic test_resets();
     logic [32:0] page;
     logic [42:0] pool [$];
@@ -1746,6 +2028,9 @@ module rtm_tb;
     wait_ready();
     check_counters("reset during tag invalidation", 1'b0);
 
+    held_waiters_reset_case();
+    check_counters("reset with held waiters", 1'b0);
+
     // core reset in each clk cycle of a counter read
     for (int delay = 0; delay < 48; delay += 1 + (delay / 16)) begin
       fork
@@ -1786,7 +2071,7 @@ module rtm_tb;
       counters.hits++;
       counters.misses++;
     end
-    $display("checked: random start, core and apb resets alone and together mid-traffic, reset during tag invalidation, resets across counter reads, first-cycle accesses");
+    $display("checked: random start, core and apb resets alone and together mid-traffic, reset during tag invalidation, reset with every waiter held, resets across counter reads, first-cycle accesses");
   endtask
 
   // everything at once

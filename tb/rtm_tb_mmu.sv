@@ -47,6 +47,7 @@ module rtm_tb_mmu (
   bit garbage_in_reset = 1'b0;
   bit in_reset_last = 1'b0;
   bit resolve_hold = 1'b0;
+  bit held_pages [logic [32:0]];
   bit resolve_with_response = 1'b0;
   int unsigned slot_offset = 0;
   longint unsigned force_cycle = 0;
@@ -239,7 +240,8 @@ module rtm_tb_mmu (
         resolve_slot <= 5'($urandom);
         if (!resolve_hold) begin
           foreach (slots[s]) begin
-            if (slots[s].busy && slots[s].scheduled && slots[s].pending == 0 && slots[s].due <= cycle + 1) begin
+            if (slots[s].busy && slots[s].scheduled && slots[s].pending == 0 && slots[s].due <= cycle + 1
+                && !held_pages.exists(slots[s].page)) begin
               resolve_valid <= 1'b1;
               resolve_slot <= 5'(s);
               resolve(s);
