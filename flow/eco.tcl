@@ -19,59 +19,16 @@ file mkdir $reports
 report_worst_slack -max > $reports/before.rpt
 report_worst_slack -min >> $reports/before.rpt
 
-# every net's pins and places, and every cell's master, before the changes
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
-  }
-  return [lsort $pins]
-}
-
-proc net_shapes {} {
-  set shapes {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial]} {
-      dict set shapes [$net getName] [net_pins $net]
-    }
-  }
-  return $shapes
-}
+# every cell's master before the changes
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-set before [net_shapes]
 global_route -start_incremental
 
-# the scan inputs were left without port buffers by the stitch, which came after buffer_ports
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {![string match scan_in* [$bterm getName]] || [llength [$net getITerms]] != 1} {
-    continue
-  }
-  set load [lindex [$net getITerms] 0]
-  if {[regexp {^(input|scan_in)} [[$load getInst] getName]]} {
-    continue
-  }
-  lassign [$bterm getFirstPinLocation] found x y
-  set name "scan_input_[string map {[ _ ] {}} [$bterm getName]]"
-  set master [[ord::get_db] findMaster $port_buffer]
-  set core [$block getCoreArea]
-  set buffer [odb::dbInst_create $block $master $name]
-  $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
-    [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
-  $buffer setPlacementStatus PLACED
-  set buffered [odb::dbNet_create $block ${name}_net]
-  $load disconnect
-  $load connect $buffered
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $buffered
-}
-global_connect
-
 # slew, then setup, then hold in both modes
-repair_design -slew_margin 10
+# the margin covers the difference between the tool's extraction and sign-off's
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 10 -skip_pin_swap
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
@@ -95,23 +52,20 @@ foreach inst $held {
 check_placement -verbose
 global_connect
 
-# wires of every net whose pins changed or moved are routed again
-set changed 0
+# every net is routed again from its guide. a router run with the untouched nets' wires kept
+# and their guides cleared stopped on a segmentation fault in its first pass (run 32), and one
+# with both kept reworked the whole bank (run 26)
+global_route -end_incremental
+set routed 0
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || ![dict exists $before $name]} {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
     continue
   }
-  if {[dict get $before $name] ne [net_pins $net]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr changed
-  }
+  odb::dbWire_destroy $wire
+  incr routed
 }
-puts "eco: $changed nets to route again"
-global_route -end_incremental
+puts "eco: $routed nets to route again"
 set_thread_count $route_threads
 detailed_route -output_drc $reports/drc.rpt -save_guide_updates -verbose 1 -droute_end_iter $route_iterations
 

@@ -15,6 +15,7 @@ foreach {bank orient row column} $bank_places {
   set y [expr {$row eq "south" ? 0 : $die_y1 - $bank_height}]
   place_macro -macro_name $bank -location [list $x $y] -orientation $orient -exact
 }
+source flow/north_tracks.tcl
 
 # the channels between north and south banks stay plain
 foreach x [list 0 [expr {$die_x1 - $bank_width}]] {

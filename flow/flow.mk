@@ -110,7 +110,7 @@ $(TOP_DIR)/synth.v: $(TOP_RTL) $(EARLY_VIEWS) flow/synth.tcl flow/asap7.tcl flow
 	mkdir -p $(@D)
 	BANK_VIEWS=$(BANK_DIR)/early DESIGN=rtm OUT=$(@D) RTL="$(TOP_RTL)" yosys -q -l $(@D)/synth.log -c flow/synth.tcl
 
-$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth.v flow/floorplan_top.tcl $(KIT) flow/rtm.tcl
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth.v flow/floorplan_top.tcl flow/north_tracks.tcl $(KIT) flow/rtm.tcl
 	BANK_VIEWS=$(BANK_DIR)/early DESIGN=rtm OUT=$(@D) openroad -exit -no_init -log $(@D)/floorplan.log flow/floorplan_top.tcl
 
 $(TOP_DIR)/scan.odb: $(TOP_DIR)/floorplan.odb flow/scan_swap.tcl

@@ -17,7 +17,9 @@ estimate_parasitics -global_routing
 
 # repair on routed estimates, with the changed nets routed again
 global_route -start_incremental
-repair_design
+# extracted wires load a long net more than the routing estimate does (up to 9% over the slew
+# limit in run 23), so the electrical repair keeps a margin
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
