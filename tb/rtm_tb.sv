@@ -1642,6 +1642,76 @@ module rtm_tb;
     end
   endtask
 
+  // a re-entry from miss queue entry 4 waits behind a request held for credits, while four faults
+  // from entries 0 to 3 go to the frozen-ray table one per cycle, and the lane frees during the
+  // moves. The re-entry must not take the read port while a lower entry is still being moved.
+  task automatic reentry_move_case(int lead);
+    logic [32:0] cached;
+    logic [32:0] late;
+    logic [32:0] missing;
+    int low_rays [$];
+    int ray;
+    int ray_a;
+
+    cached = mapped_page();
+    late = mapped_page();
+    missing = missing_page();
+    set_pipe_knobs(100, 0);
+
+    // entries 0 to 3 wait for one response while a miss on another page takes entry 4
+    u_mmu.hold = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      fetch(1'b0, make_line(cached, i, 60 + i, 1'b0), ray);
+      low_rays.push_back(ray);
+    end
+    wait (u_pipe0.queue.size() == 0);
+    wait_cycles(8);
+    fetch(1'b0, {late, 10'($urandom)}, ray_a);
+    wait (u_mmu.outstanding.size() == 2);
+
+    // entries 0 to 3 re-enter and leave, entry 4 stays
+    u_mmu.force_cycle = cycle + 2;
+    u_mmu.hold = 1'b0;
+    wait (mmu_resp_valid === 1'b1);
+    u_mmu.hold = 1'b1;
+    foreach (low_rays[i]) begin
+      wait_ray(1'b0, low_rays[i]);
+    end
+
+    // pipe 0 spends its credits
+    u_pipe0.drain_percent = 0;
+    wait (u_pipe0.credits_owed == 0);
+    while (u_pipe0.credits_sent - u_pipe0.beats >= 2) begin
+      fetch(1'b0, make_line(cached, 0, 60, 1'b0), ray);
+      wait_ray(1'b0, ray);
+      wait_cycles(4);
+    end
+
+    // four faults take entries 0 to 3, then a hit stalls in the lane
+    for (int i = 0; i < 4; i++) begin
+      fetch(1'b0, {missing, 10'($urandom)}, ray);
+    end
+    wait (u_pipe0.queue.size() == 0);
+    wait (u_mmu.outstanding.size() == 2);
+    wait_cycles(8);
+    fetch(1'b0, make_line(cached, 1, 61, 1'b0), ray);
+    wait (u_pipe0.queue.size() == 0);
+
+    // entry 4 becomes ready to re-enter while its lane is held
+    u_mmu.force_cycle = cycle + 2;
+    u_mmu.hold = 1'b0;
+    wait (mmu_resp_valid === 1'b1);
+    u_mmu.hold = 1'b1;
+    wait_cycles(8);
+
+    // credits for pipe 0 start lead cycles before the fault response
+    u_mmu.force_cycle = cycle + 12;
+    u_mmu.hold = 1'b0;
+    wait_cycles(12 - lead);
+    u_pipe0.drain_percent = 100;
+    drain("re-entry beside moves", 4000);
+  endtask
+
   task automatic test_faults();
     logic [32:0] missing [8];
     logic [42:0] warm [$];
@@ -1708,9 +1778,12 @@ module rtm_tb;
     end
     full_table_case();
     frozen_table_case();
+    for (int lead = 0; lead < 6; lead++) begin
+      reentry_move_case(lead);
+    end
     check_counters("faults directed");
     $display("checked: r3 twice, 40 faulting rays, r6 x4, r5 at offsets -5 to 5 with and without fault and with a resolution in the fault response's cycle, invalidate with a response outstanding, time-out replays");
-    $display("checked: exact counts of one fault on each pipe, a full translation cache hit from both pipes, side returns under full-rate hits and among waiters of every bank, a fault with and without its resolution taken by a re-entry after a marked response at gaps 0 to 7, a time-out replay frozen again at gaps 0 to 7, both again from miss queue entry 5 and frozen-ray entry 18, every frozen-ray entry resolved, time-outs over the whole frozen-ray table");
+    $display("checked: exact counts of one fault on each pipe, a full translation cache hit from both pipes, side returns under full-rate hits and among waiters of every bank, a fault with and without its resolution taken by a re-entry after a marked response at gaps 0 to 7, a time-out replay frozen again at gaps 0 to 7, both again from miss queue entry 5 and frozen-ray entry 18, every frozen-ray entry resolved, time-outs over the whole frozen-ray table, a re-entry from miss queue entry 4 held behind four moves to the frozen-ray table with its lane freed at six offsets");
   endtask
 
   // registers
