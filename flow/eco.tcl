@@ -18,55 +18,46 @@ set reports $out/eco
 file mkdir $reports
 report_worst_slack -max > $reports/before.rpt
 report_worst_slack -min >> $reports/before.rpt
+report_checks -path_delay max -group_path_count 5 -format end >> $reports/before.rpt
 
-# every cell's master before the changes
+# setup misses left after routing, by threshold-voltage swaps only
+# a swap keeps the cell's footprint and pins, so no wire changes. buffers or larger cells would
+# need the router again, which either reworked the whole block or stopped on a fault (runs 26, 32)
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+
+# a swap calls the global router, which must hold the routed guides by then, and the router then
+# drops the wires of the swapped cells' nets (three nets left open in run 34). the swaps are
+# therefore chosen here and made below on an untouched copy of the routed database.
 global_route -start_incremental
+repair_timing -setup -setup_margin 10 -sequence vt_swap -skip_pin_swap \
+  -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
 
-# slew, then setup, then hold in both modes
-# the margin covers the difference between the tool's extraction and sign-off's
-repair_design -slew_margin 15 -cap_margin 10
-repair_timing -setup -setup_margin 10 -skip_pin_swap
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-unset_path_exceptions -from [get_ports scan_in*]
-repair_timing -hold -hold_margin 5 -skip_pin_swap -max_buffer_percent $hold_buffer_percent
+report_worst_slack -max > $reports/after.rpt
+report_worst_slack -min >> $reports/after.rpt
+report_checks -path_delay max -group_path_count 5 -format end >> $reports/after.rpt
+report_checks -path_delay min -group_path_count 5 -format end >> $reports/after.rpt
+tee -quiet -file $reports/cells.rpt {report_cell_usage -verbose}
 
-# only new and resized cells move
-set held {}
+# the swaps on the routed copy
+if {[llength [$block getInsts]] != [dict size $masters]} {
+  error "eco: the repair added or removed cells, which the routed copy cannot take"
+}
+set swaps {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
-      [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+  set master [[$inst getMaster] getName]
+  if {[dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] ne $master} {
+    lappend swaps [$inst getName] $master
   }
 }
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
+set copy [odb::dbDatabase_create]
+odb::read_db $copy $out/routed.odb
+set copy_block [[$copy getChip] getBlock]
+foreach {name master} $swaps {
+  [$copy_block findInst $name] swapMaster [$copy findMaster $master]
+  puts "eco: $name to $master"
 }
-check_placement -verbose
-global_connect
-
-# every net is routed again from its guide. a router run with the untouched nets' wires kept
-# and their guides cleared stopped on a segmentation fault in its first pass (run 32), and one
-# with both kept reworked the whole bank (run 26)
-global_route -end_incremental
-set routed 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL"} {
-    continue
-  }
-  odb::dbWire_destroy $wire
-  incr routed
-}
-puts "eco: $routed nets to route again"
-set_thread_count $route_threads
-detailed_route -output_drc $reports/drc.rpt -save_guide_updates -verbose 1 -droute_end_iter $route_iterations
-
-write_db $out/eco.odb
+puts "eco: [expr {[llength $swaps] / 2}] cells swapped"
+odb::write_db $copy $out/eco.odb

@@ -1,5 +1,5 @@
 source flow/open.tcl
-read_db $out/routed.odb
+read_db $out/eco.odb
 set block [ord::get_db_block]
 
 # filler after routing, decaps left out so that no new shape meets a wire

@@ -60,9 +60,9 @@ $(BANK_DIR)/cts.odb $(TOP_DIR)/cts.odb: %/cts.odb: %/placed.odb flow/cts.tcl flo
 $(TOP_DIR)/cts.odb: flow/clock_top.tcl flow/bank_facing.tcl flow/clock_arrivals.tcl $(BANK_VIEWS)
 $(BANK_DIR)/grt.odb $(TOP_DIR)/grt.odb: %/grt.odb: %/cts.odb flow/grt.tcl
 $(BANK_DIR)/routed.odb $(TOP_DIR)/routed.odb: %/routed.odb: %/grt.odb flow/drt.tcl
-# the ECO stage is kept out of the chain until its detailed routing leaves the routed nets alone
+# the ECO stage changes only threshold voltages, so it needs no routing
 $(BANK_DIR)/eco.odb $(TOP_DIR)/eco.odb: %/eco.odb: %/routed.odb flow/eco.tcl
-$(BANK_DIR)/final.odb $(TOP_DIR)/final.odb: %/final.odb: %/routed.odb flow/final.tcl
+$(BANK_DIR)/final.odb $(TOP_DIR)/final.odb: %/final.odb: %/eco.odb flow/final.tcl
 
 $(BANK_DIR)/cts.odb $(BANK_DIR)/grt.odb $(BANK_DIR)/routed.odb $(BANK_DIR)/eco.odb $(BANK_DIR)/final.odb: flow/rtm_bank.tcl $(KIT)
 	DESIGN=rtm_bank OUT=$(@D) $(STAGE_CORNERS_$(basename $(@F))) openroad -exit -no_init -log $(@D)/$(basename $(@F)).log flow/$(STAGE_$(basename $(@F))).tcl
