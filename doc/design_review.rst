@@ -102,7 +102,7 @@ checking, Counterexamples). A flow run or script marked pending has not been mad
        trees of 290 +/- 20 ps and port registers at 545 to 565 ps.
      - flat timing script with insertion and skew at every flop and SRAM clock pin of both
        levels (written, pending on routed netlists); the top's tree estimate puts every sink at
-       501 to 585 ps, a spread of 84.5 ps (Implementation runs, first full pass)
+       511.6 to 592.5 ps, a spread of 80.9 ps (Implementation runs, second full pass, run 31)
    * - R10
      - With a 100 ps skew window, a bank output straight from a register needs 113 ps of minimum
        delay against 28 ps of clock-to-output at FF, about 7,000 hold cells a bank.
@@ -111,7 +111,8 @@ checking, Counterexamples). A flow run or script marked pending has not been mad
        registers within 15 ps. About one hold cell a bit remains and is counted in the bank.
      - flat hold at FF across both levels (pending); hold cells per bank counted in the first
        full pass: 7,091, far above one a bit, most of them on shift paths and SRAM inputs
-       inside the bank (Implementation runs, first full pass)
+       inside the bank (Implementation runs, first full pass); 964 after global routing with
+       scan chains kept together behind each clock gate (run 33)
    * - R11
      - An 8 um pin channel beside each data SRAM holds 314 um2, but the fill buffer at
        ``FILL_DEPTH`` 6 needs 376 um2 there besides the escapes of 266 pins.

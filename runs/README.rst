@@ -3,7 +3,7 @@ Implementation runs
 
 Each row is one run of the flow in ``flow/flow.mk`` from a clean build directory, except
 runs 10, 11 and 14, which repeated only placement on the power-grid database of the run
-before them, and runs 18 to 28, which repeated the stages from the one that their record
+before them, and runs 18 to 34, which repeated the stages from the one that their record
 names, with the change that it describes. Timing is
 at SS with 5% OCV on cells and nets, 10% on the SRAMs and 30 ps setup and 8 ps hold
 uncertainty, on estimated wires and ideal clocks up to placement, with propagated clocks from the clock
@@ -304,3 +304,63 @@ estimates.
      - not routed
      - not kept
      - rtm_first_full_pass.rst
+   * - 29
+     - rtm_bank
+     - routed, GDS, full sign-off
+     - -7.5 (sign-off, SS)
+     - -7.5
+     - +0.7 (FF)
+     - 0
+     - 0
+     - 3,204 cells and 5,979 SRAM, 54.7%
+     - rtm_second_full_pass.rst
+   * - 30
+     - rtm
+     - detailed routing, stopped at pin access
+     - -36.7 (clock tree)
+     - not kept
+     - +10.0
+     - 0
+     - not routed
+     - 79,466 with the bank abstracts
+     - rtm_second_full_pass.rst
+   * - 31
+     - rtm
+     - global route; detailed routing stopped in its first pass (DRT-0255)
+     - +22.4 (repair log; see record)
+     - not kept
+     - -46.0 (repair log; see record)
+     - 0
+     - not routed
+     - 79,812 with the bank abstracts
+     - rtm_second_full_pass.rst
+   * - 32
+     - rtm_bank
+     - ECO on run 29, stopped in detailed routing
+     - not kept
+     - not kept
+     - not kept
+     - not routed
+     - segmentation fault in the first pass
+     - not kept
+     - rtm_second_full_pass.rst
+   * - 33
+     - rtm_bank
+     - run 29 from global routing, routed, GDS, full sign-off
+     - -5.1 (sign-off, SS)
+     - -5.1
+     - +2.3 (FF)
+     - 0
+     - 0
+     - 3,211 cells and 5,979 SRAM, 54.7%
+     - rtm_second_full_pass.rst
+   * - 34
+     - rtm_bank
+     - threshold-voltage ECO on run 33, GDS, full sign-off
+     - +14.8 (sign-off, SS)
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 0
+     - 3,211 cells and 5,979 SRAM, 54.7%
+     - rtm_second_full_pass.rst

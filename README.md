@@ -8,30 +8,31 @@ in a spill SRAM and replays the fetch once the fault buffer resolves it. It is b
 943 ps at SS (0.63 V, 100 C) as a top level `rtm` with four placed copies of one hardened bank
 partition `rtm_bank`, 21 SRAM macros in all.
 
-![Top level after placement](runs/rtm_place.png)
+![Routed bank](runs/rtm_bank_routed.png)
 
-The design is not signed off. The bank has been routed to GDS and run through the full
-sign-off, which fails on a few timing and electrical items listed in `signoff/pending`; the top
-has been taken through its clock tree into global routing, and its routing, GDS and sign-off
-run are still to come.
+The design is not signed off. The bank is routed to GDS and its full sign-off run passes
+(run 34, see `runs/`). The top has been placed and taken through its clock tree and global
+routing with the RTL at freeze (run 31), but its detailed routing stopped in the first pass on
+pins of the north-east bank, so the top has no GDS, final views or sign-off run yet, and flat
+timing across both levels has not been run on routed netlists.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, bank | 943 ps at SS | routed, extracted: setup -5.0 ps on 4 SRAM write-data endpoints; functional hold clean at SS, TT and FF; shift hold -35.6 ps on 4 endpoints | run 23, sign-off |
-| clock, top | 943 ps at SS | after its clock tree, estimated wires: -43.5 ps on the pipe request to translation compare path (TNS -1,071 ps) | run 25 |
+| clock, bank | 943 ps at SS | routed, extracted: setup +14.8 ps at SS, hold +2.3 ps at FF, functional and shift modes at SS, TT and FF | run 34, sign-off |
+| clock, top | 943 ps at SS | after global routing, estimated wires: setup +22.4 ps; shift hold -46.0 ps on scan data into `side_ret_data` registers; not routed | run 31 |
 | hit latency, all four banks | equal, at most 8 cycles | 8 cycles from every bank (max 8, min 8) | testbench `test=hits`, sign-off bench check |
 | hit throughput | at least 0.8 node per cycle | 1.000 node per cycle | testbench `test=workload` |
-| mutants | 26 of 30 and 14 of 20 caught | top 27 of 30 and 16 of 20; bank 28 of 30 and 18 of 20 | sign-off mutant check |
+| mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 20 of 20 (survivor 10, see below); bank 29 of 30 and 20 of 20 (survivor 29, see below) | sign-off mutant check |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage check |
-| bank cells | about 20,000 placed | 25,281 routed at FILL_DEPTH 6 (15,001 synthesized), 7,091 of them hold buffers | run 23 |
-| top cells | about 18,000 | about 58,000 after the clock tree (35,445 synthesized), 11,954 of them hold buffers; see the size note below | run 25 |
-| bank outline | 52% utilization | 129.708 x 133.11 um, 52.9% placed, 56.6% routed | runs 17 and 23 |
+| bank cells | about 20,000 placed | 20,699 routed at FILL_DEPTH 6 (15,001 synthesized), 2,689 of them hold buffers | run 34 |
+| top cells | about 18,000 | 59,465 after the clock tree (40,240 synthesized), 4,239 of them hold buffers; see the size note below | run 31 |
+| bank outline | 52% utilization | 129.708 x 133.11 um, 52.9% placed, 54.7% routed | runs 17 and 34 |
 | top outline | 1.3 wide for 1 tall | 359.424 x 276.21 um, 1.301, channels 9.99 um | run 24 |
-| clock insertion and skew | at most 595 ps, skew within 100 ps | bank alone 255 ps, skew 85 ps (sign-off); both levels estimated at 501 to 585 ps nominal, 84.5 ps, before routing | runs 23 and 25 |
-| SLVT share | at most 32% of cells | bank 0.3%, top 2.2% after placement | runs 17 and 24 |
-| static IR drop | 1.0% in a bank, 1.5% at the top | bank 0.70% (estimate, SRAM power as stated) | run 23 |
+| clock insertion and skew | at most 595 ps, skew within 100 ps | bank alone 291 ps, skew 70 ps, port skew 37 ps (sign-off); both levels estimated at 511.6 to 592.5 ps nominal, 80.9 ps, after the top's tree | runs 34 and 31 |
+| SLVT share | at most 32% of cells | bank 1.4% (295 of 20,699), top 4.3% after its tree | runs 34 and 31 |
+| static IR drop | 1.0% in a bank, 1.5% at the top | bank 0.70% (estimate, SRAM power as stated); top not routed | run 34 |
 | flat timing at both levels | closed with extracted parasitics | not run on routed netlists | not run |
 
 Every figure that involves an SRAM rests on its typical-only Liberty and is an estimate.
@@ -40,7 +41,7 @@ The top is far larger than the plan's 18,000 cells. Most of it is planned functi
 frozen-ray entries with their spill path (the front alone synthesizes to about 19,000 cells) and
 the four 520-bit stage-6 registers beside the banks with the return select. The specification
 (Sizes) gives the breakdown. Hold buffers are the other large share at both levels, and the run
-record of the first full pass (`runs/rtm_first_full_pass.rst`) gives their causes.
+records of the full passes (`runs/rtm_first_full_pass.rst`, `runs/rtm_second_full_pass.rst`) give their causes.
 
 ## Status
 
@@ -48,18 +49,25 @@ Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the design revi
 (`doc/design_review.rst`), the two Murphi models (`make model`), the full RTL at FILL_DEPTH 6,
 the self-checking testbench (eleven runs, all passing, 100% line and branch coverage at both
 levels, in CI), the bank, front and spine unit tests, constraints for both levels in the `func`
-and `shift` modes, scan stitching with its checks, the bank's clock tree, routing, GDS, views and
-full sign-off run, and the top's clock trunk.
+and `shift` modes, scan stitching with its checks, the bank from RTL to GDS and views with a
+passing sign-off run, and the top's clock trunk.
 
-Open: the misses in `signoff/pending`; the top's routing, GDS and sign-off run; flat timing,
-the top's scan shift simulation and the rebudget of the bank's port budgets, all of which need
-the routed top. RTL freeze has not been declared, because the top's pipe request path misses by
-43.5 ps after its clock tree and its fix may change the RTL's stage 1.
+RTL freeze is declared at commit 101d9d8 (the lane's registered translation compares). At
+freeze the bank holds 3,211 um2 of cells and 5,979 um2 of SRAM macros (run 34). Later RTL
+changes need a reason from a report, a review or a failing test.
 
-The flow now keeps the scan flops behind one clock gate together in a chain and balances the
-bank's gated trees, which cut the bank's hold buffers after its tree from 6,583 to 1,787 (run 27);
-that flow has been run only through the bank's clock tree, so the routed figures above are those
-of the flow before it (run 23).
+Open: the misses in `signoff/pending`. The top's detailed routing stopped in its first pass
+(run 31) with no path from pins on M6 of the north-east bank, after an earlier run stopped at
+pin access on two M4 pins of the north banks (run 30). The north banks sit 143.1 um up, which
+is on neither the M4 nor the M6 track grid of the die, and the record of the second full pass
+gives the fix to try next. Until the top is routed there is no top GDS or sign-off run, no flat
+timing on routed netlists, no scan shift simulation on a routed top and no rebudget of the
+bank's port budgets.
+
+Two mutants survive. Top mutant 10 changes the APB side's request index only while no counter
+read is open, and bank mutant 29 loads the fill buffer's beat valid with the value that the
+reset gives, because the bank's `fill_valid` is low in every cycle of the bank's reset. No test
+at the block's ports was found for either, and neither has a proof of equivalence.
 
 Own checks, outside the sign-off command:
 
@@ -67,7 +75,7 @@ Own checks, outside the sign-off command:
 |---|---|---|
 | floorplan and chains: utilization, keep-outs, pin sides and layers, macro orientation, Vt mix, aspect, channels, every scan chain traced | `make bank-check top-check` | clean at both levels after placement; seen to fail on two bad settings files |
 | four-state reset simulation (Icarus) | `make reset-xsim` | no control output unknown after reset (RTL and netlists); seen to fail on a stuck-unknown case |
-| scan shift through every chain | `make scan-sim-bank scan-sim-top` | bank: 4 chains pass on its placed, tree and routed netlists (run 23); top: 21 chains pass on its placed netlist, not yet on a routed one |
+| scan shift through every chain | `make scan-sim-bank scan-sim-top` | bank: 4 chains pass on its routed netlist (run 33, which differs from run 34 only in two buffers' threshold voltage); top: 21 chains passed on an earlier placed netlist, not run on a routed one |
 | flat timing across both levels | `make flat` | written and seen to fail on a late bank clock; not yet run on routed netlists |
 
 ## Tools
@@ -86,7 +94,7 @@ KLayout, Icarus Verilog, the ASAP7 platform of OpenROAD-flow-scripts
 | `make bench` | the top-level testbench, every run of `tb/runs.txt` |
 | `make bank-test` | the bank unit test at FILL_DEPTH 2 to 6 |
 | `make model` | the Murphi models of the freeze protocol and the bank pipeline (outside CI) |
-| `make bank-gds`, `make top-gds` | the flow of each level to its GDS: synthesis, floorplan, scan, power grid, placement with chain stitching, clock tree, global and detailed routing, fill and extraction (`make bank-eco` runs the ECO stage on the routed bank, which is not yet part of the chain) |
+| `make bank-gds`, `make top-gds` | the flow of each level to its GDS: synthesis, floorplan, scan, power grid, placement with chain stitching, clock tree, global and detailed routing, the ECO stage (threshold-voltage swaps for the last setup misses), fill and extraction |
 | `make bank-abstract` | the bank's LEF and its Liberty at SS, TT and FF, each corner in a session of its own |
 | `make lint` | Verilator lint of the RTL |
 
