@@ -166,9 +166,7 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # reports, with the constraints read again so that the scan_in exceptions removed for hold
-# repair apply. with two corners loaded, a gated clock's latency at the fast corner can read
-# far too late (872.6 ps against 455.1 ps in a session of the fast corner alone, run 31):
-# the hold report is a guide, and sign-off's one-corner figures decide
+# repair apply
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 set reports $out/cts

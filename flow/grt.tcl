@@ -30,8 +30,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 check_placement -verbose
 estimate_parasitics -global_routing
 
-# reports, with the constraints read again (functional mode, scan_in exceptions back); the hold
-# report of a two-corner session is a guide only, as in the tree stage
+# reports, with the constraints read again (functional mode, scan_in exceptions back)
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 report_worst_slack -max > $reports/wns.rpt
