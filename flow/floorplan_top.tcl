@@ -32,6 +32,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# no cells in the lane east of the spill sram. its pins face west, but the registers that its
+# read data feeds were placed on both sides of it, and the nets that crossed it, with only M6
+# as a horizontal layer over it, took global-route detours of up to 8 times their length (run 31)
+set spill_x1 [expr {$spill_x + [ord::dbu_to_microns [$spill_master getWidth]]}]
+set spill_y1 [expr {$spill_y + [ord::dbu_to_microns [$spill_master getHeight]]}]
+# the lane spans whole rows, or the rows that it cuts leave their end caps outside any row
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set lane_y0 [expr {floor(($spill_y - $macro_halo) / $row_height) * $row_height}]
+set lane_y1 [expr {ceil(($spill_y1 + $macro_halo) / $row_height) * $row_height}]
+odb::dbBlockage_create $block [ord::microns_to_dbu $spill_x1] [ord::microns_to_dbu $lane_y0] \
+  [ord::microns_to_dbu [expr {$bank_width + $spine_width}]] [ord::microns_to_dbu $lane_y1]
+
 # ports within the spine's width: pipes, spill, returns and scan south, the rest north
 set span "[lindex $pin_span 0]-[lindex $pin_span 1]"
 set south {}
