@@ -6,13 +6,14 @@ link_design $::env(DESIGN)
 initialize_floorplan -site $site -die_area $die_area -core_area $die_area
 source $track_script
 
-# banks in mirrored pairs, pins toward the spine, flush with the die edges
+# banks in mirrored pairs, pins toward the spine, flush with the die's west, east and south
+# edges; the north banks sit on the channel
 set block [ord::get_db_block]
 set die_x1 [lindex $die_area 2]
 set die_y1 [lindex $die_area 3]
 foreach {bank orient row column} $bank_places {
   set x [expr {$column eq "west" ? 0 : $die_x1 - $bank_width}]
-  set y [expr {$row eq "south" ? 0 : $die_y1 - $bank_height}]
+  set y [expr {$row eq "south" ? 0 : $north_y}]
   place_macro -macro_name $bank -location [list $x $y] -orientation $orient -exact
 }
 source flow/north_tracks.tcl
@@ -20,7 +21,7 @@ source flow/north_tracks.tcl
 # the channels between north and south banks stay plain
 foreach x [list 0 [expr {$die_x1 - $bank_width}]] {
   odb::dbBlockage_create $block [ord::microns_to_dbu $x] [ord::microns_to_dbu $bank_height] \
-    [ord::microns_to_dbu [expr {$x + $bank_width}]] [ord::microns_to_dbu [expr {$die_y1 - $bank_height}]]
+    [ord::microns_to_dbu [expr {$x + $bank_width}]] [ord::microns_to_dbu $north_y]
 }
 
 # spill sram centred in the spine's south third, pins toward the bank-0 side

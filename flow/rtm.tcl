@@ -10,12 +10,19 @@ set black_boxes [list $bank_view_dir/rtm_bank_SS.lib]
 set block_lefs [list $bank_view_dir/rtm_bank.lef]
 
 # floorplan
-# two bank widths and the spine across, two bank heights and the channel up, on whole sites and rows
+# two bank widths and the spine across on whole sites, two bank heights and the channel up.
+# the channel puts the north banks at 143.04 um, a whole number of M4 (48 nm) and M6 (64 nm)
+# pitches, so that their pins lie on the die's tracks: at 143.1 um (a channel of 9.99 um, runs
+# 24 to 35) they were off both grids, the router found no access point or path for some pins,
+# and the north half needed track patterns of its own
 set bank_width 129.708
 set bank_height 133.11
 set spine_width 100.008
-set channel 9.99
-set die_area [list 0 0 [expr {2 * $bank_width + $spine_width}] [expr {2 * $bank_height + $channel}]]
+set channel 9.93
+# the core is the die and holds whole rows (0.27 um), so the die is 276.21 um tall and the north
+# banks stand 60 nm below its north edge
+set north_y [expr {$bank_height + $channel}]
+set die_area [list 0 0 [expr {2 * $bank_width + $spine_width}] [expr {ceil(($north_y + $bank_height) / 0.27 - 1e-6) * 0.27}]]
 set bank_places {
   u_bank0 MY south west
   u_bank1 R0 south east
