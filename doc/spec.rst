@@ -758,6 +758,12 @@ and the frozen-ray table in the south third, translation and the scheduler in th
 bank's spine registers beside that bank's pins, and the L1 and MMU interfaces, fill distribution
 and APB registers toward the north edge.
 
+As built, the die is 359.424 x 276.21 um (1,023 rows) and the channel 9.93 um, so that the north
+banks stand at 143.04 um, a whole number of M4 (48 nm) and M6 (64 nm) track pitches, and their
+pins lie on the die's tracks; they end 60 nm below the north edge. The spill SRAM's pins face
+west, and the lane east of it, between the SRAM and the east banks, holds no cells, so that its
+read data does not cross it (Implementation runs, Third full pass of the top).
+
 In the bank (R0 view), the four data SRAMs stand in a row against the east edge, flush with the
 north edge, with their pins facing west and a pin channel of about 8 um in front of each. The row
 takes 4 x (16.72 + 8) = 98.9 um of the width and 84.0 um of the height. The tag SRAM stands near

@@ -3,7 +3,7 @@ Implementation runs
 
 Each row is one run of the flow in ``flow/flow.mk`` from a clean build directory, except
 runs 10, 11 and 14, which repeated only placement on the power-grid database of the run
-before them, and runs 18 to 34, which repeated the stages from the one that their record
+before them, and runs 18 to 37, which repeated the stages from the one that their record
 names, with the change that it describes. Timing is
 at SS with 5% OCV on cells and nets, 10% on the SRAMs and 30 ps setup and 8 ps hold
 uncertainty, on estimated wires and ideal clocks up to placement, with propagated clocks from the clock
@@ -364,3 +364,23 @@ estimates.
      - 0
      - 3,211 cells and 5,979 SRAM, 54.7%
      - rtm_second_full_pass.rst
+   * - 35
+     - rtm
+     - detailed routing of run 31 with the north M6 grid, stopped at iteration 12
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - 393 violations when stopped
+     - 79,812 with the bank abstracts
+     - rtm_third_full_pass.rst
+   * - 36
+     - rtm
+     - placement with the lane east of the spill SRAM kept free, global-route probe
+     - -23.6 (global route, no repair)
+     - not kept
+     - not kept
+     - 0
+     - not routed
+     - 78,650 with the bank abstracts, 79%
+     - rtm_third_full_pass.rst
