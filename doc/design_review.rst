@@ -128,7 +128,8 @@ checking, Counterexamples). A flow run or script marked pending has not been mad
      - The bank becomes 129.7 x 133.2 um and the top 359.4 x 276.4 um, both recomputed after the
        first synthesis.
      - floorplan check script (``make bank-check``) on the placed bank, clean at 52.5%, and
-       the same check on the placed top, clean at 1.301 and 9.99 um channels (run 24)
+       the same check on the placed top, clean at 1.301 and 9.99 um channels (run 24) and at
+       1.301 and 9.93 um channels with the north banks on the die's track grids (run 37)
    * - R13
      - An ``INVALIDATE`` is written while the request for page P is outstanding. The response
        is marked and not entered, but a stage-1 request for P in the response cycle takes its

@@ -88,3 +88,26 @@ grid and changes nothing). The die keeps its 276.21 um of whole rows (the core i
 the north banks end 60 nm below the north edge; the aspect ratio stays 1.301. The feed points
 of the top's IR analysis, written again from run 37's power grid, are unchanged. Run 37 is the
 flow of this commit from the floorplan on, with run 31's synthesis (same RTL and views).
+
+Run 37 placed at +10.1 ps (run 31: +12.0 ps), 78,654 um2 with the bank abstracts, and the
+floorplan check is clean on it (aspect 1.301, channels 9.93 um, 1.0% SLVT, all 21 chains traced
+through 11,112 scan flops). Its clock tree, in the tree's own arrival table at SS on placement
+parasitics::
+
+  group                     sinks      min     mean      max
+  u_bank0 spine registers     828    550.4    559.1    569.4
+  u_bank1 spine registers     828    519.1    556.1    578.9
+  u_bank2 spine registers     828    552.5    564.0    582.4
+  u_bank3 spine registers     828    515.7    553.1    586.9
+  core tree                  7755    509.7    534.4    575.0
+  clk insertion 509.7 to 586.9 ps, skew 77.2 ps, window 510 to 565 ps
+
+The spine registers of bank 2 sit 16.4 ps after that bank's port registers, against the 15 ps
+of the plan. Setup repair after the tree went from -83.5 ps (the lane's ``port_lookup``
+registers) to +24.4 ps, and the hold repair, with ``scan_en`` free, found 2,367 endpoints, the
+worst -70.3 ps on a scan input (``bank_req_tag[60]``), and added 5,360 hold buffers (run 31:
+4,239), most of them on shift paths between neighbouring chain flops clocked from different
+branches. The stage's reports, in functional mode with the constraints read again, give setup
++4.0 ps and hold +10.0 ps with both corners loaded, 60,215 cells (3,335 SLVT, 5.5%) and 26 slew
+violations, on the nets that the scan stitch created (lockup latches to the scan-out buffers,
+up to 861 ps), which the repair at global routing buffers in its own session.

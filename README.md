@@ -11,27 +11,28 @@ partition `rtm_bank`, 21 SRAM macros in all.
 ![Routed bank](runs/rtm_bank_routed.png)
 
 The design is not signed off. The bank is routed to GDS and its full sign-off run passes
-(run 34, see `runs/`). The top has been placed and taken through its clock tree and global
-routing with the RTL at freeze (run 31), but its detailed routing stopped in the first pass on
-pins of the north-east bank, so the top has no GDS, final views or sign-off run yet, and flat
-timing across both levels has not been run on routed netlists.
+(run 34, see `runs/`). The top is not routed: the detailed routing of run 31's global routes
+(run 35) was stopped at 393 violations after 3 h 40 min, and the top was started again from a
+revised floorplan (run 37), which has been taken through its clock tree. So the top has no GDS,
+final views or sign-off run yet, and flat timing across both levels has not been run on routed
+netlists.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, bank | 943 ps at SS | routed, extracted: setup +14.8 ps at SS, hold +2.3 ps at FF, functional and shift modes at SS, TT and FF | run 34, sign-off |
-| clock, top | 943 ps at SS | after global routing, estimated wires: setup +22.4 ps; shift hold -46.0 ps on scan data into `side_ret_data` registers; not routed | run 31 |
+| clock, top | 943 ps at SS | after the clock tree, estimated wires: setup +4.0 ps, hold +10.0 ps with both corners loaded; not routed | run 37 |
 | hit latency, all four banks | equal, at most 8 cycles | 8 cycles from every bank (max 8, min 8) | testbench `test=hits`, sign-off bench check |
 | hit throughput | at least 0.8 node per cycle | 1.000 node per cycle | testbench `test=workload` |
 | mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 20 of 20 (survivor 10, see below); bank 29 of 30 and 20 of 20 (survivor 29, see below) | sign-off mutant check |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage check |
 | bank cells | about 20,000 placed | 20,699 routed at FILL_DEPTH 6 (15,001 synthesized), 2,689 of them hold buffers | run 34 |
-| top cells | about 18,000 | 59,465 after the clock tree (40,240 synthesized), 4,239 of them hold buffers; see the size note below | run 31 |
+| top cells | about 18,000 | 60,215 after the clock tree (40,240 synthesized), 5,360 of them hold buffers, most on shift paths; see the size note below | run 37 |
 | bank outline | 52% utilization | 129.708 x 133.11 um, 52.9% placed, 54.7% routed | runs 17 and 34 |
-| top outline | 1.3 wide for 1 tall | 359.424 x 276.21 um, 1.301, channels 9.99 um | run 24 |
-| clock insertion and skew | at most 595 ps, skew within 100 ps | bank alone 291 ps, skew 70 ps, port skew 37 ps (sign-off); both levels estimated at 511.6 to 592.5 ps nominal, 80.9 ps, after the top's tree | runs 34 and 31 |
-| SLVT share | at most 32% of cells | bank 1.4% (295 of 20,699), top 4.3% after its tree | runs 34 and 31 |
+| top outline | 1.3 wide for 1 tall | 359.424 x 276.21 um, 1.301, channels 9.93 um (north banks on the die's M4 and M6 grids) | run 37 |
+| clock insertion and skew | at most 595 ps, skew within 100 ps | bank alone 291 ps, skew 70 ps, port skew 37 ps (sign-off); both levels estimated at 509.7 to 586.9 ps nominal, 77.2 ps, after the top's tree | runs 34 and 37 |
+| SLVT share | at most 32% of cells | bank 1.4% (295 of 20,699), top 5.5% (3,335 of 60,215) after its tree | runs 34 and 37 |
 | static IR drop | 1.0% in a bank, 1.5% at the top | bank 0.70% (estimate, SRAM power as stated); top not routed | run 34 |
 | flat timing at both levels | closed with extracted parasitics | not run on routed netlists | not run |
 
@@ -41,7 +42,8 @@ The top is far larger than the plan's 18,000 cells. Most of it is planned functi
 frozen-ray entries with their spill path (the front alone synthesizes to about 19,000 cells) and
 the four 520-bit stage-6 registers beside the banks with the return select. The specification
 (Sizes) gives the breakdown. Hold buffers are the other large share at both levels, and the run
-records of the full passes (`runs/rtm_first_full_pass.rst`, `runs/rtm_second_full_pass.rst`) give their causes.
+records of the full passes (`runs/rtm_first_full_pass.rst`, `runs/rtm_second_full_pass.rst`,
+`runs/rtm_third_full_pass.rst`) give their causes.
 
 ## Status
 
@@ -56,13 +58,16 @@ RTL freeze is declared at commit 101d9d8 (the lane's registered translation comp
 freeze the bank holds 3,211 um2 of cells and 5,979 um2 of SRAM macros (run 34). Later RTL
 changes need a reason from a report, a review or a failing test.
 
-Open: the misses in `signoff/pending`. The top's detailed routing stopped in its first pass
-(run 31) with no path from pins on M6 of the north-east bank, after an earlier run stopped at
-pin access on two M4 pins of the north banks (run 30). The north banks sit 143.1 um up, which
-is on neither the M4 nor the M6 track grid of the die, and the record of the second full pass
-gives the fix to try next. Until the top is routed there is no top GDS or sign-off run, no flat
-timing on routed netlists, no scan shift simulation on a routed top and no rebudget of the
-bank's port budgets.
+Open: the misses in `signoff/pending`. With the north banks' pins on their own M4 and M6 track
+patterns, run 31's global routes went through pin access and the first pass of detailed routing
+(run 35), but the violations fell slowly (37,335, 10,035, 8,470, 1,528, then 734 to 393 over
+iterations 4 to 12), mostly on M5 to M7, and the run was stopped. Run 31's global routes had
+also detoured about 550 nets across the spill SRAM, clock leaf nets among them, which gave slews
+up to 1.35 ns. The floorplan now keeps the lane east of the spill SRAM free of cells and puts the
+north banks on the die's track grids (9.93 um channels); run 37 is that floorplan, and the record
+of the third full pass gives the comparison. Until the top is routed there is no top GDS or
+sign-off run, no flat timing on routed netlists, no scan shift simulation on a routed top and no
+rebudget of the bank's port budgets.
 
 Two mutants survive. Top mutant 10 changes the APB side's request index only while no counter
 read is open, and bank mutant 29 loads the fill buffer's beat valid with the value that the
