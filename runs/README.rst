@@ -384,3 +384,13 @@ estimates.
      - not routed
      - 78,650 with the bank abstracts, 79%
      - rtm_third_full_pass.rst
+   * - 37
+     - rtm
+     - clock tree; global routing not finished (stopped in its congestion iterations)
+     - +4.0 (clock tree)
+     - not kept
+     - +10.0 (clock tree, SS and FF loaded)
+     - not reached
+     - not routed
+     - 79,556 with the bank abstracts
+     - rtm_third_full_pass.rst

@@ -111,3 +111,18 @@ branches. The stage's reports, in functional mode with the constraints read agai
 +4.0 ps and hold +10.0 ps with both corners loaded, 60,215 cells (3,335 SLVT, 5.5%) and 26 slew
 violations, on the nets that the scan stitch created (lockup latches to the scan-out buffers,
 up to 861 ps), which the repair at global routing buffers in its own session.
+
+Run 37's global routing was still in its congestion iterations (extra iteration 12 of 50, an
+hour in) when it was stopped, so there are no global-route figures for it yet.
+
+Not run or not met in this pass
+-------------------------------
+
+- The top's detailed routing, GDS, final views and sign-off run.
+- Flat timing across both levels on routed netlists, with insertion and skew at every sink, and
+  the rebudget of the bank's port budgets from it.
+- The scan shift simulation on a routed top.
+- Where run 35's last 393 violations lay (the router writes its report only at the end), and
+  where run 36's remaining 390 detoured nets lie.
+- The top's hold buffers (5,360 in run 37), most of them on shift paths between chain
+  neighbours on different clock branches.
