@@ -70,8 +70,12 @@ set hold_buffer_percent 40
 set clock_slew 60
 set clock_min_layer M4
 set route_adjustment 0.25
-set route_threads 12
-set route_iterations 64
+# detailed routing runs alone at the top, on 14 of the machine's 15 cores
+set route_threads 14
+# the first full pass stops detailed routing after its fifth iteration: in run 35, iterations 0 to 4
+# took 2 h 50 min on 12 threads and brought 37,335 violations down to 734, and the next eight took
+# 40 min more for 341 fewer. what is left is listed as a routing miss
+set route_iterations 5
 
 # floorplan targets held by scripts/check_floorplan.tcl
 set aspect {1.30 0.02}

@@ -56,7 +56,7 @@ done
 [ $missing -eq 0 ] || exit 2
 
 mkdir -p $out
-rm -f $out/*.rpt $out/summary.txt $out/sinks.tsv $out/flat_timing.log $out/memory.txt
+rm -f $out/*.rpt $out/summary.txt $out/sinks.tsv $out/port_budgets.tsv $out/port_budgets.txt $out/flat_timing.log $out/memory.txt
 log=$out/flat_timing.log
 start=$SECONDS
 CORNER=$corner OUT=$out BANK_NETLIST=$bank_netlist TOP_NETLIST=$top_netlist \
@@ -77,7 +77,7 @@ fi
 
 # every report must be there
 banks=$(grep -o '^ *rtm_bank [^ (]*' $top_netlist | awk '{print $2}' | sort)
-reports="summary.txt sinks.tsv setup_all.rpt hold_all.rpt"
+reports="summary.txt sinks.tsv port_budgets.tsv port_budgets.txt setup_all.rpt hold_all.rpt"
 for bank in $banks; do
   reports="$reports setup_$bank.rpt hold_$bank.rpt"
 done

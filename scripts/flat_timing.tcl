@@ -236,6 +236,84 @@ foreach pin [all_registers -clock_pins] {
 close $sink_file
 progress sinks
 
+# spine time at each bank port, against the partition budgets of the bank's constraints (input
+# delay 40% and output delay 60% of the period after the mean clock arrival at the bank's
+# registers). for an input, the time used is the latest data arrival at the first cells inside the
+# bank copy less the mean late clock arrival at its flops; for an output, it is that mean arrival
+# plus the period, less the setup uncertainty, less the required time at the driver inside the
+# bank. the wire inside the bank, between the pin and that cell, is counted to the spine
+set budget_file [open $out/port_budgets.tsv w]
+puts $budget_file "bank\tport\tdirection\tbudget_ps\tused_ps"
+set period 943.0
+set setup_uncertainty 30.0
+set budgets [dict create input [expr {0.40 * $period}] output [expr {0.60 * $period}]]
+set port_use {}
+set untimed_ports 0
+sta::find_requireds
+foreach bank $banks {
+  set total 0.0
+  set count 0
+  dict for {pin times} $sinks {
+    if {[level_of [get_full_name $pin]] eq $bank && [sink_kind $pin] eq "flop"} {
+      set total [expr {$total + [lindex $times 1]}]
+      incr count
+    }
+  }
+  if {!$count} continue
+  set mean [expr {$total / $count}]
+  foreach pin [get_pins $bank/*] {
+    set port [string range [get_full_name $pin] [string length $bank/] end]
+    if {$port eq "clk" || [string match scan_* $port]} continue
+    set direction [get_property $pin direction]
+    if {$direction ni {input output}} continue
+    set used ""
+    foreach leaf [get_pins -quiet -of_objects [get_nets -quiet $bank/$port]] {
+      if {[get_property $leaf is_hierarchical]} continue
+      if {[get_property $leaf direction] ne [expr {$direction eq "input" ? "input" : "output"}]} continue
+      set vertex [lindex [$leaf vertices] 0]
+      if {$direction eq "input"} {
+        set path [sta::vertex_worst_arrival_path $vertex max]
+        if {$path eq "NULL" || $path eq ""} continue
+        set time [expr {[sta::time_sta_ui [$path arrival]] - $mean}]
+      } else {
+        set path [sta::vertex_worst_slack_path $vertex max]
+        if {$path eq "NULL" || $path eq ""} continue
+        set slack [sta::time_sta_ui [$path slack]]
+        if {abs($slack) > 1e6} continue
+        set required [expr {[sta::time_sta_ui [$path arrival]] + $slack}]
+        set time [expr {$mean + $period - $setup_uncertainty - $required}]
+      }
+      if {$used eq "" || $time > $used} {
+        set used $time
+      }
+    }
+    if {$used eq ""} {
+      incr untimed_ports
+      puts $budget_file [format "%s\t%s\t%s\t%.1f\t-" $bank $port $direction [dict get $budgets $direction]]
+      continue
+    }
+    puts $budget_file [format "%s\t%s\t%s\t%.1f\t%.1f" $bank $port $direction [dict get $budgets $direction] $used]
+    regsub {\[\d+\]$} $port {} bus
+    set key [list $bus $direction]
+    if {![dict exists $port_use $key] || $used > [lindex [dict get $port_use $key] 0]} {
+      dict set port_use $key [list $used $bank/$port]
+    }
+  }
+}
+close $budget_file
+set budget_summary [open $out/port_budgets.txt w]
+puts $budget_summary "spine time used at each bank port bus, worst bit of the four copies, ps at corner $corner"
+puts $budget_summary "budget: the bank's constraints; used: see scripts/flat_timing.tcl; ports without a timed path: $untimed_ports"
+puts $budget_summary [format "%-24s %-7s %8s %8s %8s  %s" bus dir budget used spare worst]
+foreach key [lsort [dict keys $port_use]] {
+  lassign $key bus direction
+  lassign [dict get $port_use $key] used worst
+  set budget [dict get $budgets $direction]
+  puts $budget_summary [format "%-24s %-7s %8.1f %8.1f %8.1f  %s" $bus $direction $budget $used [expr {$budget - $used}] $worst]
+}
+close $budget_summary
+progress "port budgets"
+
 # insertion at each level
 set insertion {}
 dict for {pin times} $sinks {
