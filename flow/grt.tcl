@@ -6,7 +6,29 @@ set_propagated_clock [all_clocks]
 source $rc_script
 set_dont_use $dont_use
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
+# a level may derate its layers one by one (route_layer_adjustments), else all alike
+if {[info exists route_layer_adjustments]} {
+  foreach {layer value} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $value
+  }
+} else {
+  set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
+}
+
+# a level may route its clock nets without the tree's non-default rules (clock_ndr 0): at the
+# top, the double spacing of the gated roots in the full spine kept the router in its congestion
+# iterations for most of an hour (run 37; runs 38 to 40 compare)
+set block [ord::get_db_block]
+if {[info exists clock_ndr] && !$clock_ndr} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr count
+    }
+  }
+  puts "grt: non-default rules taken off $count nets"
+}
 
 # global routing
 set reports $out/grt
@@ -28,6 +50,12 @@ repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -max_buffer_percent
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 check_placement -verbose
+# the incremental route takes the changed nets one by one around the tracks that the first route
+# filled, and in run 37 it detoured 433 nets by up to 780 um. a level may route the repaired
+# netlist again as a whole, with the congestion iterations (reroute_after_repair 1)
+if {[info exists reroute_after_repair] && $reroute_after_repair} {
+  global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_final.rpt -verbose
+}
 estimate_parasitics -global_routing
 
 # reports, with the constraints read again (functional mode, scan_in exceptions back)

@@ -70,6 +70,12 @@ set hold_buffer_percent 40
 set clock_slew 60
 set clock_min_layer M4
 set route_adjustment 0.25
+# M2 and M3 filled the spine while M5 to M7 stayed mostly empty with 0.25 on every layer (run 37);
+# derated one by one, the global route filled 90% of the tracks in 18 and 11 bins of M2 and M3
+# in place of 243 and 252 (run 39)
+set route_layer_adjustments {M2 0.45 M3 0.35 M4 0.25 M5 0.10 M6 0.10 M7 0.10}
+set clock_ndr 0
+set reroute_after_repair 1
 # detailed routing runs alone at the top, on 14 of the machine's 15 cores
 set route_threads 14
 # the first full pass stops detailed routing after its fifth iteration: in run 35, iterations 0 to 4

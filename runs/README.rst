@@ -3,7 +3,7 @@ Implementation runs
 
 Each row is one run of the flow in ``flow/flow.mk`` from a clean build directory, except
 runs 10, 11 and 14, which repeated only placement on the power-grid database of the run
-before them, and runs 18 to 37, which repeated the stages from the one that their record
+before them, and runs 18 to 41, which repeated the stages from the one that their record
 names, with the change that it describes. Timing is
 at SS with 5% OCV on cells and nets, 10% on the SRAMs and 30 ps setup and 8 ps hold
 uncertainty, on estimated wires and ideal clocks up to placement, with propagated clocks from the clock
@@ -386,11 +386,51 @@ estimates.
      - rtm_third_full_pass.rst
    * - 37
      - rtm
-     - clock tree; global routing not finished (stopped in its congestion iterations)
-     - +4.0 (clock tree)
+     - clock tree, global routing with repair, detailed routing stopped after 5 iterations
+     - -1,522.3 (global route, after the repair's incremental route; 433 nets detoured)
+     - -7,595.8
+     - -68.1 (global route, SS and FF loaded)
+     - 0
+     - 856 after 5 iterations; sign-off: 73 shorts, 2 supply opens
+     - 79,798 with the bank abstracts, 80%
+     - rtm_third_full_pass.rst, rtm_top_routing.rst
+   * - 38
+     - rtm
+     - global route of run 37's clock-tree database, M2 to M7 derated 0.45 / 0.35 / 0.25 / 0.10
+     - not comparable (no repair, ideal clocks)
      - not kept
-     - +10.0 (clock tree, SS and FF loaded)
-     - not reached
+     - not kept
+     - 0
      - not routed
-     - 79,556 with the bank abstracts
-     - rtm_third_full_pass.rst
+     - as run 37's clock tree
+     - rtm_top_routing.rst
+   * - 39
+     - rtm
+     - as run 38, clock nets' non-default rules taken off
+     - not comparable (no repair, ideal clocks)
+     - not kept
+     - not kept
+     - 0
+     - not routed
+     - as run 37's clock tree
+     - rtm_top_routing.rst
+   * - 40
+     - rtm
+     - global route of run 37's clock-tree database, 0.25 on every layer, clock nets' non-default rules taken off
+     - not comparable (no repair, ideal clocks)
+     - not kept
+     - not kept
+     - 0
+     - not routed
+     - as run 37's clock tree
+     - rtm_top_routing.rst
+   * - 41
+     - rtm
+     - global routing stage of the current flow on run 37's clock-tree database
+     - -15.4 (global route, after the whole second route)
+     - -26.6
+     - -19.7 (global route, SS and FF loaded)
+     - 0
+     - not routed
+     - 79,723 with the bank abstracts, 80%
+     - rtm_top_routing.rst

@@ -113,7 +113,8 @@ violations, on the nets that the scan stitch created (lockup latches to the scan
 up to 861 ps), which the repair at global routing buffers in its own session.
 
 Run 37's global routing was still in its congestion iterations (extra iteration 12 of 50, an
-hour in) when it was stopped, so there are no global-route figures for it yet.
+hour in) when that run was stopped. It was run again later from the same clock-tree database,
+and ``runs/rtm_top_routing.rst`` records it and the detailed routing.
 
 Not run or not met in this pass
 -------------------------------

@@ -11,18 +11,20 @@ partition `rtm_bank`, 21 SRAM macros in all.
 ![Routed bank](runs/rtm_bank_routed.png)
 
 The design is not signed off. The bank is routed to GDS and its full sign-off run passes
-(run 34, see `runs/`). The top is not routed: the detailed routing of run 31's global routes
-(run 35) was stopped at 393 violations after 3 h 40 min, and the top was started again from a
-revised floorplan (run 37), which has been taken through its clock tree. So the top has no GDS,
-final views or sign-off run yet, and flat timing across both levels has not been run on routed
-netlists.
+(run 34, see `runs/`). The top (run 37, the committed floorplan) is globally routed and its
+detailed routing, stopped after five iterations in this first pass, left 856 violations. Its global
+routes detour 433 nets that the repair changed, which costs up to 1.5 ns of setup; global-route
+probes on its clock-tree database (runs 38 to 40) found the causes, and the flow now routes the
+top with them removed (see Status; run 41: setup -15.4 ps at global route). Run 37 was still
+taken to GDS, flat timing and a sign-off run, which was stopped before its drc and ir checks:
+every miss known so far is in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, bank | 943 ps at SS | routed, extracted: setup +14.8 ps at SS, hold +2.3 ps at FF, functional and shift modes at SS, TT and FF | run 34, sign-off |
-| clock, top | 943 ps at SS | after the clock tree, estimated wires: setup +4.0 ps, hold +10.0 ps with both corners loaded; not routed | run 37 |
+| clock, top | 943 ps at SS | routed with 856 violations, extracted: setup -1,335.5 ps at SS on detoured nets, hold -18.6 ps SS / -41.9 ps FF (flat); current global-route stage: -15.4 ps | runs 37 and 41 |
 | hit latency, all four banks | equal, at most 8 cycles | 8 cycles from every bank (max 8, min 8) | testbench `test=hits`, sign-off bench check |
 | hit throughput | at least 0.8 node per cycle | 1.000 node per cycle | testbench `test=workload` |
 | mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 20 of 20 (survivor 10, see below); bank 29 of 30 and 20 of 20 (survivor 29, see below) | sign-off mutant check |
@@ -34,7 +36,7 @@ netlists.
 | clock insertion and skew | at most 595 ps, skew within 100 ps | bank alone 291 ps, skew 70 ps, port skew 37 ps (sign-off); both levels estimated at 509.7 to 586.9 ps nominal, 77.2 ps, after the top's tree | runs 34 and 37 |
 | SLVT share | at most 32% of cells | bank 1.4% (295 of 20,699), top 5.5% (3,335 of 60,215) after its tree | runs 34 and 37 |
 | static IR drop | 1.0% in a bank, 1.5% at the top | bank 0.70% (estimate, SRAM power as stated); top not routed | run 34 |
-| flat timing at both levels | closed with extracted parasitics | not run on routed netlists | not run |
+| flat timing at both levels | closed with extracted parasitics | setup -1,335.5 ps SS, hold -41.9 ps FF, insertion 648.1 ps SS, skew 223.3 ps | run 37 |
 
 Every figure that involves an SRAM rests on its typical-only Liberty and is an estimate.
 
@@ -58,16 +60,23 @@ RTL freeze is declared at commit 101d9d8 (the lane's registered translation comp
 freeze the bank holds 3,211 um2 of cells and 5,979 um2 of SRAM macros (run 34). Later RTL
 changes need a reason from a report, a review or a failing test.
 
-Open: the misses in `signoff/pending`. With the north banks' pins on their own M4 and M6 track
-patterns, run 31's global routes went through pin access and the first pass of detailed routing
-(run 35), but the violations fell slowly (37,335, 10,035, 8,470, 1,528, then 734 to 393 over
-iterations 4 to 12), mostly on M5 to M7, and the run was stopped. Run 31's global routes had
-also detoured about 550 nets across the spill SRAM, clock leaf nets among them, which gave slews
-up to 1.35 ns. The floorplan now keeps the lane east of the spill SRAM free of cells and puts the
-north banks on the die's track grids (9.93 um channels); run 37 is that floorplan, and the record
-of the third full pass gives the comparison. Until the top is routed there is no top GDS or
-sign-off run, no flat timing on routed netlists, no scan shift simulation on a routed top and no
-rebudget of the bank's port budgets.
+Open: the misses in `signoff/pending`. Run 37's global route took 68 minutes, most of it in
+congestion iterations that ended only when the router dropped the double spacing of one gated
+clock root. The repair on it then worked (setup -91.2 to +28.3 ps, hold to +10.0 ps), but the
+incremental route of the nets that it changed detoured 433 of them around the tracks that the
+first route had filled, up to 780 um, so the stage ended at -1,522 ps of setup and 47 slew
+violations. Its guides fill M2 and M3 across the spine while M5 to M7 stay mostly empty
+(`runs/rtm_guides_run37.png`). Global routes of the same clock-tree database without the clock
+nets' non-default rules and with M2 and M3 derated more and M5 to M7 less (runs 39 and 40) took
+6.6 and 11 minutes, and fewer nets were detoured. `flow/grt.tcl` now does that at the top and
+routes the repaired top globally once more as a whole; that stage has not yet been carried
+through to detailed routing. Run 37's detailed routing went on from its detoured guides so that
+the rest of the flow could be run: 856 violations after five iterations, then GDS, flat timing
+(setup -1,335.5 ps at SS on the detoured nets, hold -18.6 to -41.9 ps, skew 223.3 ps), the scan
+shift simulation (all 21 chains pass on the routed netlists) and a sign-off run without a
+verdict (`runs/rtm_top_routing.rst`). The rebudget of the bank's port budgets waits for a top
+without detours; `make flat` now writes the spine time used at every bank port against its
+budget for it.
 
 Two mutants survive. Top mutant 10 changes the APB side's request index only while no counter
 read is open, and bank mutant 29 loads the fill buffer's beat valid with the value that the
@@ -80,8 +89,8 @@ Own checks, outside the sign-off command:
 |---|---|---|
 | floorplan and chains: utilization, keep-outs, pin sides and layers, macro orientation, Vt mix, aspect, channels, every scan chain traced | `make bank-check top-check` | clean at both levels after placement; seen to fail on two bad settings files |
 | four-state reset simulation (Icarus) | `make reset-xsim` | no control output unknown after reset (RTL and netlists); seen to fail on a stuck-unknown case |
-| scan shift through every chain | `make scan-sim-bank scan-sim-top` | bank: 4 chains pass on its routed netlist (run 33, which differs from run 34 only in two buffers' threshold voltage); top: 21 chains passed on an earlier placed netlist, not run on a routed one |
-| flat timing across both levels | `make flat` | written and seen to fail on a late bank clock; not yet run on routed netlists |
+| scan shift through every chain | `make scan-sim-bank scan-sim-top` | bank: 4 chains pass on its routed netlist (run 33, which differs from run 34 only in two buffers' threshold voltage); top: 21 chains pass on run 37's routed netlist with the routed bank's (36 min) |
+| flat timing across both levels | `make flat` | written and seen to fail on a late bank clock; also writes the spine time used at each bank port against the bank's budgets (`port_budgets.txt`); on run 37: fails setup, hold, insertion (SS 648.1 ps) and skew (223.3 ps) |
 
 ## Tools
 
