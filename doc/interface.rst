@@ -307,10 +307,11 @@ APB
 APB4 completer, 32-bit, in the ``pclk`` domain. Ports: ``apb_psel``, ``apb_penable``,
 ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_pstrb[3:0]``,
 ``apb_pprot[2:0]``, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``. ``pprot`` is not
-checked. ``pready``, ``pslverr`` and ``prdata`` come from registers. An access that the
-``pclk`` domain answers alone completes in its first access cycle, without a wait state. A
-transfer whose setup phase fell in the last cycle of the APB reset is answered one cycle
-later.
+checked. Write data bits outside the register fields below, and the strobes of byte lanes 2 and 3,
+which hold no field, are accepted and ignored. ``pready``, ``pslverr`` and ``prdata`` come from
+registers. An access that the ``pclk`` domain answers alone completes in its first access cycle,
+without a wait state. A transfer whose setup phase fell in the last cycle of the APB reset is
+answered one cycle later.
 
 .. list-table::
    :header-rows: 1

@@ -703,15 +703,16 @@ chains      contents                                            clock
 20          the APB registers and the ``pclk`` synchronizers    ``pclk``
 ==========  ==================================================  ==========
 
-The chains are cut in equal parts from a serpentine order of the flops of one clock tree, in
-bands 5 um high across the core. A bank chain runs from its top-level scan input into the bank,
-and leaves it through a lockup latch (``DLLx1``) in the top, transparent while ``clk`` is low, on
-the way to its scan output. Chains of different clocks are kept apart, so no other lockup latch
-is needed, and no chain ends on the first stage of a synchronizer. ``scan_en`` drives the test
-enable of every clock gate. The functional constraints leave ``scan_in`` and ``scan_out``
-untimed, because with ``scan_en`` low no flop takes its scan input. Clock gates are instantiated in the RTL through ``rtm_clock_gate`` on the wide
-register groups: fill-buffer lines, translation entries, queue entries, frozen-ray entries, and
-the output, spine and return registers.
+The chains are cut in equal parts from a serpentine order of the flops of one clock tree, in bands
+5 um high across the core. A bank chain runs from its top-level scan input into the bank, and leaves
+it through a lockup latch (``DLLx1``) in the top, transparent while ``clk`` is low, on the way to
+its scan output. Chains of different clocks are kept apart, so no other lockup latch is needed, and
+no chain ends on the first stage of a synchronizer. The scan ports of each chain are timed against
+that chain's clock, so ``scan_in[20]`` and ``scan_out[20]`` against ``pclk``. ``scan_en`` drives the
+test enable of every clock gate. The functional constraints leave ``scan_in`` and ``scan_out``
+untimed, because with ``scan_en`` low no flop takes its scan input. Clock gates are instantiated in
+the RTL through ``rtm_clock_gate`` on the wide register groups: fill-buffer lines, translation
+entries, queue entries, frozen-ray entries, and the output, spine and return registers.
 
 Floorplan
 ---------

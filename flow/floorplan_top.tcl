@@ -6,9 +6,17 @@ link_design $::env(DESIGN)
 initialize_floorplan -site $site -die_area $die_area -core_area $die_area
 source $track_script
 
+# no row on the die's south edge. its ground rail would lie half outside the die, the grid
+# generator drops every via to it, and the cells of that row had no ground (run 37's sign-off)
+set block [ord::get_db_block]
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] == 0} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # banks in mirrored pairs, pins toward the spine, flush with the die's west, east and south
 # edges; the north banks sit on the channel
-set block [ord::get_db_block]
 set die_x1 [lindex $die_area 2]
 set die_y1 [lindex $die_area 3]
 foreach {bank orient row column} $bank_places {

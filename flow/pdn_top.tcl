@@ -12,16 +12,19 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $m7_pitch -offset 2.0
+# the M7 pairs stand clear of the bank edges (x 129.708 and 229.716), so that no strap lands
+# on the edge of a bank's supply pins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $m7_pitch -offset 3.6
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # the default V6 arrays break the via spacing rule, so the cut pitch is set
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# M7 straps over the banks land on their M6 supply pins
+# the core's M7 straps run over the banks, whose abstract blocks only M1 to M6, and land on
+# their M6 supply pins. straps of a bank grid of their own ended short of the die edge above the
+# north banks, so those banks' supplies had no path to the rest of the grid (run 37's sign-off)
 define_pdn_grid -name banks -macro -cells rtm_bank -halo {0 0 0 0}
-add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 0.128 -pitch $m7_pitch -offset 2.0
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # the spill sram's M4 pins under the M5 straps

@@ -58,7 +58,8 @@ set hold_buffer_percent 40
 set clock_slew 60
 set clock_min_layer M4
 set route_adjustment 0.25
-set route_threads 8
+# detailed routing runs alone once the top is placed, on 14 of the 15 cores
+set route_threads 14
 set route_iterations 64
 
 # floorplan targets held by scripts/check_floorplan.tcl

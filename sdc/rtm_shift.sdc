@@ -50,10 +50,18 @@ set_input_delay {*}$core -max 515 [get_ports fault_*]
 set_input_delay {*}$core -min 0 [get_ports fault_*]
 
 # scan ports, idle in functional mode but kept timed like the pipe ports beside them
-set_input_delay {*}$core -max 330 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 330 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# chain 20 shifts on pclk and every other chain on clk, so each scan port is timed against the
+# clock of its own chain and no scan path crosses between the clocks
+set core_scan_in [get_ports scan_in* -filter {full_name != scan_in[20]}]
+set core_scan_out [get_ports scan_out* -filter {full_name != scan_out[20]}]
+set_input_delay {*}$core -max 330 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 330 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$apb -max 330 [get_ports {scan_in[20]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[20]}]
+set_output_delay {*}$apb -max 330 [get_ports {scan_out[20]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[20]}]
 
 # apb
 set_input_delay {*}$apb -max 2500 [get_ports apb_* -filter "direction == input"]
