@@ -68,8 +68,8 @@ from its M6 supply pins, and the top's grid 1.5% from the feed points to the ban
 Top-level analysis feeds the grid where the chip's M8 straps cross the block's M7 straps. The M8
 straps of each net are assumed 21.6 um apart, VDD at y = 5.4 + 21.6k um and VSS at
 y = 16.2 + 21.6k um in the block's coordinates, which gives 13 straps of each net across the
-276.2 um height. Every crossing with an M7 strap of the same net is a feed point (430 for VDD and
-442 for VSS, generated from the routed grid by ``flow/power_sources.tcl``). That pitch must be
+276.2 um height. Every crossing with an M7 strap of the same net is a feed point (429 for VDD and
+429 for VSS, generated from the grid by ``flow/power_sources.tcl``). That pitch must be
 confirmed by the chip's own IR analysis, because a wider pitch lengthens the M7 paths and moves
 drop into the block's budget. The drop in the chip grid above M8 is outside this budget.
 

@@ -58,8 +58,9 @@ set hold_buffer_percent 40
 set clock_slew 60
 set clock_min_layer M4
 set route_adjustment 0.25
-# detailed routing runs alone once the top is placed, on 14 of the 15 cores
-set route_threads 14
+# on 14 threads the route came out with 9 slew misses up to 342 ps and a hold miss of 0.01 ps
+# at FF; on 8 it signs off (run 34)
+set route_threads 8
 set route_iterations 64
 
 # floorplan targets held by scripts/check_floorplan.tcl
