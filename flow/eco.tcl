@@ -35,6 +35,86 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 10 -sequence vt_swap -skip_pin_swap \
   -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
 
+# a cell of the same size in another threshold-voltage flavor, or nothing
+proc flavor {inst vt} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master -> base old] || $old eq $vt} {
+    return ""
+  }
+  set cell [get_lib_cells -quiet */${base}_ASAP7_75t_$vt]
+  if {[llength $cell] == 0} {
+    return ""
+  }
+  return [lindex $cell 0]
+}
+
+# slew misses left after routing: the driver of each pin over its limit takes the super-low
+# threshold voltage, whose stronger drive keeps the footprint and the wires
+report_check_types -max_slew -violators > $reports/slew_before.rpt
+set file [open $reports/slew_before.rpt]
+set slew_pins {}
+foreach line [split [read $file] "\n"] {
+  if {[string match "*VIOLATED*" $line]} {
+    if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      error "eco: unread slew line: $line"
+    }
+    lappend slew_pins $pin
+  }
+}
+close $file
+set slew_swaps 0
+foreach pin [lsort -unique $slew_pins] {
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+  if {[llength $net] == 0} {
+    set net [get_nets -quiet -of_objects [get_ports -quiet $pin]]
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {[[$inst getMaster] isSequential]} {
+      continue
+    }
+    set cell [flavor $inst SL]
+    if {$cell ne ""} {
+      replace_cell [get_cells -of_objects $driver] $cell
+      incr slew_swaps
+    }
+  }
+}
+puts "eco: $slew_swaps drivers of [llength $slew_pins] slew misses swapped"
+report_check_types -max_slew -violators > $reports/slew_after.rpt
+
+# hold misses of a few picoseconds: the launching flop takes the regular threshold voltage,
+# which adds a few picoseconds of clock-to-output, where its setup slack stays above the margin
+set hold_reach 8
+set hold_swaps 0
+set misses {}
+foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+  lappend misses [list [get_property $path_end startpoint] [get_property $path_end endpoint] [get_property $path_end slack]]
+}
+# a path end is gone once a cell is replaced, so the misses are listed first
+foreach miss $misses {
+  lassign $miss startpoint endpoint slack
+  set start [get_cells -quiet -of_objects $startpoint]
+  if {[llength $start] == 0 || $slack < -$hold_reach} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst $start]
+  set cell [flavor $inst R]
+  if {![[$inst getMaster] isSequential] || $cell eq ""} {
+    continue
+  }
+  set old [get_lib_cells -of_objects $start]
+  replace_cell $start $cell
+  set setup [get_property [get_pins -of_objects $start -filter "direction == output"] slack_max]
+  set after [get_property $endpoint slack_min]
+  if {$setup < 10 || $after <= $slack} {
+    replace_cell $start $old
+  } else {
+    incr hold_swaps
+  }
+}
+puts "eco: $hold_swaps launching flops swapped for hold"
+
 report_worst_slack -max > $reports/after.rpt
 report_worst_slack -min >> $reports/after.rpt
 report_checks -path_delay max -group_path_count 5 -format end >> $reports/after.rpt

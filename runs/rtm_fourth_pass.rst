@@ -1,0 +1,115 @@
+Fourth full pass: supplies, abstracts and crossings at the top
+==============================================================
+
+This pass rebuilt both levels from a clean build directory (runs 42 to 44) after fixing what run
+37's sign-off run had found in the power grid, the bank abstract and the sign-off configuration,
+and took the top through detailed routing with the global-route stage of run 41. Timing is at SS
+with the derates and uncertainty of the constraints; the stage reports of the flow load SS and
+FF together.
+
+North banks cut off from the grid
+---------------------------------
+
+Run 37's grid and macros checks found ``u_bank2``'s VDD and VSS cut off from the grid. The same
+failure shows on the placed database of this pass (``signoff run ... --only grid,macros`` on a
+scratch copy of the configuration)::
+
+  fail connected/VDD: 2000 pins and shapes are cut off: u_bank2/VDD, u_return.g_bank[2].data[10]$_DFF_P_/VDD, ...
+  fail supply/rtm_bank: 2 faults: u_bank2/VSS does not reach the grid of VSS, u_bank2/VDD does not reach the grid of VDD
+
+Each bank had a macro grid of its own, whose M7 straps covered only the bank. Over the south banks
+they reach the die's south edge and carry supply pins there; over the north banks, which stand
+60 nm below the die's north edge since run 37, they ended at y = 274.2 um, 1.9 um short of it,
+with no pin and no joint to the core grid, whose M7 straps stopped at the bank outlines. The
+banks' M6 pins do not reach the spine's M6 straps either (x 130.0 to 227.4 um against bank edges
+at 129.7 and 229.7 um). ``flow/pdn_top.tcl`` now runs the core grid's M7 straps over the whole
+die, banks included, since the bank abstract blocks only M1 to M6, and the bank grid only places
+the M6 to M7 vias on the bank pins (300 per net and bank). The M7 pairs moved by 1.6 um (offset
+3.6 um) so that no strap lands on a bank edge: at 2.0 um the strap at x = 229.2 um overlapped
+bank 1 and bank 3 by 28 nm and got one-column vias. The feed points of the IR analysis were
+generated again from this grid (429 for each net).
+
+The grid check on that grid then found seven VSS pins cut off, the tap and end cells of the
+spine's bottom row. The ground rail of a row at y = 0 lies half outside the die, and the grid
+generator dropped every via to it (PDN-0195, 19 warnings). ``flow/floorplan_top.tcl`` removes
+the row on the die's south edge, which held no logic. The grid check then passed on the power
+grid database (``PASS grid 7 of 7``), and the macros check found every bank supply on the grid.
+
+Bank abstract against the top's database
+----------------------------------------
+
+The macros check also found the bank's LEF different from the master in the top's database in
+12 obstruction layers. The top is floorplanned and placed with the placed bank's abstract and
+keeps that master to the end, while sign-off compares it with the routed bank's abstract, whose
+occupied extents are larger. ``flow/abstract.tcl`` now widens every obstruction to the whole
+outline (0, 0, 129.708, 133.11 um, on LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP and M1 to M6). The
+placed and the routed abstracts of this pass are identical.
+
+Sign-off configuration at the top
+---------------------------------
+
+The structure check listed 30 unread inputs and the crossings check 193 crossings without an
+entry. ``signoff/rtm.toml`` now allows the unread APB inputs (``pprot``, the strobes of byte
+lanes 2 and 3, and the 25 write data bits outside the register fields), and lists the crossings
+by scheme: the two reset ports, the reset state passed between the domains, the CTRL fields, the
+request and acknowledge toggles and the status flags through synchronizers, the counter index and
+invalidate flag and the counter value as qualified data, and one constant bank credit bit. On the
+placed database of this pass (structure and crossings only)::
+
+  PASS  structure    7 of 7 items passed   (note: unread inputs that are listed: 30)
+  PASS  crossings    11 of 11 items passed
+
+The constrained failure (no bound on the path from ``scan_in[20]`` to
+``u_apb.u_acknowledge_sync.stage1`` SI) came from timing every scan port against ``clk``: chain
+20 shifts on ``pclk``, and in functional mode the false path from the scan inputs overrode the
+bound between the clocks. The constraints now time chain 20's ports against ``pclk``. The early
+run on the placed database passes constrained (19 of 19); a whole run on a routed top is still
+to confirm these three checks.
+
+Bank: runs 42 and 43
+--------------------
+
+The bank was rebuilt from synthesis. Its detailed route on 14 threads (run 42) and on 8 threads
+(run 43) came out the same: equal sign-off figures, and equal timing views. Neither reproduced
+run 34: the cell area is 3,213.5 um2 against 3,211.0, and the sign-off run failed two checks::
+
+  FAIL  electrical   slew/func/SS: 9 pins over; worst clone6445/A 0.3406 ns (at most 0.32)
+  FAIL  slack        hold/func/FF: -1e-05 ns, ...half_data[218]$_DFF_P_/QN to ...half_data[79]$_DFF_P_/SI
+
+The hold miss is a shift path through a hold buffer that is already RVT. ``flow/eco.tcl`` now
+takes each launching flop of a hold miss within 8 ps to RVT where its setup slack stays above
+10 ps, and each driver of a slew miss to SLVT. On the bank it swapped that one flop (its output's
+setup slack at SS is 527 ps), and the sign-off run on run 43 then passed slack with +3.975 ps of
+hold. The timing views did not change. Every slew miss is on one net, ``net3764``, whose driver
+``place3765`` is already a ``BUFx5_ASAP7_75t_SL``, so no swap can mend it: it needs a larger
+driver or a buffer, and so new wiring. A trial ECO stage that resized and buffered on the
+routed database and routed the changed nets again crashed in the detailed router's data
+preparation (signal 11) in two tries, once in the session of the repair and once in a fresh one;
+it is not in the flow. Run 43's sign-off run::
+
+  SIGNOFF FAIL rtm_bank (not signed off): 26 passed; failed: electrical
+  setup_slack_ns=0.011804 hold_slack_ns=0.003975 power_mw=44.683 cell_area_um2=3213.5
+
+Top: run 44
+-----------
+
+The top was rebuilt from synthesis with the changes above, on the bank views of runs 42 and 43 (the same files). After the
+clock tree (nominal arrivals at SS without derate, from the stage log)::
+
+  group                     sinks      min     mean      max
+  u_bank0 flops                 -    519.1    548.6    572.3
+  u_bank0 spine registers     828    546.5    556.4    568.5
+  u_bank1 spine registers     828    533.9    561.1    585.6
+  u_bank2 spine registers     828    547.6    562.8    572.0
+  u_bank3 spine registers     827    510.2    551.8    584.4
+  core tree                  7756    509.5    536.3    575.7
+  clk insertion 509.5 to 585.6 ps, skew 76.0 ps, window 510 to 565 ps
+
+The bank's own tree reads 289.5 to 342.7 ps in its timing view, against the plan's 290 +/- 20 ps, so the
+bank flops reach 572.3 ps nominal, 600.9 ps with the 5% late derate, over the 595 ps insertion
+limit before any top-level spread. Bank 1's and bank 3's spine registers reach 585 ps. The
+stage's timing: setup -2.5 ps, hold +9.3 ps.
+
+The global-route stage (23 minutes, two global routes of 3.9 minutes each, no overflow, 1,016,454
+um) ended at setup +4.2 ps, hold -5.9 ps and 7 slew violations up to 379.9 ps; 346 nets have
+guides longer than twice their half perimeter plus 50 um (run 41: 357).
