@@ -78,10 +78,10 @@ set clock_ndr 0
 set reroute_after_repair 1
 # detailed routing runs alone at the top, on 14 of the machine's 15 cores
 set route_threads 14
-# the first full pass stops detailed routing after its fifth iteration: in run 35, iterations 0 to 4
-# took 2 h 50 min on 12 threads and brought 37,335 violations down to 734, and the next eight took
-# 40 min more for 341 fewer. what is left is listed as a routing miss
-set route_iterations 5
+# detailed routing stops after 20 iterations. with the global routes of runs 37 and earlier its
+# first iteration left 37,000 to 41,000 violations and each later one took up to 53 min; with the
+# current global-route stage the first left 3,825 (run 44)
+set route_iterations 20
 
 # floorplan targets held by scripts/check_floorplan.tcl
 set aspect {1.30 0.02}

@@ -3,7 +3,7 @@ Implementation runs
 
 Each row is one run of the flow in ``flow/flow.mk`` from a clean build directory, except
 runs 10, 11 and 14, which repeated only placement on the power-grid database of the run
-before them, and runs 18 to 41, which repeated the stages from the one that their record
+before them, and runs 18 to 41 and 43, which repeated the stages from the one that their record
 names, with the change that it describes. Timing is
 at SS with 5% OCV on cells and nets, 10% on the SRAMs and 30 ps setup and 8 ps hold
 uncertainty, on estimated wires and ideal clocks up to placement, with propagated clocks from the clock
@@ -434,3 +434,23 @@ estimates.
      - not routed
      - 79,723 with the bank abstracts, 80%
      - rtm_top_routing.rst
+   * - 42
+     - rtm_bank
+     - rebuild from synthesis, detailed routing on 14 threads, sign-off
+     - +11.8 (sign-off, SS)
+     - 0
+     - -0.01 (FF, shift path)
+     - 0
+     - 0; sign-off: 9 slew misses on one net
+     - 3,213.5 cells and 5,979 SRAM
+     - rtm_fourth_pass.rst
+   * - 43
+     - rtm_bank
+     - run 42's flow with detailed routing on 8 threads (the same routing), hold ECO, sign-off
+     - +11.8 (sign-off, SS)
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0; sign-off: 9 slew misses on one net
+     - 3,213.5 cells and 5,979 SRAM
+     - rtm_fourth_pass.rst
