@@ -5,6 +5,20 @@ set block [ord::get_db_block]
 # filler after routing, decaps left out so that no new shape meets a wire
 filler_placement $fill_cells
 global_connect
+
+# global_connect leaves dont_touch cells alone, such as the top's placed clock trunk, so their
+# supply pins are tied here (670 of them were on no net in run 44)
+foreach inst [$block getInsts] {
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {[$iterm getNet] eq "NULL" && ($type eq "POWER" || $type eq "GROUND")} {
+      $iterm connect [$block findNet [expr {$type eq "POWER" ? "VDD" : "VSS"}]]
+    }
+  }
+  $inst setDoNotTouch $held
+}
 check_placement -verbose
 
 # databases before extraction, which drops the router's patches

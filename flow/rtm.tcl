@@ -79,8 +79,8 @@ set reroute_after_repair 1
 # detailed routing runs alone at the top, on 14 of the machine's 15 cores
 set route_threads 14
 # detailed routing stops after 20 iterations. with the global routes of runs 37 and earlier its
-# first iteration left 37,000 to 41,000 violations and each later one took up to 53 min; with the
-# current global-route stage the first left 3,825 (run 44)
+# first two iterations left 37,000 to 41,000 and 10,000 to 12,000 violations, and each later one
+# took up to 53 min; with the current global-route stage they left 23,999 and 4,779 (run 44)
 set route_iterations 20
 
 # floorplan targets held by scripts/check_floorplan.tcl
