@@ -811,7 +811,27 @@ Banks
 
 The first bank budgets give bank inputs 40% of the period outside the bank (377 ps) and bank
 outputs 60% outside (566 ps). Every bank output therefore comes straight from a register, and
-every bank input is registered near the boundary. They are rebudgeted once from flat timing.
+every bank input is registered near the boundary.
+
+The budgets were rebudgeted once from flat timing across both levels (run 44, SS). The spine
+used 393 ps ahead of ``fill_data``, over its 377 ps, and came within 14 ps of the budget ahead
+of ``req_tag`` and ``rst_n``. Every output kept 47 ps or more, and every other input 66 ps or
+more. The rebudget gives the spine more time on those three inputs, and the bank's paths from
+them must close in what is left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank ports
+     - outside the bank
+   * - ``fill_data``
+     - 45% (424 ps)
+   * - ``req_tag``, ``rst_n``
+     - 42% (396 ps)
+   * - other inputs
+     - 40% (377 ps)
+   * - outputs
+     - 60% (566 ps)
 
 The minimum delays at the bank ports allow for the 15 ps balance between a bank's port registers
 and its spine registers, the 8 ps hold uncertainty, and about 15 ps of OCV (5% of the 290 ps bank

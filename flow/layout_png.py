@@ -5,6 +5,10 @@ import pya
 shown = {20: "#a0a0a0", 30: "#4080ff", 40: "#40c040", 50: "#ff8000", 60: "#c040c0", 70: "#ff3030"}
 view = pya.LayoutView()
 view.load_layout(gds, 0)
+# the largest top cell is the block; the merged GDS can hold stray top cells
+layout = view.cellview(0).layout()
+block = max(layout.top_cells(), key=lambda cell: cell.bbox().area())
+view.select_cell(block.cell_index(), 0)
 view.load_layer_props(lyp)
 view.max_hier()
 layers = view.begin_layers()
@@ -22,9 +26,13 @@ while not layers.at_end():
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
-view.zoom_fit()
+# the view spans the cells placed in the block, so that a stray shape cannot shrink the picture
+placed = pya.Box()
+for instance in block.each_inst():
+    placed += instance.bbox()
+box = placed.to_dtype(layout.dbu)
+view.zoom_box(box)
 size = int(width)
-box = view.box()
 height = int(size * box.height() / box.width())
 view.save_image(out, size, height)
 print("wrote", out)

@@ -4,7 +4,8 @@
 # M4 pin (DRT-0073) and no path from M6 pins (DRT-0255). the north half therefore gets its own
 # pattern on both pin layers from the banks' origin, and the south half keeps the die's.
 set block [ord::get_db_block]
-set north_y [lindex [[$block findInst u_bank2] getLocation] 1]
+# in database units, apart from the settings' north_y in microns, which the floorplan uses after this
+set north_bank_dbu [lindex [[$block findInst u_bank2] getLocation] 1]
 foreach layer_name {M4 M6} {
   set layer [[[ord::get_db] getTech] findLayer $layer_name]
   set grid [$block findTrackGrid $layer]
@@ -13,12 +14,12 @@ foreach layer_name {M4 M6} {
     continue
   }
   lassign [$grid getGridPatternY 0] origin count step
-  if {$north_y % $step == 0} {
+  if {$north_bank_dbu % $step == 0} {
     puts "north banks on the die's $layer_name grid"
     continue
   }
-  set south_count [expr {($north_y - 5 * $step - $origin) / $step}]
-  set north_origin [expr {$north_y + $origin}]
+  set south_count [expr {($north_bank_dbu - 5 * $step - $origin) / $step}]
+  set north_origin [expr {$north_bank_dbu + $origin}]
   set north_count [expr {([[$block getDieArea] yMax] - $north_origin) / $step + 1}]
   set x_patterns {}
   for {set index 0} {$index < [$grid getNumGridPatternsX]} {incr index} {

@@ -113,3 +113,35 @@ stage's timing: setup -2.5 ps, hold +9.3 ps.
 The global-route stage (23 minutes, two global routes of 3.9 minutes each, no overflow, 1,016,454
 um) ended at setup +4.2 ps, hold -5.9 ps and 7 slew violations up to 379.9 ps; 346 nets have
 guides longer than twice their half perimeter plus 50 um (run 41: 357).
+
+Detailed routing (``flow/drt.tcl``, 14 threads) started from these guides and ran to its cap of
+20 iterations in 2 h 28 min, about 12 minutes of it in pin access. The violation counts after each
+iteration (``build/rtm/routed.log``)::
+
+  iteration   0       1      2     3    4    5    6    7    8    9
+  violations  23,999  4,779  3,825  528  386  364  335  297  292  291
+  iteration   10      11     12     13   14   15   16   17   18   19
+  violations  285     279    279    272  271  268  265  489  306  268
+
+Run 37's first two iterations had left 41,355 and 12,176. The first eight iterations took 40 minutes;
+from iteration 12 on each took 8 to 20 minutes on 1 to 4 threads. The 268 left are metal spacing
+(138), shorts (53), end-of-line spacing (40) and end-of-line keep-out (37); the cap was first 5
+and was raised to 20 for this run (``flow/rtm.tcl``).
+
+The ECO stage then swapped 148 cells: 17 drivers of 124 slew misses to SLVT and 97 launching
+flops of hold misses to RVT, besides the setup swaps. Its stage report read hold -19.2 ps before
+and -19.4 ps after, with SS and FF loaded. The final stage left 670 supply pins of the placed
+clock trunk and its delay buffers on no net, because ``global_connect`` skips dont_touch cells;
+``flow/final.tcl`` now ties them, and the final database of run 44 was written again with that
+change (no pin on no net).
+
+The routed top (``make build/rtm/final.png``; the picture of run 37 was blank, see below):
+
+.. image:: rtm_routed_run44.png
+
+The GDS holds two stray placement-blockage boxes (layer 31/0) that reach y = 143,040 um, 1,000
+times the north banks' height: ``flow/north_tracks.tcl`` set ``north_y`` in database units, and
+the floorplan then used it as microns for the channel blockages. The variable is renamed, which
+takes effect from the next floorplan; run 44's GDS still has the boxes, and the picture script
+now frames the placed cells rather than the whole layout; those boxes had made run 37's picture
+blank.

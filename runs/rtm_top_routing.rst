@@ -135,7 +135,8 @@ and 856 as the router wrote them, in 3 h 11 min (39 h 34 min of CPU, 33.5 GB pea
 final and GDS stages then ran (8 minutes). Routed layout of the top with the four banks
 (``make build/rtm/final.png``):
 
-.. image:: rtm_routed_run37.png
+The picture came out blank and was removed: stray placement-blockage boxes in the GDS (fourth
+pass record) stretched its frame.
 
 Sign-off run on run 37 (``signoff run signoff/rtm.toml``, -j 10, started on the final files).
 It had not finished its drc and ir checks when it was stopped, so it gave no verdict and

@@ -247,6 +247,17 @@ puts $budget_file "bank\tport\tdirection\tbudget_ps\tused_ps"
 set period 943.0
 set setup_uncertainty 30.0
 set budgets [dict create input [expr {0.40 * $period}] output [expr {0.60 * $period}]]
+# the rebudgeted bank inputs, as in sdc/rtm_bank_func.sdc
+set port_budgets [dict create fill_data [expr {0.45 * $period}] req_tag [expr {0.42 * $period}] \
+  rst_n [expr {0.42 * $period}]]
+proc port_budget {port direction} {
+  global budgets port_budgets
+  regsub {\[\d+\]$} $port {} bus
+  if {$direction eq "input" && [dict exists $port_budgets $bus]} {
+    return [dict get $port_budgets $bus]
+  }
+  return [dict get $budgets $direction]
+}
 set port_use {}
 set untimed_ports 0
 sta::find_requireds
@@ -289,10 +300,10 @@ foreach bank $banks {
     }
     if {$used eq ""} {
       incr untimed_ports
-      puts $budget_file [format "%s\t%s\t%s\t%.1f\t-" $bank $port $direction [dict get $budgets $direction]]
+      puts $budget_file [format "%s\t%s\t%s\t%.1f\t-" $bank $port $direction [port_budget $port $direction]]
       continue
     }
-    puts $budget_file [format "%s\t%s\t%s\t%.1f\t%.1f" $bank $port $direction [dict get $budgets $direction] $used]
+    puts $budget_file [format "%s\t%s\t%s\t%.1f\t%.1f" $bank $port $direction [port_budget $port $direction] $used]
     regsub {\[\d+\]$} $port {} bus
     set key [list $bus $direction]
     if {![dict exists $port_use $key] || $used > [lindex [dict get $port_use $key] 0]} {
@@ -308,7 +319,7 @@ puts $budget_summary [format "%-24s %-7s %8s %8s %8s  %s" bus dir budget used sp
 foreach key [lsort [dict keys $port_use]] {
   lassign $key bus direction
   lassign [dict get $port_use $key] used worst
-  set budget [dict get $budgets $direction]
+  set budget [port_budget $bus $direction]
   puts $budget_summary [format "%-24s %-7s %8.1f %8.1f %8.1f  %s" $bus $direction $budget $used [expr {$budget - $used}] $worst]
 }
 close $budget_summary

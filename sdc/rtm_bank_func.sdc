@@ -30,6 +30,12 @@ set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max [expr {0.40 * 943}] $inputs
 set_output_delay {*}$outside -max [expr {0.60 * 943}] [all_outputs]
 
+# rebudget from flat timing (run 44, SS): fill data used 393 ps of its 377 ps in the spine, and
+# the request tag and reset came within 14 ps of it. scripts/flat_timing.tcl holds the same
+# figures
+set_input_delay {*}$outside -max [expr {0.45 * 943}] [get_ports fill_data*]
+set_input_delay {*}$outside -max [expr {0.42 * 943}] [get_ports {req_tag* rst_n}]
+
 # the spine registers are clocked from this bank's branch within 15 ps, and OCV on the
 # 290 ps of bank tree adds about 15 ps more; the 28 ps of clock-to-output at FF is credited
 set_input_delay {*}$outside -min [expr {28 - 15 - 15}] $inputs
