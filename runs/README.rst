@@ -454,3 +454,13 @@ estimates.
      - 0; sign-off: 9 slew misses on one net
      - 3,213.5 cells and 5,979 SRAM
      - rtm_fourth_pass.rst
+   * - 44
+     - rtm
+     - rebuild from synthesis with the supply, abstract and constraint fixes; global and detailed routing (20 iterations), ECO, GDS, full sign-off, flat timing
+     - setup met at SS, TT and FF (sign-off); flat +10.6 at SS
+     - 0
+     - -19.4 (sign-off, FF); flat -23.5 at SS
+     - 0
+     - 268 after 20 iterations; sign-off: 3 shorts
+     - 57,721 cells routed, taps and filler aside, with the bank abstracts; 80.2%
+     - rtm_fourth_pass.rst

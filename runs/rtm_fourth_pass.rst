@@ -145,3 +145,31 @@ the floorplan then used it as microns for the channel blockages. The variable is
 takes effect from the next floorplan; run 44's GDS still has the boxes, and the picture script
 now frames the placed cells rather than the whole layout; those boxes had made run 37's picture
 blank.
+
+Flat timing of run 44
+---------------------
+
+``make flat`` on the final netlists and SPEF of runs 43 and 44, one corner a session::
+
+  corner   setup WNS   hold WNS (TNS)     insertion max   skew
+  SS         +10.6     -23.5 (-124.9)     654.6 (> 595)   216.0
+  TT        +160.7     -10.9              513.4           178.7
+  FF        +214.2     -21.0              432.9           157.1
+
+Setup is met; run 37 read -1,335.5 ps at SS on its detoured nets. The latest sink is
+``u_return.g_bank[3].data[116]`` (654.6 ps at SS, with the derate), a spine register on bank 3's
+branch; the earliest is a bank 1 fill-buffer flop, and the skew of 216.0 ps runs between them
+from ``clk_trunk_3``. After the top's clock tree the bank-facing spine registers of banks 1 and 3
+already reached 585 ps nominal, and the bank's own tree spans 289.5 to 342.7 ps against the
+plan's 290 +/- 20 ps, so the bank flops alone reach 600.9 ps with the derate. Both trees need
+work before insertion and skew can be met.
+
+The spine time used at the bank ports (``build/flat/SS/port_budgets.txt``) is within the first
+budgets everywhere but ``fill_data`` (392.8 ps of 377.2). ``req_tag`` (363.5) and ``rst_n``
+(363.6) came within 14 ps, ``fill_beat`` within 67 ps and ``miss_valid`` within 48 ps of their
+budgets; every other port kept 100 ps or more, ``ret_data`` 380.5 ps (run 37: 79 ps over, on
+detoured nets). The rebudget follows from these figures: 45% of the period outside the bank for
+``fill_data``, 42% for ``req_tag`` and ``rst_n``, the rest unchanged (``sdc/rtm_bank_func.sdc``,
+specification, Budgets). At placement the bank's ``fill_data`` path to its beat register keeps
+441 ps of slack under the old budget. Runs 43 and 44 were made with the first budgets; the next
+bank run is the first with the new ones.

@@ -14,11 +14,14 @@ proc um {value} {
   return [ord::dbu_to_microns $value]
 }
 
-# utilization over the core: cells, taps and macros
+# utilization over the core: cells, taps and macros, filler aside on a final database
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    continue
+  }
   set box [$inst getBBox]
   set used [expr {$used + [um [$box getDX]] * [um [$box getDY]]}]
 }
@@ -141,7 +144,7 @@ set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+  if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} {
     continue
   }
   incr cells

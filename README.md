@@ -10,33 +10,34 @@ partition `rtm_bank`, 21 SRAM macros in all.
 
 ![Routed bank](runs/rtm_bank_routed.png)
 
-The design is not signed off. The bank is routed to GDS and its full sign-off run passes
-(run 34, see `runs/`). The top (run 37, the committed floorplan) is globally routed and its
-detailed routing, stopped after five iterations in this first pass, left 856 violations. Its global
-routes detour 433 nets that the repair changed, which costs up to 1.5 ns of setup; global-route
-probes on its clock-tree database (runs 38 to 40) found the causes, and the flow now routes the
-top with them removed (see Status; run 41: setup -15.4 ps at global route). Run 37 was still
-taken to GDS, flat timing and a sign-off run, which was stopped before its drc and ir checks:
-every miss known so far is in `signoff/pending`.
+The design is not signed off. Both levels were rebuilt from synthesis in the fourth full pass
+(runs 42 to 44, see `runs/`). The bank (run 43) is routed to GDS with views, and its full
+sign-off run fails only the slew limit, on one net (9 pins, up to 342 ps against 320 ps). The
+top (run 44) carries the fixes that run 37's sign-off run called for: its M7 straps now run over
+the banks, so every bank supply reaches the grid, and the bank abstract in its database equals the
+routed bank's. Its global route no longer detours the repaired nets, its detailed route ended
+with 268 violations after 20 iterations, and flat timing across both levels meets setup at every
+corner (+10.6 ps at SS) while hold misses by up to 23.5 ps, and the clock misses its insertion
+(654.6 ps at SS) and skew (216.0 ps) targets. Every miss known so far is in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, bank | 943 ps at SS | routed, extracted: setup +14.8 ps at SS, hold +2.3 ps at FF, functional and shift modes at SS, TT and FF | run 34, sign-off |
-| clock, top | 943 ps at SS | routed with 856 violations, extracted: setup -1,335.5 ps at SS on detoured nets, hold -18.6 ps SS / -41.9 ps FF (flat); current global-route stage: -15.4 ps | runs 37 and 41 |
+| clock, bank | 943 ps at SS | routed, extracted: setup +11.8 ps at SS, hold +4.0 ps at FF, functional and shift modes at SS, TT and FF; 9 slew misses on one net (342 ps) | run 43, sign-off |
+| clock, top | 943 ps at SS | routed with 268 violations, extracted: setup met at SS, TT and FF; hold -1.9 ps SS, -9.6 ps TT, -19.4 ps FF (254 endpoints at FF) | run 44, sign-off |
 | hit latency, all four banks | equal, at most 8 cycles | 8 cycles from every bank (max 8, min 8) | testbench `test=hits`, sign-off bench check |
 | hit throughput | at least 0.8 node per cycle | 1.000 node per cycle | testbench `test=workload` |
 | mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 20 of 20 (survivor 10, see below); bank 29 of 30 and 20 of 20 (survivor 29, see below) | sign-off mutant check |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage check |
-| bank cells | about 20,000 placed | 20,699 routed at FILL_DEPTH 6 (15,001 synthesized), 2,689 of them hold buffers | run 34 |
-| top cells | about 18,000 | 60,215 after the clock tree (40,240 synthesized), 5,360 of them hold buffers, most on shift paths; see the size note below | run 37 |
-| bank outline | 52% utilization | 129.708 x 133.11 um, 52.9% placed, 54.7% routed | runs 17 and 34 |
-| top outline | 1.3 wide for 1 tall | 359.424 x 276.21 um, 1.301, channels 9.93 um (north banks on the die's M4 and M6 grids) | run 37 |
-| clock insertion and skew | at most 595 ps, skew within 100 ps | bank alone 291 ps, skew 70 ps, port skew 37 ps (sign-off); both levels estimated at 509.7 to 586.9 ps nominal, 77.2 ps, after the top's tree | runs 34 and 37 |
-| SLVT share | at most 32% of cells | bank 1.4% (295 of 20,699), top 5.5% (3,335 of 60,215) after its tree | runs 34 and 37 |
-| static IR drop | 1.0% in a bank, 1.5% at the top | bank 0.70% (estimate, SRAM power as stated); top not routed | run 34 |
-| flat timing at both levels | closed with extracted parasitics | setup -1,335.5 ps SS, hold -41.9 ps FF, insertion 648.1 ps SS, skew 223.3 ps | run 37 |
+| bank cells | about 20,000 placed | 20,728 routed at FILL_DEPTH 6 (15,001 synthesized) | run 43, sign-off |
+| top cells | about 18,000 | 60,114 after the clock tree (40,240 synthesized), most of the difference hold and repair buffers; see the size note below | run 44 |
+| bank outline | 52% utilization | 129.708 x 133.11 um, 52.9% placed, 54.7% routed | runs 17 and 43 |
+| top outline | 1.3 wide for 1 tall | 359.424 x 276.21 um, 1.301, channels 9.93 um (north banks on the die's M4 and M6 grids) | run 44 |
+| clock insertion and skew | at most 595 ps, skew within 100 ps | flat, both levels: insertion 654.6 ps at SS (a bank 3 spine register), skew 216.0 ps; bank alone 288 ps, skew 64 ps, port skew 35 ps (sign-off) | runs 43 and 44 |
+| SLVT share | at most 32% of cells | bank 0.6% (117 of 20,728), top 7.3% (4,229 of 57,721), routed, taps and filler aside | runs 43 and 44 |
+| static IR drop | 1.0% in a bank, 1.5% at the top | bank 0.70%; top 0.76% VDD, 1.01% VSS (estimates, SRAM power as stated, fed at the chip's M8 crossings) | runs 43 and 44, sign-off |
+| flat timing at both levels | closed with extracted parasitics | setup +10.6 ps SS, +160.7 TT, +214.2 FF; hold -23.5 ps SS, -10.9 TT, -21.0 FF; insertion and skew as above | run 44 |
 
 Every figure that involves an SRAM rests on its typical-only Liberty and is an estimate.
 
@@ -60,23 +61,19 @@ RTL freeze is declared at commit 101d9d8 (the lane's registered translation comp
 freeze the bank holds 3,211 um2 of cells and 5,979 um2 of SRAM macros (run 34). Later RTL
 changes need a reason from a report, a review or a failing test.
 
-Open: the misses in `signoff/pending`. Run 37's global route took 68 minutes, most of it in
-congestion iterations that ended only when the router dropped the double spacing of one gated
-clock root. The repair on it then worked (setup -91.2 to +28.3 ps, hold to +10.0 ps), but the
-incremental route of the nets that it changed detoured 433 of them around the tracks that the
-first route had filled, up to 780 um, so the stage ended at -1,522 ps of setup and 47 slew
-violations. Its guides fill M2 and M3 across the spine while M5 to M7 stay mostly empty
-(`runs/rtm_guides_run37.png`). Global routes of the same clock-tree database without the clock
-nets' non-default rules and with M2 and M3 derated more and M5 to M7 less (runs 39 and 40) took
-6.6 and 11 minutes, and fewer nets were detoured. `flow/grt.tcl` now does that at the top and
-routes the repaired top globally once more as a whole; that stage has not yet been carried
-through to detailed routing. Run 37's detailed routing went on from its detoured guides so that
-the rest of the flow could be run: 856 violations after five iterations, then GDS, flat timing
-(setup -1,335.5 ps at SS on the detoured nets, hold -18.6 to -41.9 ps, skew 223.3 ps), the scan
-shift simulation (all 21 chains pass on the routed netlists) and a sign-off run without a
-verdict (`runs/rtm_top_routing.rst`). The rebudget of the bank's port budgets waits for a top
-without detours; `make flat` now writes the spine time used at every bank port against its
-budget for it.
+Open: the misses in `signoff/pending`. The fourth full pass (`runs/rtm_fourth_pass.rst`)
+rebuilt both levels. Run 37's sign-off run had found the north banks' supplies cut off from the
+grid, a bank abstract that differed from the one in the top's database, and unlisted crossings
+and unread inputs; each is fixed, and run 44's sign-off run passes grid, macros, ir, structure,
+crossings and constrained. With the global-route stage of run 41 the top's detailed route ended
+at 268 violations after 20 iterations, against 856 after 5 before, and setup is met at every
+corner. What is left: routing violations and three shorts where supply straps end at the die's
+edges among the port pins and at the spine's edges beside the bank pins, hold misses of up to
+19.4 ps at FF, slew misses up to 370 ps, clock slew up to 101 ps at TT, and a clock tree that
+misses its insertion (654.6 ps) and skew (216.0 ps) targets, partly because the bank's own tree
+spans 53 ps. The bank's one slew miss needs an ECO with new wiring, and a trial of such a stage
+crashed in the detailed router. The partition budgets were rebudgeted once from run 44's flat
+timing (specification, Budgets); the runs so far were made with the first budgets.
 
 Two mutants survive. Top mutant 10 changes the APB side's request index only while no counter
 read is open, and bank mutant 29 loads the fill buffer's beat valid with the value that the
@@ -87,10 +84,10 @@ Own checks, outside the sign-off command:
 
 | check | command | result |
 |---|---|---|
-| floorplan and chains: utilization, keep-outs, pin sides and layers, macro orientation, Vt mix, aspect, channels, every scan chain traced | `make bank-check top-check` | clean at both levels after placement; seen to fail on two bad settings files |
+| floorplan and chains: utilization, keep-outs, pin sides and layers, macro orientation, Vt mix, aspect, channels, every scan chain traced | `make bank-check top-check` | clean at both levels after placement; seen to fail on two bad settings files; on the final databases the bank's routed utilization (54.7%) is over the 54% bound |
 | four-state reset simulation (Icarus) | `make reset-xsim` | no control output unknown after reset (RTL and netlists); seen to fail on a stuck-unknown case |
-| scan shift through every chain | `make scan-sim-bank scan-sim-top` | bank: 4 chains pass on its routed netlist (run 33, which differs from run 34 only in two buffers' threshold voltage); top: 21 chains pass on run 37's routed netlist with the routed bank's (36 min) |
-| flat timing across both levels | `make flat` | written and seen to fail on a late bank clock; also writes the spine time used at each bank port against the bank's budgets (`port_budgets.txt`); on run 37: fails setup, hold, insertion (SS 648.1 ps) and skew (223.3 ps) |
+| scan shift through every chain | `make scan-sim-bank scan-sim-top` | bank: 4 chains pass on run 43's routed netlist; top: 21 chains pass on run 44's routed netlist with run 43's (22 min) |
+| flat timing across both levels | `make flat` | written and seen to fail on a late bank clock; also writes the spine time used at each bank port against the bank's budgets (`port_budgets.txt`); on run 44: setup met, fails hold (-23.5 ps SS), insertion (SS 654.6 ps) and skew (216.0 ps) |
 
 ## Tools
 
@@ -108,7 +105,7 @@ KLayout, Icarus Verilog, the ASAP7 platform of OpenROAD-flow-scripts
 | `make bench` | the top-level testbench, every run of `tb/runs.txt` |
 | `make bank-test` | the bank unit test at FILL_DEPTH 2 to 6 |
 | `make model` | the Murphi models of the freeze protocol and the bank pipeline (outside CI) |
-| `make bank-gds`, `make top-gds` | the flow of each level to its GDS: synthesis, floorplan, scan, power grid, placement with chain stitching, clock tree, global and detailed routing, the ECO stage (threshold-voltage swaps for the last setup misses), fill and extraction |
+| `make bank-gds`, `make top-gds` | the flow of each level to its GDS: synthesis, floorplan, scan, power grid, placement with chain stitching, clock tree, global and detailed routing, the ECO stage (threshold-voltage swaps for the last setup, slew and small hold misses), fill and extraction |
 | `make bank-abstract` | the bank's LEF and its Liberty at SS, TT and FF, each corner in a session of its own |
 | `make lint` | Verilator lint of the RTL |
 
