@@ -58,8 +58,7 @@ set hold_buffer_percent 40
 set clock_slew 60
 set clock_min_layer M4
 set route_adjustment 0.25
-# on 14 threads the route came out with 9 slew misses up to 342 ps and a hold miss of 0.01 ps
-# at FF; on 8 it signs off (run 34)
+# the detailed route comes out the same on 8 and on 14 threads (runs 42 and 43)
 set route_threads 8
 set route_iterations 64
 
