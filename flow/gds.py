@@ -10,6 +10,8 @@ tech.load(layer_file)
 options = tech.load_layout_options
 options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs.split()]
 options.lefdef_config.read_lef_with_def = False
+# placement blockages guide the placer only and are no layout
+options.lefdef_config.produce_placement_blockages = False
 
 layout = pya.Layout()
 layout.read(source_def, options)

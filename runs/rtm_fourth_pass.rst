@@ -173,3 +173,43 @@ detoured nets). The rebudget follows from these figures: 45% of the period outsi
 specification, Budgets). At placement the bank's ``fill_data`` path to its beat register keeps
 441 ps of slack under the old budget. Runs 43 and 44 were made with the first budgets; the next
 bank run is the first with the new ones.
+
+Sign-off of run 44
+------------------
+
+``signoff run signoff/rtm.toml`` (-j 10) on run 44's final files. Every check but drc, levels,
+goals, faults and record ended; the run was stopped in its drc check after 33 minutes, when the
+deck's windows of the GDS had passed 41,000: the stray blockage boxes above made the layout
+143 mm tall. No verdict and no record were written. The checks that ended::
+
+  PASS   lock size design equiv coverage bench parasitics placement corners gatesim power mutants
+         rtl exceptions sdc
+  PASS*  structure crossings grid macros ir constrained   (* failed only because the pending
+         list still held a row for each; the rows are removed)
+  OPEN   electrical  slew 86 pins at SS, worst u_front.u_freeze.g_entry[13].entry_line[36] SI
+                     0.370 ns; 39 at TT, 48 at FF
+  OPEN   slack       setup met at every corner and mode; hold -1.9 ps SS (4 endpoints), -9.6 ps TT
+                     (49), -19.4 ps FF (254): u_return.g_bank[0].data to the pipe return
+                     registers, and shift paths from scan_in[16]
+  OPEN   clocks      clock slew 101.0 ps at TT (bank_fill_data[460]/CLK), 322 of 11,128 pins
+                     over 60 ps
+  OPEN   lvs         3 shorts (VDD to apb_prdata[14], apb_prdata[15] and apb_pwdata[3]; VSS to
+                     apb_prdata[16], bank_fill_data[197] and l1_fill_data[162];
+                     bank_fill_data[235] to bank_fill_data[236])
+  OPEN   routing     the router's violations: metal spacing, shorts and end-of-line rules on
+                     M2 to M7
+
+Static IR drop at the 429 feed points of each net: 0.76% on VDD and 1.01% on VSS (limit 1.5%).
+Nearly all routing violations lie where supply straps end: at the die's north and south edges
+among the port pins (M5 to M7, y = 0.1 and 276.1 um) and at the spine's edges beside the bank
+pins (M4 and M6, x = 129.8 and 229.7 um). Pulling those strap ends back from the pins is the
+next change to the power grid.
+
+``flow/gds.py`` now leaves placement blockages out of the GDS, since they are no layout, and run
+44's GDS was streamed again with that change (the layout is 359.4 by 276.2 um). A run of the drc
+and lvs checks alone on it followed (below).
+
+The scan shift simulation passes through all 21 chains on run 44's routed netlist with run 43's
+(``make scan-sim-top``, 22 minutes), and the bank's 4 chains on run 43's (``make
+scan-sim-bank``). The four-state reset simulation passes on both synthesized netlists
+(``make reset-xsim-netlist``).
