@@ -207,7 +207,9 @@ next change to the power grid.
 
 ``flow/gds.py`` now leaves placement blockages out of the GDS, since they are no layout, and run
 44's GDS was streamed again with that change (the layout is 359.4 by 276.2 um). A run of the drc
-and lvs checks alone on it followed (below).
+and lvs checks alone on it (-j 14) gave lvs as above (3 shorts, 6 of 7 items passed) and was
+stopped after 15 minutes in drc, which was still writing the deck's windows of the GDS (699 so
+far). The top therefore has no drc result yet; its drc run needs a session of its own.
 
 The scan shift simulation passes through all 21 chains on run 44's routed netlist with run 43's
 (``make scan-sim-top``, 22 minutes), and the bank's 4 chains on run 43's (``make
