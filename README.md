@@ -54,8 +54,8 @@ Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the design revi
 (`doc/design_review.rst`), the two Murphi models (`make model`), the full RTL at FILL_DEPTH 6,
 the self-checking testbench (eleven runs, all passing, 100% line and branch coverage at both
 levels, in CI), the bank, front and spine unit tests, constraints for both levels in the `func`
-and `shift` modes, scan stitching with its checks, the bank from RTL to GDS and views with a
-passing sign-off run, and the top's clock trunk.
+and `shift` modes, scan stitching with its checks, the bank from RTL to GDS and views (its
+sign-off run fails only one net's slew), and the top's clock trunk and power grid.
 
 RTL freeze is declared at commit 101d9d8 (the lane's registered translation compares). At
 freeze the bank holds 3,211 um2 of cells and 5,979 um2 of SRAM macros (run 34). Later RTL
