@@ -71,7 +71,29 @@ foreach bterm [$block getBTerms] {
 }
 set_io_pin_constraint -pin_names $south -region bottom:$span
 set_io_pin_constraint -pin_names $north -region top:$span
-place_pins -hor_layers M6 -ver_layers $pin_layers -min_distance 2 -min_distance_in_tracks
+
+# no port pin under or beside the M5 and M7 strap pairs, which the grid runs to the die's north and
+# south edges: the pins were placed before the grid, and in run 44 the router shorted 46 of them to
+# the straps or broke spacing and end-of-line rules there. the pairs lie where flow/pdn_top.tcl
+# puts them, the centre of the first strap at offset + k * pitch
+set excludes {}
+foreach {strap pitch} [list $m5_strap $strap_pitch $m7_strap $m7_pitch] {
+  set offset [dict get $strap offset]
+  set width [dict get $strap width]
+  set spacing [dict get $strap spacing]
+  for {set k 0} {$offset + $k * $pitch - $width / 2.0 < [lindex $pin_span 1]} {incr k} {
+    set low [expr {$offset + $k * $pitch - $width / 2.0 - $pin_strap_clearance}]
+    set high [expr {$offset + $k * $pitch + $width * 1.5 + $spacing + $pin_strap_clearance}]
+    if {$high < [lindex $pin_span 0]} {
+      continue
+    }
+    foreach edge {top bottom} {
+      lappend excludes -exclude [format "%s:%.3f-%.3f" $edge $low $high]
+    }
+  }
+}
+puts "floorplan: [expr {[llength $excludes] / 4}] strap pairs kept free of port pins on each edge"
+place_pins -hor_layers M6 -ver_layers $pin_layers -min_distance 2 -min_distance_in_tracks {*}$excludes
 
 # taps, none in the blocked channels
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \

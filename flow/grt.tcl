@@ -47,6 +47,10 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 unset_path_exceptions -from [get_ports scan_in*]
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -max_buffer_percent $hold_buffer_percent
+# gate clones and hold buffers load nets that the first electrical repair had sized: in run 43 three
+# clones put one net 2 ps over the slew limit here and 22 ps over after extraction, so the
+# electrical repair runs again on the repaired netlist
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 check_placement -verbose
@@ -55,6 +59,14 @@ check_placement -verbose
 # netlist again as a whole, with the congestion iterations (reroute_after_repair 1)
 if {[info exists reroute_after_repair] && $reroute_after_repair} {
   global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_final.rpt -verbose
+  # the new route moves wires, and run 44 left 7 slew misses here and 124 after extraction, so the
+  # electrical repair runs once more on the new route, with its changed nets routed incrementally
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 10
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_slew.rpt
+  check_placement -verbose
 }
 estimate_parasitics -global_routing
 

@@ -52,6 +52,15 @@ set bank_chains 4
 # power grid
 set strap_pitch 5.4
 set m7_pitch 10.8
+# strap pairs (VDD, VSS) of the core grid: centre of the first strap at offset + k * pitch.
+# M5 at 1.5 puts the spine's outer M5 pairs 1.33 um and 1.16 um inside the bank edges; at 0.3 the
+# west pair stood 0.13 um from banks 0 and 2, the M6 straps ended there (the grid trims them to
+# their last M5 via), and the router met their ends beside the bank pins: 180 of run 44's 268
+# detailed-routing violations
+set m5_strap {offset 1.5 width 0.12 spacing 0.072}
+set m7_strap {offset 3.6 width 0.544 spacing 0.128}
+# room kept between a port pin and a strap pair of the same edge
+set pin_strap_clearance 0.3
 # the chip's M8 straps over the block, for static IR
 set m8_pitch 21.6
 
