@@ -6,11 +6,14 @@ link_design $::env(DESIGN)
 initialize_floorplan -site $site -die_area $die_area -core_area $die_area
 source $track_script
 
-# no row on the die's south edge. its ground rail would lie half outside the die, the grid
-# generator drops every via to it, and the cells of that row had no ground (run 37's sign-off)
+# no row on the die's south or north edge. the south row's ground rail would lie half outside the
+# die, the grid generator drops every via to it, and the cells of that row had no ground (run 37's
+# sign-off); the north row's supply rail and its via stacks stood 23 nm outside the die
 set block [ord::get_db_block]
+set die_top [[$block getDieArea] yMax]
 foreach row [$block getRows] {
-  if {[lindex [$row getOrigin] 1] == 0} {
+  set row_y [lindex [$row getOrigin] 1]
+  if {$row_y == 0 || $row_y + [[$row getSite] getHeight] == $die_top} {
     odb::dbRow_destroy $row
   }
 }

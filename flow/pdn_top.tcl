@@ -12,7 +12,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width [dict get $m5_strap width] -spacing [dict get $m5_strap spacing] \
   -pitch $strap_pitch -offset [dict get $m5_strap offset]
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
+# M6 pairs at offset 0.213 lie 69 nm inside the die at its south and north edges; at 0.513 the
+# north pair's second strap and its vias stood 0.23 um outside the die
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.213
 # the M7 pairs stand clear of the bank edges (x 129.708 and 229.716), so that no strap lands
 # on the edge of a bank's supply pins
 add_pdn_stripe -grid core -layer M7 -width [dict get $m7_strap width] -spacing [dict get $m7_strap spacing] \
@@ -34,4 +36,30 @@ define_pdn_grid -name spill -macro -cells $spill_ram -halo [list $macro_halo $ma
 add_pdn_connect -grid spill -layers {M4 M5}
 
 pdngen
+
+# the M7 straps run 9 nm past the die's south and north edges (the grid carries them to the die
+# edge and then onto its own grid), which the global router reports as wires outside the die:
+# each strap is cut at the die edge. a via outside the die is an error
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set clipped 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin] && [$box xMax] <= [$die xMax]
+          && [$box yMax] <= [$die yMax]} {
+        continue
+      }
+      if {[$box isVia]} {
+        error "pdn: a via of $net_name at [$box xMin] [$box yMin] lies outside the die"
+      }
+      odb::dbSBox_create $swire [$box getTechLayer] [expr {max([$box xMin], [$die xMin])}] \
+        [expr {max([$box yMin], [$die yMin])}] [expr {min([$box xMax], [$die xMax])}] \
+        [expr {min([$box yMax], [$die yMax])}] [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      incr clipped
+    }
+  }
+}
+puts "pdn: $clipped strap ends cut at the die edge"
 write_db $out/pdn.odb
