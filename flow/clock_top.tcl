@@ -207,7 +207,8 @@ foreach name $clock_nets {
 }
 lappend clock_nets [[[$block findBTerm pclk] getNet] getName]
 clock_tree_synthesis -clk_nets [join $clock_nets] -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 
 # spill sram on the nearest leaf of the core register tree
 set leaves {}

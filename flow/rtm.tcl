@@ -74,7 +74,13 @@ set sdc_func sdc/rtm_func.sdc
 # clock tree and routing
 # routing estimates read about 40 ps better than extraction at the SRAM write data
 set setup_margin 40
-set hold_margin 10
+# hold at FF read +10 ps at global route and -19.4 ps in sign-off (run 44): the routed clock of the
+# return-port gates came 29 ps later than its estimate, so the repair keeps 25 ps
+set hold_margin 25
+# leaves of 20 sinks within 25 um: the tool's default clustering left a 13-sink leaf across 63 um of
+# fill-data registers, whose far pin read 101 ps of clock slew at TT in sign-off (limit 60, run 44)
+set clock_cluster_size 20
+set clock_cluster_diameter 25
 set hold_buffer_percent 40
 set clock_slew 60
 set clock_min_layer M4
