@@ -37,7 +37,10 @@ set macro_halo 2.0
 
 # ports within the spine on M5 and M7
 set pin_layers {M5 M7}
-set pin_span [list $bank_width [expr {$bank_width + $spine_width}]]
+# the span stops 1 um short of each bank edge: run 46 placed scan_in[8] and scan_in[13] at the very
+# ends of the spine's south edge, against the banks' obstructions, and the router left its last 5
+# violations there
+set pin_span [list [expr {$bank_width + 1.0}] [expr {$bank_width + $spine_width - 1.0}]]
 set pin_edge top
 set port_edges {
   bottom {pipe* spill_* scan_*}

@@ -24,19 +24,19 @@ corner (+10.6 ps at SS) while hold misses by up to 23.5 ps, and the clock misses
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, bank | 943 ps at SS | routed, extracted: setup +11.8 ps at SS, hold +4.0 ps at FF, functional and shift modes at SS, TT and FF; 9 slew misses on one net (342 ps) | run 43, sign-off |
+| clock, bank | 943 ps at SS | routed, extracted: setup +11.2 ps at SS, hold +0.5 ps, functional and shift modes at SS, TT and FF; no electrical miss; SIGNOFF PASS | run 45, sign-off |
 | clock, top | 943 ps at SS | routed with 268 violations, extracted: setup met at SS, TT and FF; hold -1.9 ps SS, -9.6 ps TT, -19.4 ps FF (254 endpoints at FF) | run 44, sign-off |
 | hit latency, all four banks | equal, at most 8 cycles | 8 cycles from every bank (max 8, min 8) | testbench `test=hits`, sign-off bench check |
 | hit throughput | at least 0.8 node per cycle | 1.000 node per cycle | testbench `test=workload` |
 | mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 20 of 20 (survivor 10, see below); bank 29 of 30 and 20 of 20 (survivor 29, see below) | sign-off mutant check |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage check |
-| bank cells | about 20,000 placed | 20,728 routed at FILL_DEPTH 6 (15,001 synthesized) | run 43, sign-off |
+| bank cells | about 20,000 placed | 20,750 routed at FILL_DEPTH 6 (15,002 synthesized), 3,217.1 um2 of cells | run 45, sign-off |
 | top cells | about 18,000 | 60,114 after the clock tree (40,240 synthesized), most of the difference hold and repair buffers; see the size note below | run 44 |
-| bank outline | 52% utilization | 129.708 x 133.11 um, 52.9% placed, 54.7% routed | runs 17 and 43 |
+| bank outline | 52% utilization | 129.708 x 133.11 um, 52.9% placed, 54.7% routed | runs 17 and 45 |
 | top outline | 1.3 wide for 1 tall | 359.424 x 276.21 um, 1.301, channels 9.93 um (north banks on the die's M4 and M6 grids) | run 44 |
 | clock insertion and skew | at most 595 ps, skew within 100 ps | flat, both levels: insertion 654.6 ps at SS (a bank 3 spine register), skew 216.0 ps; bank alone 288 ps, skew 64 ps, port skew 35 ps (sign-off) | runs 43 and 44 |
-| SLVT share | at most 32% of cells | bank 0.6% (117 of 20,728), top 7.3% (4,229 of 57,721), routed, taps and filler aside | runs 43 and 44 |
-| static IR drop | 1.0% in a bank, 1.5% at the top | bank 0.70%; top 0.76% VDD, 1.01% VSS (estimates, SRAM power as stated, fed at the chip's M8 crossings) | runs 43 and 44, sign-off |
+| SLVT share | at most 32% of cells | bank 0.5% (106 of 20,750, run 45), top 7.3% (4,229 of 57,721), routed, taps and filler aside | runs 43 and 44 |
+| static IR drop | 1.0% in a bank, 1.5% at the top | bank 0.70% VDD, 0.64% VSS (run 45); top 0.76% VDD, 1.01% VSS (estimates, SRAM power as stated, fed at the chip's M8 crossings) | runs 43 and 44, sign-off |
 | flat timing at both levels | closed with extracted parasitics | setup +10.6 ps SS, +160.7 TT, +214.2 FF; hold -23.5 ps SS, -10.9 TT, -21.0 FF; insertion and skew as above | run 44 |
 
 Every figure that involves an SRAM rests on its typical-only Liberty and is an estimate.
@@ -86,7 +86,7 @@ Own checks, outside the sign-off command:
 |---|---|---|
 | floorplan and chains: utilization, keep-outs, pin sides and layers, macro orientation, Vt mix, aspect, channels, every scan chain traced | `make bank-check top-check` | clean at both levels after placement; seen to fail on two bad settings files; on the final databases the bank's routed utilization (54.7%) is over the 54% bound |
 | four-state reset simulation (Icarus) | `make reset-xsim` | no control output unknown after reset (RTL and netlists); seen to fail on a stuck-unknown case |
-| scan shift through every chain | `make scan-sim-bank scan-sim-top` | bank: 4 chains pass on run 43's routed netlist; top: 21 chains pass on run 44's routed netlist with run 43's (22 min) |
+| scan shift through every chain | `make scan-sim-bank scan-sim-top` | bank: 4 chains pass on run 45's routed netlist; top: 21 chains pass on run 44's routed netlist with run 43's (22 min) |
 | flat timing across both levels | `make flat` | written and seen to fail on a late bank clock; also writes the spine time used at each bank port against the bank's budgets (`port_budgets.txt`); on run 44: setup met, fails hold (-23.5 ps SS), insertion (SS 654.6 ps) and skew (216.0 ps) |
 
 ## Tools
