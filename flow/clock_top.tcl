@@ -206,9 +206,14 @@ foreach name $clock_nets {
   }
 }
 lappend clock_nets [[[$block findBTerm pclk] getNet] getName]
+# a level may set its sink clusters (clock_cluster_size, clock_cluster_diameter), else the defaults
+set clustering {}
+if {[info exists clock_cluster_size]} {
+  lappend clustering -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter
+}
 clock_tree_synthesis -clk_nets [join $clock_nets] -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+  -sink_clustering_enable {*}$clustering -repair_clock_nets
 
 # spill sram on the nearest leaf of the core register tree
 set leaves {}

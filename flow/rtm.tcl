@@ -80,10 +80,11 @@ set setup_margin 40
 # hold at FF read +10 ps at global route and -19.4 ps in sign-off (run 44): the routed clock of the
 # return-port gates came 29 ps later than its estimate, so the repair keeps 25 ps
 set hold_margin 25
-# leaves of 20 sinks within 25 um: the tool's default clustering left a 13-sink leaf across 63 um of
-# fill-data registers, whose far pin read 101 ps of clock slew at TT in sign-off (limit 60, run 44)
-set clock_cluster_size 20
-set clock_cluster_diameter 25
+# sink clustering: the tool's defaults (run 44) left a 13-sink leaf across 63 um of fill-data
+# registers, 101 ps of clock slew at TT in sign-off and 322 pins over 60 ps; 20 sinks within 25 um
+# (run 46) still gave 21-sink leaves across 62 um on the core register tree, 143 ps and 956 pins
+# over. the top leaves clustering at the tool's defaults again, and the long leaves remain to be
+# traced in the tree scripts
 set hold_buffer_percent 40
 set clock_slew 60
 set clock_min_layer M4
