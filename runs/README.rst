@@ -464,3 +464,23 @@ estimates.
      - 268 after 20 iterations; sign-off: 3 shorts
      - 57,721 cells routed, taps and filler aside, with the bank abstracts; 80.2%
      - rtm_fourth_pass.rst
+   * - 45
+     - rtm_bank
+     - rebuild from synthesis with the rebudgeted constraints and a second electrical repair at global route; sign-off
+     - +11.2 (sign-off, SS)
+     - 0
+     - +0.5 (FF)
+     - 0
+     - 0; sign-off: SIGNOFF PASS
+     - 3,217.1 cells and 5,979 SRAM; 54.7%
+     - rtm_fifth_pass.rst
+   * - 46
+     - rtm
+     - rebuild from synthesis with strap ends clear of the port and bank pins, hold margin 25 ps, clusters of 20 within 25 um; full sign-off run twice (the second after the pending list), flat timing, scan shift
+     - +4.1 (sign-off); flat +10.7 at SS
+     - 0
+     - +0.3 (sign-off); flat +10.7 at SS, +0.3 at FF
+     - 0
+     - 5 after 20 iterations (30 min); sign-off: SIGNOFF OPEN
+     - 69,384 cells routed, filler aside, with the bank abstracts; 81.0%
+     - rtm_fifth_pass.rst

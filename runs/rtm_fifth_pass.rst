@@ -111,3 +111,71 @@ The return gate's 519 output registers come 36 ps after the ungated flops on ave
 fill halves (entry 4 half 1, entry 5 half 1) reach 351.4 and 343.6 ps on a few leaves. These set
 the bank's range of 279.5 to 351.4 ps against the plan's 290 +/- 20 ps; the tree was not changed
 in this pass.
+
+Top: run 46
+------------
+
+``make top-place`` on the placed bank's views, then ``make top-gds`` on run 45's views. After the
+clock tree (nominal arrivals at SS, from the stage log)::
+
+  u_bank2 spine registers     828    543.1    561.3    585.3
+  u_bank3 spine registers     828    520.9    552.3    598.5
+  clk insertion 509.4 to 598.5 ps, skew 89.1 ps, window 510 to 565 ps
+
+The global-route stage (about 65 minutes, most of it in the first electrical repair) repaired 66
+slew misses, 215 setup endpoints (setup +24.2 ps after repair) and 3,162 hold endpoints, then 33
+and 37 slew misses in the two further electrical repairs; it ended at setup -14.9 ps and hold
++2.6 ps on global-route estimates. Detailed routing (14 threads) took 30 minutes: 13,425
+violations during iteration 0, 78 after iteration 4, 5 from iteration 8 to the cap of 20. All 5
+are at ``scan_in[8]`` and ``scan_in[13]``, which the pin placer put at the ends of the span,
+against the banks' obstructions. The ECO stage swapped 12 drivers of 37 slew misses and 4
+launching flops for hold.
+
+Sign-off (``signoff run signoff/rtm.toml -j 12 --record``, 24 minutes): slack, lvs, drc (202 of
+1,008 windows), grid, macros, levels and goals pass::
+
+  figures: synth_cells=40235 die_area_um2=99277 cell_area_um2=9681.9 wire_length_um=8.9711e+05
+           power_mw=202.72 period_ns=0.943 setup_slack_ns=0.004134 hold_slack_ns=0.000276 ...
+  fail reset/presetn: ... stage 1 of 2 (u_apb_reset.stage1) must feed one flip-flop of its own
+       clock and nothing else, and feeds apb_rst_n, scan_out[20]
+  fail drop/VDD: 2.4916 % (at most 1.5), 15.7 mV at u_bank2 (64.854, 209.277)
+  fail drop/VSS: 2.4141 % (at most 1.5), 15.2 mV at u_bank0 (64.854, 65.853)
+  fail slew/func/FF: 22 pins over; worst _52490_/A2 0.3265 ns (at most 0.32)
+  fail slew/func/TT: 143.2 ps (at most 60), u_front.g_lane[0].u_lane.port_lookup[4]$_SDFF_PP0_/CLK;
+       956 of 11128 pins over
+  fail rules/Metal_Spacing/M4: 2 ... inst:u_bank0 and scan_in[8], inst:u_bank1 and scan_in[13]
+
+With the pending list rewritten for these misses, the run was repeated: SIGNOFF OPEN, 24 passed,
+open crossings, routing, ir, clocks and electrical. The rows of run 44 for slack, lvs, drc,
+levels, goals, faults and record were removed, as nothing failed under them.
+
+Causes read from the run, and what the flow now does:
+
+- Crossings: ``flow/scan_stitch.tcl`` kept chains off synchronizer first stages only when the name
+  matched ``*sync.stage1*``; the reset synchronizers' ``u_apb_reset.stage1`` did not. Every
+  ``stage1`` now counts, from the next placement.
+- Routing: the port span stops 1 um short of each bank edge, from the next floorplan. The
+  floorplan check, run with these settings on run 46's final database, lists the 28 port pins in
+  that margin; with run 46's own settings it is clean.
+- Clock slew: the 143.2 ps pin hangs on ``clknet_leaf_139_clk_core_net_regs``, 21 sinks over
+  62 x 18 um, driven by a BUFx8; the clustering of 20 sinks within 25 um did not keep this leaf
+  short, and gave more pins over the limit than the defaults of run 44 (956 against 322). The
+  top is back at the default clustering; the long leaves still need to be traced in the tree
+  scripts.
+- IR: the drop rose from 1.01% to 2.49% with the same feed points and the same 300 M6 to M7 vias
+  a net on each bank. A copy of the final database with the M7 strap ends put back where the
+  grid generator left them reads the same 2.49% (``--only ir`` on a scratch configuration), so
+  the cut at the die edge is not the cause. The cause is not found.
+
+Flat timing of runs 45 and 46 (``make flat``, one corner a session)::
+
+  corner   setup WNS   hold WNS   insertion max   skew
+  SS         +10.7       +10.7      633.2 (> 595)   208.4
+  TT        +156.2        +5.2      489.8           167.3
+  FF        +210.0        +0.3      408.3           143.5
+
+Setup and hold are met at every corner (run 44: hold -23.5 ps at SS). Every port is within its
+budget at SS (``fill_data`` 333.5 of 424.4 ps). The latest sink is still a bank 3 spine register
+(``u_return.g_bank[3].ray[5]``), the earliest a bank 1 fill-buffer flop.
+
+Scan shift through all 21 top chains on run 46's netlist with run 45's: PASS (1,376 s).

@@ -10,34 +10,35 @@ partition `rtm_bank`, 21 SRAM macros in all.
 
 ![Routed bank](runs/rtm_bank_routed.png)
 
-The design is not signed off. Both levels were rebuilt from synthesis in the fourth full pass
-(runs 42 to 44, see `runs/`). The bank (run 43) is routed to GDS with views, and its full
-sign-off run fails only the slew limit, on one net (9 pins, up to 342 ps against 320 ps). The
-top (run 44) carries the fixes that run 37's sign-off run called for: its M7 straps now run over
-the banks, so every bank supply reaches the grid, and the bank abstract in its database equals the
-routed bank's. Its global route no longer detours the repaired nets, its detailed route ended
-with 268 violations after 20 iterations, and flat timing across both levels meets setup at every
-corner (+10.6 ps at SS) while hold misses by up to 23.5 ps, and the clock misses its insertion
-(654.6 ps at SS) and skew (216.0 ps) targets. Every miss known so far is in `signoff/pending`.
+The design is not signed off. The bank signs off on its own: run 45's full sign-off run ends in
+SIGNOFF PASS. The top (run 46, fifth full pass, see `runs/rtm_fifth_pass.rst`) has had its
+sign-off run in full with the routed bank: setup and hold are met at SS, TT and FF, and lvs,
+drc, grid, macros, levels and the rest pass. What is left at the top is in `signoff/pending`:
+five routing violations at two scan ports beside the banks, the pclk scan chain ending on a
+reset synchronizer's first stage, 22 slew misses at FF (up to 326.5 ps against 320), clock slew
+up to 143.2 ps at TT, and a static IR drop of 2.49% against 1.5%. Flat timing across both levels
+meets setup and hold at every corner, while the clock misses its insertion (633.2 ps at SS) and
+skew (208.4 ps) targets. The flow already carries fixes for the routing, chain and clock-slew
+misses; they take effect at the next top run.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, bank | 943 ps at SS | routed, extracted: setup +11.2 ps at SS, hold +0.5 ps, functional and shift modes at SS, TT and FF; no electrical miss; SIGNOFF PASS | run 45, sign-off |
-| clock, top | 943 ps at SS | routed with 268 violations, extracted: setup met at SS, TT and FF; hold -1.9 ps SS, -9.6 ps TT, -19.4 ps FF (254 endpoints at FF) | run 44, sign-off |
+| clock, top | 943 ps at SS | routed with 5 violations, extracted: setup and hold met at SS, TT and FF in both modes (setup +4.1 ps, hold +0.3 ps) | run 46, sign-off |
 | hit latency, all four banks | equal, at most 8 cycles | 8 cycles from every bank (max 8, min 8) | testbench `test=hits`, sign-off bench check |
 | hit throughput | at least 0.8 node per cycle | 1.000 node per cycle | testbench `test=workload` |
 | mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 20 of 20 (survivor 10, see below); bank 29 of 30 and 20 of 20 (survivor 29, see below) | sign-off mutant check |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage check |
 | bank cells | about 20,000 placed | 20,750 routed at FILL_DEPTH 6 (15,002 synthesized), 3,217.1 um2 of cells | run 45, sign-off |
-| top cells | about 18,000 | 60,114 after the clock tree (40,240 synthesized), most of the difference hold and repair buffers; see the size note below | run 44 |
+| top cells | about 18,000 | 69,384 routed, taps included, filler aside (40,235 synthesized), most of the difference hold and repair buffers; see the size note below | run 46, sign-off |
 | bank outline | 52% utilization | 129.708 x 133.11 um, 52.9% placed, 54.7% routed | runs 17 and 45 |
-| top outline | 1.3 wide for 1 tall | 359.424 x 276.21 um, 1.301, channels 9.93 um (north banks on the die's M4 and M6 grids) | run 44 |
-| clock insertion and skew | at most 595 ps, skew within 100 ps | flat, both levels: insertion 654.6 ps at SS (a bank 3 spine register), skew 216.0 ps; bank alone 288 ps, skew 64 ps, port skew 35 ps (sign-off) | runs 43 and 44 |
-| SLVT share | at most 32% of cells | bank 0.5% (106 of 20,750, run 45), top 7.3% (4,229 of 57,721), routed, taps and filler aside | runs 43 and 44 |
-| static IR drop | 1.0% in a bank, 1.5% at the top | bank 0.70% VDD, 0.64% VSS (run 45); top 0.76% VDD, 1.01% VSS (estimates, SRAM power as stated, fed at the chip's M8 crossings) | runs 43 and 44, sign-off |
-| flat timing at both levels | closed with extracted parasitics | setup +10.6 ps SS, +160.7 TT, +214.2 FF; hold -23.5 ps SS, -10.9 TT, -21.0 FF; insertion and skew as above | run 44 |
+| top outline | 1.3 wide for 1 tall | 359.424 x 276.21 um, 1.301, channels 9.93 um (north banks on the die's M4 and M6 grids) | run 46 |
+| clock insertion and skew | at most 595 ps, skew within 100 ps | flat, both levels: insertion 633.2 ps at SS (a bank 3 spine register), skew 208.4 ps; bank alone 288 ps, skew 66 ps, port skew 34 ps (sign-off) | runs 45 and 46 |
+| SLVT share | at most 32% of cells | bank 0.5% (106 of 20,750, run 45), top 5.9% (4,119 of 69,384), routed, filler aside | runs 45 and 46 |
+| static IR drop | 1.0% in a bank, 1.5% at the top | bank 0.70% VDD, 0.64% VSS (run 45); top 2.49% VDD, 2.41% VSS, over the limit, at the west banks (run 44 read 0.76% and 1.01%; estimates, SRAM power as stated, fed at the chip's M8 crossings) | runs 45 and 46, sign-off |
+| flat timing at both levels | closed with extracted parasitics | setup +10.7 ps SS, +156.2 TT, +210.0 FF; hold +10.7 ps SS, +5.2 TT, +0.3 FF; insertion and skew as above | runs 45 and 46 |
 
 Every figure that involves an SRAM rests on its typical-only Liberty and is an estimate.
 
@@ -54,26 +55,23 @@ Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the design revi
 (`doc/design_review.rst`), the two Murphi models (`make model`), the full RTL at FILL_DEPTH 6,
 the self-checking testbench (eleven runs, all passing, 100% line and branch coverage at both
 levels, in CI), the bank, front and spine unit tests, constraints for both levels in the `func`
-and `shift` modes, scan stitching with its checks, the bank from RTL to GDS and views (its
-sign-off run fails only one net's slew), and the top's clock trunk and power grid.
+and `shift` modes, scan stitching with its checks, the bank from RTL to GDS and views (run 45's
+sign-off run: SIGNOFF PASS), and the top's clock trunk and power grid.
 
 RTL freeze is declared at commit 101d9d8 (the lane's registered translation compares). At
 freeze the bank holds 3,211 um2 of cells and 5,979 um2 of SRAM macros (run 34). Later RTL
 changes need a reason from a report, a review or a failing test.
 
-Open: the misses in `signoff/pending`. The fourth full pass (`runs/rtm_fourth_pass.rst`)
-rebuilt both levels. Run 37's sign-off run had found the north banks' supplies cut off from the
-grid, a bank abstract that differed from the one in the top's database, and unlisted crossings
-and unread inputs; each is fixed, and run 44's sign-off run passes grid, macros, ir, structure,
-crossings and constrained. With the global-route stage of run 41 the top's detailed route ended
-at 268 violations after 20 iterations, against 856 after 5 before, and setup is met at every
-corner. What is left: routing violations and three shorts where supply straps end at the die's
-edges among the port pins and at the spine's edges beside the bank pins, hold misses of up to
-19.4 ps at FF, slew misses up to 370 ps, clock slew up to 101 ps at TT, and a clock tree that
-misses its insertion (654.6 ps) and skew (216.0 ps) targets, partly because the bank's own tree
-spans 53 ps. The bank's one slew miss needs an ECO with new wiring, and a trial of such a stage
-crashed in the detailed router. The partition budgets were rebudgeted once from run 44's flat
-timing (specification, Budgets); the runs so far were made with the first budgets.
+Open: the misses in `signoff/pending`. The fifth full pass (`runs/rtm_fifth_pass.rst`) rebuilt
+both levels with the rebudgeted partition constraints. Supply straps now stop clear of the port
+pins and the bank pins, and no grid shape lies outside the die; the electrical repair runs again
+after timing repair; the top's hold repair keeps 25 ps. Run 46's detailed route ended at 5
+violations in 30 minutes (run 44: 268 in 2 h 28 min), its lvs and drc checks pass, and its
+sign-off run (SIGNOFF OPEN) leaves routing (two scan ports against the bank edges), crossings
+(the pclk chain's end), electrical (22 pins at FF), clocks (clock slew 143.2 ps at TT, from leaves
+up to 62 um long) and ir (2.49%, cause not found). The clock tree misses its insertion (633.2 ps)
+and skew (208.4 ps) targets in flat timing, and the bank's own tree spans 279.5 to 351.4 ps
+against 290 +/- 20 ps, its return gate's registers 36 ps after its ungated flops.
 
 Two mutants survive. Top mutant 10 changes the APB side's request index only while no counter
 read is open, and bank mutant 29 loads the fill buffer's beat valid with the value that the
@@ -84,10 +82,10 @@ Own checks, outside the sign-off command:
 
 | check | command | result |
 |---|---|---|
-| floorplan and chains: utilization, keep-outs, pin sides and layers, macro orientation, Vt mix, aspect, channels, every scan chain traced | `make bank-check top-check` | clean at both levels after placement; seen to fail on two bad settings files; on the final databases the bank's routed utilization (54.7%) is over the 54% bound |
+| floorplan and chains: utilization, keep-outs, pin sides and layers, macro orientation, Vt mix, aspect, channels, every scan chain traced | `make bank-check top-check` | clean at both levels after placement; seen to fail on two bad settings files; on the final databases the bank's routed utilization (54.7%) is over the 54% bound; the top's final database of run 46 is clean with that run's settings and shows 28 port pins within 1 um of the bank edges with the current ones (listed) |
 | four-state reset simulation (Icarus) | `make reset-xsim` | no control output unknown after reset (RTL and netlists); seen to fail on a stuck-unknown case |
-| scan shift through every chain | `make scan-sim-bank scan-sim-top` | bank: 4 chains pass on run 45's routed netlist; top: 21 chains pass on run 44's routed netlist with run 43's (22 min) |
-| flat timing across both levels | `make flat` | written and seen to fail on a late bank clock; also writes the spine time used at each bank port against the bank's budgets (`port_budgets.txt`); on run 44: setup met, fails hold (-23.5 ps SS), insertion (SS 654.6 ps) and skew (216.0 ps) |
+| scan shift through every chain | `make scan-sim-bank scan-sim-top` | bank: 4 chains pass on run 45's routed netlist; top: 21 chains pass on run 46's routed netlist with run 45's (23 min) |
+| flat timing across both levels | `make flat` | written and seen to fail on a late bank clock; also writes the spine time used at each bank port against the bank's budgets (`port_budgets.txt`); on runs 45 and 46: setup and hold met at SS, TT and FF, fails insertion (SS 633.2 ps) and skew (208.4 ps SS); every port within its budget |
 
 ## Tools
 
