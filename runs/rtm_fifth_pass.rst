@@ -131,6 +131,10 @@ are at ``scan_in[8]`` and ``scan_in[13]``, which the pin placer put at the ends 
 against the banks' obstructions. The ECO stage swapped 12 drivers of 37 slew misses and 4
 launching flops for hold.
 
+The routed top (GDS drawn by ``flow/layout_png.py``):
+
+.. image:: rtm_routed_run46.png
+
 Sign-off (``signoff run signoff/rtm.toml -j 12 --record``, 24 minutes): slack, lvs, drc (202 of
 1,008 windows), grid, macros, levels and goals pass::
 
@@ -179,3 +183,15 @@ budget at SS (``fill_data`` 333.5 of 424.4 ps). The latest sink is still a bank 
 (``u_return.g_bank[3].ray[5]``), the earliest a bank 1 fill-buffer flop.
 
 Scan shift through all 21 top chains on run 46's netlist with run 45's: PASS (1,376 s).
+
+Next top floorplan
+------------------
+
+A ``make`` after run 46 started the next top run with the settings above (port span 1 um clear of
+the banks, every ``stage1`` kept off chain ends, default clustering) and was stopped after its
+clock-tree stage. That stage read (nominal at SS)::
+
+  clk insertion 516.1 to 590.6 ps, skew 74.5 ps, window 510 to 565 ps
+
+against run 46's 509.4 to 598.5 ps and 89.1 ps. The run was not carried further, and no
+figure of it stands anywhere else.
