@@ -31,6 +31,13 @@ if {$corner eq "SS"} {
   set outline [format "RECT  %g %g %g %g ;" [expr {double([$die xMin]) / $scale}] \
     [expr {double([$die yMin]) / $scale}] [expr {double([$die xMax]) / $scale}] \
     [expr {double([$die yMax]) / $scale}]]
+  # cuts midway between the top's M7 pairs, which stand at 3.6 + 10.8k um and are 1.216 um wide:
+  # under the mirrored west copies (MY) a pair lies at 6.092 to 7.308 + 10.8k um of the bank's
+  # own x, under the east copies (R0) at 0.684 to 1.9 + 10.8k um, so each segment has one pair at
+  # its centre
+  set supply_pin_period 10.8
+  set supply_pin_cuts {3.996 9.396}
+  set pin_layer ""
   set file [open $views/rtm_bank.lef]
   set lines [split [read $file] "\n"]
   close $file
@@ -49,6 +56,46 @@ if {$corner eq "SS"} {
     }
     lappend out $line
   }
+
+  # the supply pins' M6 straps in segments, cut midway between the top's M7 strap pairs under
+  # every copy. a block's current enters signoff's IR solver at the centre of each of its supply
+  # pin shapes; with one shape a strap, the whole bank's current entered at its middle column
+  # (2.49% at the top in run 46, against 1.02% with segments). the metal is the same
+  set lines $out
+  set out {}
+  set supply ""
+  set segments 0
+  foreach line $lines {
+    set words [string trim $line]
+    if {[regexp {^PIN (VDD|VSS)$} $words -> name]} {
+      set supply $name
+    } elseif {$supply ne "" && $words eq "END $supply"} {
+      set supply ""
+    } elseif {$supply ne "" && [regexp {^LAYER (\S+) ;$} $words -> layer]} {
+      set pin_layer $layer
+    } elseif {$supply ne "" && $pin_layer eq "M6" && [regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;$} $words -> x0 y0 x1 y1]} {
+      set cuts {}
+      for {set base 0.0} {$base < $x1} {set base [expr {$base + $supply_pin_period}]} {
+        foreach cut $supply_pin_cuts {
+          set x [expr {$base + $cut}]
+          if {$x > $x0 && $x < $x1} {
+            lappend cuts $x
+          }
+        }
+      }
+      set cuts [lsort -real [list $x0 {*}$cuts $x1]]
+      foreach a [lrange $cuts 0 end-1] b [lrange $cuts 1 end] {
+        lappend out [format "        RECT  %.3f %s %.3f %s ;" $a $y0 $b $y1]
+        incr segments
+      }
+      continue
+    }
+    lappend out $line
+  }
+  if {$segments == 0} {
+    error "abstract: no M6 supply pin found to cut"
+  }
+  puts "abstract: supply pins written as $segments M6 segments"
   set file [open $views/rtm_bank.lef w]
   puts -nonewline $file [join $out "\n"]
   close $file

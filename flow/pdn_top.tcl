@@ -62,4 +62,45 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "pdn: $clipped strap ends cut at the die edge"
+
+# every M7 strap over a bank lands on each of that bank's M6 supply straps with one via array,
+# whatever segments the abstract gives those straps
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rtm_bank"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach net_name {VDD VSS} {
+    set rows {}
+    foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] eq "M6"} {
+          lappend rows [expr {[$shape yMin] + [$shape yMax]}]
+        }
+      }
+    }
+    set rows [llength [lsort -unique $rows]]
+    set straps 0
+    set vias 0
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire xMin] < [$box xMin] || [$wire xMax] > [$box xMax]} {
+          continue
+        }
+        if {[$wire isVia]} {
+          set via [expr {[$wire getTechVia] ne "NULL" ? [$wire getTechVia] : [$wire getBlockVia]}]
+          if {[[$via getBottomLayer] getName] eq "M6" && [$wire yMin] >= [$box yMin] && [$wire yMax] <= [$box yMax]} {
+            incr vias
+          }
+        } elseif {[[$wire getTechLayer] getName] eq "M7" && [$wire yMin] <= [$box yMin] && [$wire yMax] >= [$box yMax]} {
+          incr straps
+        }
+      }
+    }
+    puts "pdn: [$inst getName] $net_name: $straps M7 straps, $rows M6 straps, $vias vias"
+    if {$straps == 0 || $vias != $straps * $rows} {
+      error "pdn: [$inst getName] $net_name has $vias M6 to M7 vias, not $straps x $rows"
+    }
+  }
+}
 write_db $out/pdn.odb
