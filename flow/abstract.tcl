@@ -99,4 +99,34 @@ if {$corner eq "SS"} {
   set file [open $views/rtm_bank.lef w]
   puts -nonewline $file [join $out "\n"]
   close $file
+
+  # the routed tree's arrivals, which the top's tree is balanced to, with the clock pin driven
+  # as the top drives it (its BUFx24 clk_<bank>_pin buffer, a short wire away). the clock tree
+  # stage measures them with the constraints' BUFx2 driver and the placement estimate, which
+  # read 35 ps later than this on run 45's routed bank
+  if {$source eq "final"} {
+    source flow/clock_arrivals.tcl
+    set_driving_cell -lib_cell BUFx24_ASAP7_75t_L -pin Y [get_ports clk]
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+    set_propagated_clock [all_clocks]
+    set_case_analysis 0 [get_ports scan_en]
+    set data_inputs [get_ports {req_* fill_*}]
+    set port_flops [concat [get_fanin -to [all_outputs] -startpoints_only -only_cells] \
+      [get_fanout -from $data_inputs -endpoints_only -only_cells]]
+    set port_pins [get_pins -of_objects $port_flops -filter "is_register_clock"]
+    lassign [arrival_summary $port_pins] count low mean high
+    lassign [arrival_summary [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"]] ram_count ram_low ram_mean ram_high
+    lassign [arrival_summary [all_registers -clock_pins]] all_count all_low all_mean all_high
+    set summary [open $views/clock.txt w]
+    puts $summary [format "insertion_ps %.1f" $mean]
+    puts $summary [format "min_ps %.1f" [expr {min($low, $all_low)}]]
+    puts $summary [format "max_ps %.1f" [expr {max($high, $all_high)}]]
+    puts $summary [format "port_registers %d %.1f %.1f %.1f" $count $low $mean $high]
+    puts $summary [format "srams %d %.1f %.1f %.1f" $ram_count $ram_low $ram_mean $ram_high]
+    puts $summary [format "all_sinks %d %.1f %.1f %.1f" $all_count $all_low $all_mean $all_high]
+    puts $summary "source: routed bank, extracted parasitics, slow corner without derates, clk driven by BUFx24"
+    close $summary
+    puts "abstract: clock arrivals [format {%.1f to %.1f ps, port registers %.1f} [expr {min($low, $all_low)}] [expr {max($high, $all_high)}] $mean]"
+  }
 }

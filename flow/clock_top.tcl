@@ -7,6 +7,7 @@ set spine_balance 15
 
 source flow/bank_facing.tcl
 source flow/clock_balance.tcl
+source flow/clock_leaves.tcl
 set block [ord::get_db_block]
 
 # bank tree insertion, from the bank's own tree once it is built
@@ -104,6 +105,28 @@ foreach row {north south} {
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
 set facing [bank_facing $clock_net $banks]
+# a register that exchanges data with one bank only but lies beyond that bank's rows, more than
+# facing_reach above or below it, is clocked from the core tree: run 46 clocked bank 3's return
+# registers near the south edge from that bank's tap in the north, 190 um away, and they were the
+# latest sinks of the die (603 ps at SS, routed)
+set facing_reach 10.0
+set beside [dict create]
+foreach index [dict keys $facing] {
+  dict set beside $index {}
+  set box [[$block findInst [lindex $banks $index]] getBBox]
+  set reach [expr {round($facing_reach * [$block getDbUnitsPerMicron])}]
+  set far 0
+  foreach inst [dict get $facing $index] {
+    set y [lindex [$inst getLocation] 1]
+    if {$y >= [$box yMin] - $reach && $y <= [$box yMax] + $reach} {
+      dict lappend beside $index $inst
+    } else {
+      incr far
+    }
+  }
+  puts "bank [lindex $banks $index]: $far registers that exchange data with it lie beyond its rows, on the core tree"
+}
+set facing $beside
 foreach index [dict keys $facing] {
   foreach inst [dict get $facing $index] {
     set group([$inst getName]) $index
@@ -284,21 +307,6 @@ foreach bank $banks {
   set sinks($bank) [list [clock_pin [$block findInst $bank]]]
 }
 
-# the input of the buffer or gate that drives a sink, unless the tap drives it
-proc clock_leaf {pin root} {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  if {[$net getName] eq [$root getName]} {
-    return ""
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      return [$driver findITerm [expr {[cone_kind $driver] eq "gate" ? "CLK" : "A"}]]
-    }
-  }
-  return ""
-}
-
 # arrivals at the slow corner without derates, which the constraints add back when read again
 set_propagated_clock [all_clocks]
 set_timing_derate -early 1.0
@@ -310,7 +318,132 @@ set tap_nets [list core $core_root]
 foreach index [dict keys $facing] {
   lappend tap_nets spine$index [$block findNet clk_[lindex $banks $index]_spine_net]
 }
+# registers that the builder hung a level above its leaves go onto the nearest leaf of their branch
+foreach {tree root} $tap_nets {
+  puts "$tree tree: [leaf_sinks $sinks($tree) $root] clock sinks moved onto leaf nets"
+}
+# leaf nets of the tree builder whose registers spread wider than clock_net_span: the builder's
+# clusters reached 62 um (run 46), and routed on the lower layers such a leaf of 21 registers
+# reached 143 ps of slew at TT against 60. each is split in two along its longer side, the second
+# half on a copy of its driver at that half's centre, the first half's driver moved to its own
+# centre; three rounds
+set micron [$block getDbUnitsPerMicron]
+set span_limit [expr {round($clock_net_span * $micron)}]
+set split 0
+for {set round 0} {$round < 4} {incr round} {
+  set wide {}
+  foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] < 4 || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set leaf 1
+    foreach iterm $loads {
+      if {[cone_kind [$iterm getInst]] ni {register gate}} {
+        set leaf 0
+        break
+      }
+    }
+    if {!$leaf} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($width, $height) > $span_limit} {
+      lappend wide [list $net $driver $loads [expr {$width >= $height ? 0 : 1}]]
+    }
+  }
+  if {![llength $wide] || $round == 3} {
+    break
+  }
+  foreach item $wide {
+    lassign $item net driver loads axis
+    set ordered [lsort -real -index 1 [lmap iterm $loads {
+      list $iterm [lindex [$iterm getAvgXY] [expr {$axis + 1}]]}]]
+    set half [expr {[llength $ordered] / 2}]
+    set first [lmap pair [lrange $ordered 0 [expr {$half - 1}]] {lindex $pair 0}]
+    set second [lmap pair [lrange $ordered $half end] {lindex $pair 0}]
+    set inst [$driver getInst]
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split$split]
+    set copy_net [odb::dbNet_create $block [$net getName]_split$split]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $second {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    foreach {target part} [list $inst $first $copy $second] {
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $part {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      $target setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+      $target setPlacementStatus PLACED
+    }
+    incr split
+  }
+}
+puts "clock leaf nets split: $split, [llength $wide] left wider than $clock_net_span um"
+
 balance [spread_roots clk_branch $tap_nets clock_branch] 3
+
+# leaves of each tap tree: the branch balance leaves a tree as wide as its widest branch. a leaf
+# whose earliest register lies more than clock_leaf_spread ahead of the tree's late reference,
+# the latest arrival of its leaves at the given percentile, gets delay ahead of its driver
+if {[info exists clock_leaf_spread]} {
+  set leaves {}
+  set count 0
+  foreach {tree root} $tap_nets {
+    array unset leaf_pins
+    foreach pin $sinks($tree) {
+      set load [clock_leaf $pin $root]
+      if {$load ne ""} {
+        lappend leaf_pins($load) $pin
+      }
+    }
+    if {[array size leaf_pins] == 0} {
+      continue
+    }
+    set lates [lsort -real [lmap load [array names leaf_pins] {lindex [arrival_stats $leaf_pins($load)] 2}]]
+    set reference [lindex $lates [expr {int(floor($clock_leaf_percentile / 100.0 * ([llength $lates] - 1)))}]]
+    set floor [expr {$reference - $clock_leaf_spread}]
+    set ahead 0
+    foreach load [lsort [array names leaf_pins]] {
+      if {[early_arrival $leaf_pins($load)] < $floor} {
+        lappend leaves clk_spread[incr count] $load $leaf_pins($load) [expr {$floor + $delay_step_guess / 2}] \
+          early_arrival
+        incr ahead
+      }
+    }
+    puts [format "%s tree: %d leaves, late reference %.1f ps, %d leaves ahead of %.1f ps" $tree \
+      [array size leaf_pins] $reference $ahead $floor]
+  }
+  if {[llength $leaves] > 0} {
+    balance_at_once $leaves 3
+  }
+}
 
 # taps to their targets, the delay that they share ahead of the whole trunk
 lassign $insertion_window earliest latest

@@ -57,7 +57,7 @@ $(BANK_DIR)/placed.odb: $(BANK_DIR)/pdn.odb flow/place.tcl flow/scan_stitch.tcl 
 # clock tree, routing and the final database, the same scripts at both levels
 STAGE_SETTINGS = flow/asap7.tcl flow/open.tcl flow/$(if $(filter $(BANK_DIR)/%,$@),rtm_bank,rtm).tcl
 $(BANK_DIR)/cts.odb $(TOP_DIR)/cts.odb: %/cts.odb: %/placed.odb flow/cts.tcl flow/clock_balance.tcl flow/clock_arrivals.tcl
-$(TOP_DIR)/cts.odb: flow/clock_top.tcl flow/bank_facing.tcl flow/clock_arrivals.tcl $(BANK_VIEWS)
+$(TOP_DIR)/cts.odb: flow/clock_top.tcl flow/clock_leaves.tcl flow/bank_facing.tcl flow/clock_arrivals.tcl $(BANK_VIEWS)
 $(BANK_DIR)/grt.odb $(TOP_DIR)/grt.odb: %/grt.odb: %/cts.odb flow/grt.tcl
 $(BANK_DIR)/routed.odb $(TOP_DIR)/routed.odb: %/routed.odb: %/grt.odb flow/drt.tcl
 # the ECO stage changes only threshold voltages, so it needs no routing

@@ -3,6 +3,11 @@ read_db $out/cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
+# a level may cap the fanout that the electrical repair leaves (repair_max_fanout): in run 46 a
+# placement buffer drove 82 loads, 295 ps of slew at SS and 326.5 ps at FF against 320
+if {[info exists repair_max_fanout]} {
+  set_max_fanout $repair_max_fanout [current_design]
+}
 source $rc_script
 set_dont_use $dont_use
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
@@ -39,6 +44,7 @@ estimate_parasitics -global_routing
 
 # repair on routed estimates, with the changed nets routed again
 global_route -start_incremental
+
 # extracted wires load a long net more than the routing estimate does (up to 9% over the slew
 # limit in run 23), so the electrical repair keeps a margin
 repair_design -slew_margin 15 -cap_margin 10

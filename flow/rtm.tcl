@@ -87,6 +87,14 @@ set hold_margin 25
 # traced in the tree scripts
 set hold_buffer_percent 40
 set clock_slew 60
+# the global-route stage's electrical repair splits nets of more than 40 loads (flow/grt.tcl)
+set repair_max_fanout 40
+# after the branch balance, a leaf whose earliest register lies more than 20 ps ahead of the 95th
+# percentile of its tap tree's leaf arrivals gets delay ahead of its driver
+set clock_leaf_spread 20.0
+# the tree builder's nets are split until their loads span at most 30 um (flow/clock_top.tcl)
+set clock_net_span 30.0
+set clock_leaf_percentile 95
 set clock_min_layer M4
 set route_adjustment 0.25
 # M2 and M3 filled the spine while M5 to M7 stayed mostly empty with 0.25 on every layer (run 37);

@@ -1,0 +1,82 @@
+# the top's clock leaves: the load pin that a sink's leaf hangs from, and a balance for a
+# thousand leaves at once. the procs of flow/clock_balance.tcl serve the bank unchanged
+
+# the input of the buffer or gate that drives a sink, unless the tap drives it
+proc clock_leaf {pin root} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {[$net getName] eq [$root getName]} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      return [$driver findITerm [expr {[cone_kind $driver] eq "gate" ? "CLK" : "A"}]]
+    }
+  }
+  return ""
+}
+
+# delay buffers ahead of a load, inside the core: a pin at the core's edge can read a few
+# nanometres outside it, which insert_buffer refuses (RSZ-0086)
+proc core_delay_buffers {name load count} {
+  global clock_delay_cell
+  set pin [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+  lassign [$load getAvgXY] found x y
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $clock_delay_cell -load_pins $pin -location [list [um $x] [um $y]] \
+      -buffer_name ${name}_delay -net_name ${name}_delay_net
+  }
+}
+
+# as balance in flow/clock_balance.tcl, but every root is measured before any buffer goes in:
+# a measure after each insertion made the timer update the tree again, which took most of an hour
+# for a thousand leaves. a step read below a third of the guess is taken as a third of it, and a
+# round adds at most eight buffers to a root
+proc balance_at_once {roots rounds} {
+  global delay_step_guess
+  foreach {name load pins target measure} $roots {
+    set added($name) 0
+    set total($name) 0
+  }
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    foreach {name load pins target measure} $roots {
+      set measured($name) [$measure $pins]
+    }
+    foreach {name load pins target measure} $roots {
+      set arrival $measured($name)
+      if {$added($name) != 0} {
+        set step($name) [expr {max(($arrival - $before($name)) / $added($name), $delay_step_guess / 3.0)}]
+      }
+      if {[info exists step($name)]} {
+        set count [expr {min(int(round(($target - $arrival) / $step($name))), 8)}]
+      } else {
+        set count [expr {$target - $arrival > $delay_step_guess / 2 ? 1 : 0}]
+      }
+      set before($name) $arrival
+      set added($name) 0
+      if {$count > 0} {
+        core_delay_buffers $name $load $count
+        set added($name) $count
+      }
+      incr total($name) $added($name)
+    }
+  }
+  estimate_parasitics -placement
+  set buffers 0
+  set changed 0
+  set residuals {}
+  foreach {name load pins target measure} $roots {
+    lappend residuals [expr {[$measure $pins] - $target}]
+    incr buffers $total($name)
+    if {$total($name) != 0} {
+      incr changed
+    }
+  }
+  puts [format "%s: %+d delay buffers on %d of %d roots, %.1f to %.1f ps from targets" \
+    [regsub {[0-9]+$} [lindex $roots 0] ""] $buffers $changed [expr {[llength $roots] / 5}] \
+    [tcl::mathfunc::min {*}$residuals] [tcl::mathfunc::max {*}$residuals]]
+}
