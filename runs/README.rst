@@ -3,8 +3,8 @@ Implementation runs
 
 Each row is one run of the flow in ``flow/flow.mk`` from a clean build directory, except
 runs 10, 11 and 14, which repeated only placement on the power-grid database of the run
-before them, and runs 18 to 41 and 43, which repeated the stages from the one that their record
-names, with the change that it describes. Timing is
+before them, and runs 18 to 41, 43, 47a, 47b and 48, which repeated the stages from the one that
+their record names, with the change that it describes. Timing is
 at SS with 5% OCV on cells and nets, 10% on the SRAMs and 30 ps setup and 8 ps hold
 uncertainty, on estimated wires and ideal clocks up to placement, with propagated clocks from the clock
 tree on, and on extracted parasitics where the row says sign-off. Hold at placement is only an
@@ -484,3 +484,43 @@ estimates.
      - 5 after 20 iterations (30 min); sign-off: SIGNOFF OPEN
      - 69,384 cells routed, filler aside, with the bank abstracts; 81.0%
      - rtm_fifth_pass.rst
+   * - 47
+     - rtm
+     - rebuild from synthesis with the bank abstract's supply pins in segments, the port span 1 um clear of the banks, every stage1 off chain ends, default clustering; full sign-off, flat timing, scan shift
+     - -5.5 (sign-off, SS); flat -5.5 at SS
+     - -5.5
+     - -29.3 (sign-off, FF); flat -6.9 at SS
+     - 0
+     - 0; sign-off: SIGNOFF FAIL (slack; stale pending rows; bank GDS not yet judged)
+     - 9,843.4 cells; 81%
+     - rtm_sixth_pass.rst
+   * - 47a
+     - rtm_bank
+     - from the clock tree: leaves within 15 ps of the 95th percentile after the group balance (separate checkout, not kept)
+     - not signed off
+     - -
+     - -
+     - 0
+     - 0
+     - routed clock 231.4 to 298.0 ps, as run 45
+     - rtm_sixth_pass.rst
+   * - 47b
+     - rtm_bank
+     - as 47a, and the same leaf balance at global route on its parasitics (not kept)
+     - +140.9 (final report)
+     - 0
+     - -29.9 (final report)
+     - 0
+     - 0
+     - routed clock 259.5 to 344.6 ps
+     - rtm_sixth_pass.rst
+   * - 48
+     - rtm
+     - from run 47's placement: routed bank clock view, far bank-facing registers on the core tree, leaf split and leaf balance, fanout cap 40 at global route; full sign-off, flat timing, scan shift
+     - -5.3 (sign-off, SS); flat -4.7 at SS
+     - -17.4
+     - +0.9 (sign-off); flat +25.6 at SS, -1.9 at FF
+     - 0
+     - 0; sign-off: SIGNOFF OPEN (slack, clocks, electrical)
+     - 9,798.9 cells, 69,496 routed, filler aside, with the bank abstracts; 81.1%
+     - rtm_sixth_pass.rst

@@ -10,35 +10,34 @@ partition `rtm_bank`, 21 SRAM macros in all.
 
 ![Routed bank](runs/rtm_bank_routed.png)
 
-The design is not signed off. The bank signs off on its own: run 45's full sign-off run ends in
-SIGNOFF PASS. The top (run 46, fifth full pass, see `runs/rtm_fifth_pass.rst`) has had its
-sign-off run in full with the routed bank: setup and hold are met at SS, TT and FF, and lvs,
-drc, grid, macros, levels and the rest pass. What is left at the top is in `signoff/pending`:
-five routing violations at two scan ports beside the banks, the pclk scan chain ending on a
-reset synchronizer's first stage, 22 slew misses at FF (up to 326.5 ps against 320), clock slew
-up to 143.2 ps at TT, and a static IR drop of 2.49% against 1.5%. Flat timing across both levels
-meets setup and hold at every corner, while the clock misses its insertion (633.2 ps at SS) and
-skew (208.4 ps) targets. The flow already carries fixes for the routing, chain and clock-slew
-misses; they take effect at the next top run.
+The design is not signed off. The bank signs off on its own: its full sign-off run ends in
+SIGNOFF PASS (run 45, run again on the current GDS). The top (run 48, sixth full pass, see
+`runs/rtm_sixth_pass.rst`) has had its sign-off run in full with the routed bank: SIGNOFF OPEN,
+26 checks passed, among them lvs, drc, routing, crossings, ir (1.12%) and hold at SS, TT and FF.
+What is left at the top is in `signoff/pending`: setup 5.3 ps short at SS on 8 endpoints, 9 slew
+misses at SS (the lockup latch that ends chain 0 and its port buffer), and clock slew up to
+133.1 ps at TT against 60. Flat timing across both levels meets hold at SS and TT (-1.9 ps at FF)
+and misses setup by 4.7 ps at SS; the clock misses its insertion (625.2 ps at SS) and skew
+(155.3 ps) targets.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, bank | 943 ps at SS | routed, extracted: setup +11.2 ps at SS, hold +0.5 ps, functional and shift modes at SS, TT and FF; no electrical miss; SIGNOFF PASS | run 45, sign-off |
-| clock, top | 943 ps at SS | routed with 5 violations, extracted: setup and hold met at SS, TT and FF in both modes (setup +4.1 ps, hold +0.3 ps) | run 46, sign-off |
+| clock, top | 943 ps at SS | routed with 0 violations, extracted: hold met at SS, TT and FF in both modes (+0.9 ps); setup -5.3 ps at SS on 8 endpoints (listed) | run 48, sign-off |
 | hit latency, all four banks | equal, at most 8 cycles | 8 cycles from every bank (max 8, min 8) | testbench `test=hits`, sign-off bench check |
 | hit throughput | at least 0.8 node per cycle | 1.000 node per cycle | testbench `test=workload` |
 | mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 20 of 20 (survivor 10, see below); bank 29 of 30 and 20 of 20 (survivor 29, see below) | sign-off mutant check |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage check |
 | bank cells | about 20,000 placed | 20,750 routed at FILL_DEPTH 6 (15,002 synthesized), 3,217.1 um2 of cells | run 45, sign-off |
-| top cells | about 18,000 | 69,384 routed, taps included, filler aside (40,235 synthesized), most of the difference hold and repair buffers; see the size note below | run 46, sign-off |
+| top cells | about 18,000 | 69,496 routed, taps included, filler aside (40,235 synthesized), most of the difference hold, repair and clock delay buffers; see the size note below | run 48 |
 | bank outline | 52% utilization | 129.708 x 133.11 um, 52.9% placed, 54.7% routed | runs 17 and 45 |
 | top outline | 1.3 wide for 1 tall | 359.424 x 276.21 um, 1.301, channels 9.93 um (north banks on the die's M4 and M6 grids) | run 46 |
-| clock insertion and skew | at most 595 ps, skew within 100 ps | flat, both levels: insertion 633.2 ps at SS (a bank 3 spine register), skew 208.4 ps; bank alone 288 ps, skew 66 ps, port skew 34 ps (sign-off) | runs 45 and 46 |
-| SLVT share | at most 32% of cells | bank 0.5% (106 of 20,750, run 45), top 5.9% (4,119 of 69,384), routed, filler aside | runs 45 and 46 |
-| static IR drop | 1.0% in a bank, 1.5% at the top | bank 0.70% VDD, 0.64% VSS (run 45); top 2.49% VDD, 2.41% VSS, over the limit, at the west banks (run 44 read 0.76% and 1.01%; estimates, SRAM power as stated, fed at the chip's M8 crossings) | runs 45 and 46, sign-off |
-| flat timing at both levels | closed with extracted parasitics | setup +10.7 ps SS, +156.2 TT, +210.0 FF; hold +10.7 ps SS, +5.2 TT, +0.3 FF; insertion and skew as above | runs 45 and 46 |
+| clock insertion and skew | at most 595 ps, skew within 100 ps | flat, both levels: insertion 625.2 ps at SS (a top register, `bank_fill_data[492]`), skew 155.3 ps SS, 126.1 TT, 115.7 FF; bank alone 288 ps, skew 66 ps, port skew 34 ps (sign-off) | runs 45 and 48 |
+| SLVT share | at most 32% of cells | bank 0.5% (106 of 20,750, run 45), top 5.3% (3,670 of 69,496), routed, filler aside | runs 45 and 48 |
+| static IR drop | 1.0% in a bank, 1.5% at the top | bank 0.70% VDD, 0.64% VSS (run 45); top 1.12% VDD at the spine's west edge, 0.99% VSS (estimates, SRAM power as stated, fed at the chip's M8 crossings; the bank abstract's supply pins in segments, see below) | runs 45 and 48, sign-off |
+| flat timing at both levels | closed with extracted parasitics | setup -4.7 ps SS, +138.9 TT, +208.0 FF; hold +25.6 ps SS, +10.5 TT, -1.9 FF; insertion and skew as above; `miss_valid` uses 648.3 of its 565.8 ps port budget | runs 45 and 48 |
 
 Every figure that involves an SRAM rests on its typical-only Liberty and is an estimate.
 
@@ -62,16 +61,18 @@ RTL freeze is declared at commit 101d9d8 (the lane's registered translation comp
 freeze the bank holds 3,211 um2 of cells and 5,979 um2 of SRAM macros (run 34). Later RTL
 changes need a reason from a report, a review or a failing test.
 
-Open: the misses in `signoff/pending`. The fifth full pass (`runs/rtm_fifth_pass.rst`) rebuilt
-both levels with the rebudgeted partition constraints. Supply straps now stop clear of the port
-pins and the bank pins, and no grid shape lies outside the die; the electrical repair runs again
-after timing repair; the top's hold repair keeps 25 ps. Run 46's detailed route ended at 5
-violations in 30 minutes (run 44: 268 in 2 h 28 min), its lvs and drc checks pass, and its
-sign-off run (SIGNOFF OPEN) leaves routing (two scan ports against the bank edges), crossings
-(the pclk chain's end), electrical (22 pins at FF), clocks (clock slew 143.2 ps at TT, from leaves
-up to 62 um long) and ir (2.49%, cause not found). The clock tree misses its insertion (633.2 ps)
-and skew (208.4 ps) targets in flat timing, and the bank's own tree spans 279.5 to 351.4 ps
-against 290 +/- 20 ps, its return gate's registers 36 ps after its ungated flops.
+Open: the misses in `signoff/pending`. The sixth full pass (`runs/rtm_sixth_pass.rst`) rebuilt
+the top twice on the bank of run 45. The static IR drop at the top came from how the sign-off's
+IR solver takes a hardened block's current: at the centre of each of its supply pin shapes, so
+one M6 shape a strap put each bank's 71 mA into its middle column (2.49% in run 46). The bank's
+abstract now writes those pins as segments between the top's M7 pairs (the same metal), and the
+top reads 1.12%. The top's tree had been balanced to a bank clock view from the bank's tree
+stage, 35 to 45 ps later than the routed bank clocked from the top's BUFx24; the view now comes
+from the routed bank. Bank-facing registers far from their bank go on the core tree, long leaf
+nets are split and early leaves are delayed toward each tap tree's late end. Flat skew fell from
+208.4 to 155.3 ps at SS; it is still over 100 ps, and the bank's own tree spans 70 ps (230.0 to
+300.2 ps with the top's driver). Two trials of leaf balancing inside the bank, at the clock tree
+and at global route, did not narrow the routed tree or broke hold, and were not kept.
 
 Two mutants survive. Top mutant 10 changes the APB side's request index only while no counter
 read is open, and bank mutant 29 loads the fill buffer's beat valid with the value that the
@@ -82,10 +83,11 @@ Own checks, outside the sign-off command:
 
 | check | command | result |
 |---|---|---|
-| floorplan and chains: utilization, keep-outs, pin sides and layers, macro orientation, Vt mix, aspect, channels, every scan chain traced | `make bank-check top-check` | clean at both levels after placement; seen to fail on two bad settings files; on the final databases the bank's routed utilization (54.7%) is over the 54% bound; the top's final database of run 46 is clean with that run's settings and shows 28 port pins within 1 um of the bank edges with the current ones (listed) |
+| floorplan and chains: utilization, keep-outs, pin sides and layers, macro orientation, Vt mix, aspect, channels, every scan chain traced | `make bank-check top-check` | clean at both levels after placement; seen to fail on two bad settings files; on the final databases the bank's routed utilization (54.7%) is over the 54% bound, and on run 48's top one pin box (`scan_in[8]`) starts 4 nm inside the 1 um margin beside a bank (both listed) |
+| top power grid: every M7 strap over a bank lands on each of the bank's M6 supply straps | part of `make top-pdn` (`flow/pdn_top.tcl`) | 300 via arrays a net on each bank in runs 47 and 48; seen to stop the stage on a grid with one via removed |
 | four-state reset simulation (Icarus) | `make reset-xsim` | no control output unknown after reset (RTL and netlists); seen to fail on a stuck-unknown case |
-| scan shift through every chain | `make scan-sim-bank scan-sim-top` | bank: 4 chains pass on run 45's routed netlist; top: 21 chains pass on run 46's routed netlist with run 45's (23 min) |
-| flat timing across both levels | `make flat` | written and seen to fail on a late bank clock; also writes the spine time used at each bank port against the bank's budgets (`port_budgets.txt`); on runs 45 and 46: setup and hold met at SS, TT and FF, fails insertion (SS 633.2 ps) and skew (208.4 ps SS); every port within its budget |
+| scan shift through every chain | `make scan-sim-bank scan-sim-top` | bank: 4 chains pass on run 45's routed netlist; top: 21 chains pass on run 48's routed netlist with run 45's (30 min) |
+| flat timing across both levels | `make flat` | written and seen to fail on a late bank clock; also writes the spine time used at each bank port against the bank's budgets (`port_budgets.txt`); on runs 45 and 48: fails setup at SS (-4.7 ps), hold at FF (-1.9 ps), insertion (SS 625.2 ps) and skew (155.3 ps SS); `miss_valid` over its port budget (648.3 of 565.8 ps) |
 
 ## Tools
 
