@@ -743,6 +743,18 @@ The top is then 359.4 x 276.4 um. The first placement of the bank at ``FILL_DEPT
 8,910 um2 into this outline (129.7 x 133.1 um, 2,402 sites by 493 rows) at 52.5%, which
 confirms it (Implementation runs, First placement of the bank).
 
+At RTL freeze the bank held 3,211 um2 of cells and taps and 5,979 um2 of SRAM (run 34). The
+outline limits are derived from those figures in the same way, and both are held by the sign-off
+limits as ``die_area_um2``:
+
+* bank: (3,211 + 5,979) / 0.52 = 17,673 um2, held to at most 17,700 um2,
+* top: w h = 17,673 gives h = 134.5 um and w = 131.4 um, so W = 362.8 um and H = 279.0 um,
+  101,221 um2, held to at most 101,300 um2.
+
+The built outlines, 129.708 x 133.11 um (17,265 um2) for the bank and 359.424 x 276.21 um
+(99,276 um2) for the top, lie within both. The 52% is measured on the bank's core area, from
+cells, taps and SRAMs as placed, before the clock tree (Area, Vt and IR drop).
+
 The spine width is set by the south edge, which carries the pipe, return, spill and scan ports,
 950 in all (104 request, 536 return, 267 spill and 43 scan). On every third track of M5
 (0.144 um) and M7 (0.192 um), 100 um gives 694 + 520 = 1,214 places, about 28% more than

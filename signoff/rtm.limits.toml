@@ -79,3 +79,9 @@ max = 8
 figure = "hit_latency_spread"
 value = "bench_hit_latency_max - bench_hit_latency_min"
 max = 0
+
+# outline from four bank outlines of 17,673 um2, a 100 um spine, a 10 um channel and a width
+# of 1.3 times the height: 362.8 x 279.0 um
+[[goal]]
+figure = "die_area_um2"
+max = 101300

@@ -26,3 +26,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at 52% utilization of the frozen bank: (3,211 + 5,979) / 0.52 = 17,673 um2
+[[goal]]
+figure = "die_area_um2"
+max = 17700
