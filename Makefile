@@ -5,6 +5,7 @@ export TMPDIR := /tmp
 
 all: bank-gds bank-abstract top-gds
 
+include flow/stamps.mk
 include flow/flow.mk
 -include flow/sim.mk
 -include flow/flat.mk
@@ -31,12 +32,12 @@ test:
 # where the top's levels check reads it
 signoff: signoff-bank signoff-top checks
 
-signoff-bank: bank-gds bank-abstract
+signoff-bank: bank-gds bank-abstract $(call stamps,signoff/rtm_bank.toml signoff/rtm_bank.limits.toml)
 	mkdir -p build/signoff
 	-signoff run signoff/rtm_bank.toml --out build/signoff/rtm_bank -j 8 --record > build/signoff/rtm_bank.log 2>&1
 	tail -n 1 build/signoff/rtm_bank.log
 
-signoff-top: signoff-bank top-gds
+signoff-top: signoff-bank top-gds $(call stamps,signoff/rtm.toml signoff/rtm.limits.toml signoff/rtm.coverage.toml signoff/rtm.power.toml)
 	-signoff run signoff/rtm.toml --out build/signoff/rtm -j 8 --record > build/signoff/rtm.log 2>&1
 	tail -n 1 build/signoff/rtm.log
 

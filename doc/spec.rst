@@ -590,25 +590,89 @@ clock      period      mode                    reaches
 both       10 ns       ``shift``               every scan chain
 =========  ==========  ======================  ==========================================
 
-Insertion delay is the late arrival at SS with the sign-off derate, and skew is the spread of
-arrivals after common-path credit, both measured at every flop and SRAM clock pin through both
-levels. The derated arrival must stay within 595 ps, which puts the nominal arrival below
-595 / 1.05 = 567 ps, and 565 ps is taken as the upper bound. The texture unit and the L1 on the
-same clock tap are clocked at 595 ps, so the registers on the ports are placed at the late end
-of the window, from 545 to 565 ps nominal (572 to 593 ps derated).
+Insertion delay is the late arrival at SS with the sign-off derate, measured at every flop and
+SRAM clock pin through both levels. Skew is measured between every pair of sinks a and b as the
+late arrival at a less the early arrival at b, less the common-path credit at the pin where their
+paths divide. With 5% derate on each side, a latest sink at L\ :sub:`a`, an earliest at
+L\ :sub:`b` and a common path of C (all nominal) give
 
-The clock reaches the banks through a trunk of placed buffers on the centre line of the spine:
-from ``clk`` on the north edge to the die centre, to the mid-height of each bank pair, then east
-and west to the four bank clock pins. The trunk takes about 240 ps and the tree inside a bank
-290 +/- 20 ps, and bank sinks arrive at 510 to 550 ps. The nominal window is thus 510 to 565 ps,
-55 ps wide. With the part of the trunk down to the die centre (estimated at 120 ps) shared by
-every sink, OCV adds at most 5% of the 445 ps unshared path of the latest sink and 5% of the
-390 ps unshared path of the earliest. The skew is then estimated at 55 + 42 = 97 ps, within the
-100 ps limit.
+   skew = (L\ :sub:`a` - L\ :sub:`b`) + 0.05 (L\ :sub:`a` + L\ :sub:`b`) - 0.1 C
 
-Spine registers that exchange data with a bank are clocked from that bank's branch of the trunk
-and balanced to the bank's port registers within 15 ps at SS. OCV then acts only after the
-branch point, and hold at the bank ports needs about one hold cell a bit (see Budgets).
+so the skew is the nominal spread plus about 10% of the latency below the last common point. The
+first plan set a window of 510 to 565 ps for the insertion limit alone, with the paths dividing
+at the port: 565 ps late against 510 ps early gives 108 ps before any credit. The clock is
+therefore built as one structure through both levels to the budget below.
+
+Budget
+~~~~~~
+
+=============================================  ======================  ===========================
+part                                            nominal at SS           spread it may use
+=============================================  ======================  ===========================
+stem: ``clk`` to the die centre, buffered       about 200 ps            none, shared by every sink
+leg: die centre to the end of each leg          about 40 ps             5 ps between the legs
+bank tree: bank clock pin to every bank sink    about 250 ps            30 ps
+top trees: end of leg to every top sink         to the bank sinks       30 ps
+every sink                                      510 to 550 ps           40 ps
+=============================================  ======================  ===========================
+
+The window is set on the clock-tree stage's estimate. The latest sink at 550 ps gives
+1.05 x 550 = 577.5 ps of insertion, which leaves 17.5 ps under the 595 ps limit for what routing
+adds (the routed bank tree of run 45 read up to 25 ps later than its estimate on single branches,
+and the trunk about 10 ps earlier). The worst pair, 550 ps against 510 ps with paths dividing
+below a 200 ps stem, gives 40 + 53 - 20 = 73 ps of skew, 27 ps inside the 100 ps limit. The
+binding quantity is the latency below the divide, here at most 350 ps, which adds 5% of itself
+on each side. Delay that the window needs beyond the natural trunk goes into the stem, where the
+credit cancels its derate at every corner; it still counts in full towards insertion.
+
+At TT and FF every cell delay is shorter (1.89 times at SS against FF) while the wires are the
+same, so two sinks balanced at SS drift apart at FF when their paths hold different shares of
+cell and wire delay: 16 ps for a difference of 0.1 in the cell share. Taps and gate branches are
+therefore balanced with buffered wire and clock buffers of the tree's own sizes where they can
+be, and insertion, spread and skew are reported at SS, TT and FF, not only at SS. The texture
+unit and the L1 on the same clock tap arrive at about 595 ps, so the port registers lie at the
+late end of the window. The port budgets are counted from the mean clock arrival at the port
+registers (Budgets). That alignment with the neighbours holds at SS, where the stem's delay
+cells are slowest.
+
+Structure
+~~~~~~~~~
+
+The stem is a chain of placed buffers (BUFx16f) from ``clk`` on the north edge down the spine's
+centre line to the die centre. There it divides into a north and a south leg, each ending at the
+mid-height of its bank pair. At the end of each leg, at the same depth, stand the drivers of the
+two bank clock pins (BUFx24), a tap for each bank's spine registers and a tap for the top's own
+registers of that half. Stem, legs and bank pin nets are placed by script and carry a non-default
+rule of twice the width and spacing, so that their routed delay follows the estimate.
+
+Below every tap and inside the bank the tree builder makes the trees, with two rules that keep
+gated and ungated registers at one depth. A clock gate whose group holds more than 32 registers,
+or spreads wider than 40 um, is cloned, one clone for each near-equal patch cut by location, and
+each clone stands at its patch's centre, so that a gated group starts beside its registers
+instead of across the whole fill strip. Every clone shares the gate's clock, enable and scan
+enable nets, and the equivalence check proves clock gates as enables. The builder then balances
+the number of levels between gated and ungated sinks. In the bank, the remaining offsets are
+taken up by delay cells ahead of every leaf driver, gate clone and SRAM clock buffer, which
+bring each leaf's mean to that of the latest leaf. At the top, delay cells ahead of each tap
+bring its tree to the bank sinks, and the leaves of each tap's tree are brought to within 20 ps
+of its late end.
+
+Every clock net is held, at the tree stage, to a span of 30 um between its driver and its loads
+and to 40 ps of slew at SS on the estimate, which leaves room for a routed RC of 1.5 times the
+estimate under the 60 ps that sign-off holds at TT. Run 48 had 125 nets over 60 ps at TT after
+routing, all of the tree builder's making: leaves whose driver stood up to 60 um from their
+registers (88 um in all) and upper levels that crossed up to 158 um of the spine with ten loads.
+Most were already over 60 ps at the tree stage (Implementation runs, Seventh full pass).
+
+Spine registers that exchange data with a bank are clocked from the tap beside that bank's pin
+driver and balanced to the bank's port registers within 15 ps at SS. Their paths divide from the
+bank's at the end of the leg, with about 290 ps below that point on each side, so OCV takes
+0.05 x (290 + 290) = 29 ps at SS and about 22 ps at FF from the hold window, on top of the
+balance and the 8 ps uncertainty. FF binds: against a clock-to-output of about 28 ps there, each
+bit needs about 16 to 20 ps of added delay while the balance holds at FF as well, and more where
+a tap's offset is made of delay cells, whose share of the delay falls at FF (Budgets).
+In the ``shift`` mode both clocks run at 10 ns and a chain changes clock only through a lockup
+latch (Scan).
 ``pclk`` has its own small tree and no insertion target.
 
 Resets
@@ -846,10 +910,10 @@ them must close in what is left:
      - 60% (566 ps)
 
 The minimum delays at the bank ports allow for the 15 ps balance between a bank's port registers
-and its spine registers, the 8 ps hold uncertainty, and about 15 ps of OCV (5% of the 290 ps bank
-tree), about 38 ps in all. Against a clock-to-output of about 28 ps at FF, about 10 ps must be
-added, about one hold cell on each of the 873 signal bits at the boundary. These cells are
-counted in the bank's size.
+and its spine registers, the 8 ps hold uncertainty and the OCV of both clock paths below the end
+of the leg (Clocks): about 15 + 8 + 22 = 45 ps at FF against a clock-to-output of about 28 ps,
+so about 16 to 20 ps must be added on each of the 873 signal bits at the boundary, more where the
+balance drifts at FF. These cells are counted in the bank's size.
 
 Paths to watch are the tag SRAM read (about 240 ps with derate, an estimate) through parity,
 compare and way select to the address pins of four data SRAMs, a far bank's spine register to the

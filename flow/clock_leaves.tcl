@@ -80,3 +80,25 @@ proc balance_at_once {roots rounds} {
     [regsub {[0-9]+$} [lindex $roots 0] ""] $buffers $changed [expr {[llength $roots] / 5}] \
     [tcl::mathfunc::min {*}$residuals] [tcl::mathfunc::max {*}$residuals]]
 }
+
+# a root for every leaf of a tree: each leaf's mean is brought up to the given percentile of all
+# leaf means, so that the tree ends as wide as its latest leaves and the delay step
+proc leaf_roots {prefix pins root percentile} {
+  array set leaf_pins {}
+  foreach pin $pins {
+    set load [clock_leaf $pin $root]
+    if {$load ne ""} {
+      lappend leaf_pins($load) $pin
+    }
+  }
+  set means [lsort -real [lmap load [array names leaf_pins] {mean_arrival $leaf_pins($load)}]]
+  set target [lindex $means [expr {int(floor($percentile / 100.0 * ([llength $means] - 1)))}]]
+  set roots {}
+  set count 0
+  foreach load [lsort [array names leaf_pins]] {
+    lappend roots $prefix[incr count] $load $leaf_pins($load) $target mean_arrival
+  }
+  puts [format "%s: %d leaves, means %.1f to %.1f ps, target %.1f ps" $prefix [array size leaf_pins] \
+    [lindex $means 0] [lindex $means end] $target]
+  return $roots
+}

@@ -2,13 +2,21 @@
 set trunk_cell BUFx16f_ASAP7_75t_L
 set bank_drive_cell BUFx24_ASAP7_75t_L
 set trunk_pitch 90.0
-set insertion_window {510 565}
+# nominal window at SS (specification, Clocks)
+set insertion_window {510 550}
 set spine_balance 15
 
 source flow/bank_facing.tcl
 source flow/clock_balance.tcl
 source flow/clock_leaves.tcl
+source flow/clock_gates.tcl
 set block [ord::get_db_block]
+
+# clock gates split by location, their enables buffered again
+split_clock_gates $clock_gate_max_sinks $clock_gate_max_span
+estimate_parasitics -placement
+repair_design
+detailed_placement
 
 # bank tree insertion, from the bank's own tree once it is built
 array set bank_tree {insertion_ps 290 min_ps 270 max_ps 310}
@@ -171,6 +179,17 @@ foreach iterm [$clock_net getITerms] {
   } else {
     set key core
   }
+  # the top's own registers hang from a tap at the end of the leg of their half
+  if {$key eq "core"} {
+    set key core_[expr {[um [lindex [$inst getLocation] 1]] >= $centre_y ? "north" : "south"}]
+    if {[cone_kind $inst] eq "gate"} {
+      foreach register [clock_registers [[$inst findITerm GCLK] getNet]] {
+        set core_row([$register getName]) $key
+      }
+    } else {
+      set core_row($name) $key
+    }
+  }
   dict lappend loads $key $iterm
   $iterm disconnect
 }
@@ -182,16 +201,18 @@ set port_y [um $port_y]
 set trunk [clock_buffer clk_port $trunk_cell $port_x $port_y $clock_net]
 set centre [clock_path clk_trunk $trunk_cell [list $port_x $port_y $spine_x $port_y $spine_x $centre_y] $trunk]
 
-# core tap at the centre
-set core_root [clock_buffer clk_core $clock_root_buffer $spine_x $centre_y $centre]
-foreach iterm [dict get $loads core] {
-  $iterm connect $core_root
-}
-
-# one leg to each bank pair, then a branch to each bank pin with its spine tap beside it
-set clock_nets [list [$core_root getName]]
+# one leg to each bank pair; at its end, at one depth, a branch to each bank pin with its spine
+# tap beside it, and the tap of the top's own registers of that half
+set clock_nets {}
 foreach row {north south} {
   set pair [clock_path clk_$row $trunk_cell [list $spine_x $centre_y $spine_x $pair_y($row)] $centre]
+  set core_root($row) [clock_buffer clk_core_$row $clock_root_buffer $spine_x $pair_y($row) $pair]
+  if {[dict exists $loads core_$row]} {
+    foreach iterm [dict get $loads core_$row] {
+      $iterm connect $core_root($row)
+    }
+  }
+  lappend clock_nets [$core_root($row) getName]
   foreach bank $banks {
     if {$bank_row($bank) ne $row} {
       continue
@@ -212,6 +233,18 @@ foreach row {north south} {
   }
 }
 set trunk_insts [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] clk_*]
+
+# the trunk's nets at twice the width and spacing, so that the routed delay follows the estimate
+create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+set trunk_nets 0
+foreach name $trunk_insts {
+  set net [[[$block findInst $name] findITerm Y] getNet]
+  if {[llength [$net getBTerms]] == 0 && [string match clk_* [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+  }
+}
+puts "clock trunk: [llength $trunk_insts] buffers, $trunk_nets nets on the trunk rule"
 
 # legal trunk, held through the tree and repair
 detailed_placement
@@ -236,11 +269,16 @@ if {[info exists clock_cluster_size]} {
     -sink_clustering_max_diameter $clock_cluster_diameter
 }
 clock_tree_synthesis -clk_nets [join $clock_nets] -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable {*}$clustering -repair_clock_nets
+  -sink_clustering_enable {*}$clustering -balance_levels -repair_clock_nets
+# upper levels of the tree builder crossed up to 158 um of the spine with 10 loads (run 48,
+# 145 ps of slew at TT): long wires get repeaters
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length $clock_wire_limit
 
 # spill sram on the nearest leaf of the core register tree
 set leaves {}
-set pending [list $core_root]
+lassign [$spill_clock getAvgXY] found spill_x spill_y
+set pending [list $core_root([expr {[um $spill_y] >= $centre_y ? "north" : "south"}])]
 while {[llength $pending] > 0} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
@@ -291,7 +329,9 @@ proc clock_pin {inst} {
   return [sta::find_pin "[$inst getName]/clk"]
 }
 
-set sinks(core) [list [clock_pin $spill]]
+set sinks(core_north) {}
+set sinks(core_south) {}
+lappend sinks(core_[expr {[um $spill_y] >= $centre_y ? "north" : "south"}]) [clock_pin $spill]
 foreach index [dict keys $facing] {
   set sinks(spine$index) {}
 }
@@ -299,7 +339,11 @@ foreach inst $clk_registers {
   if {[info exists group([$inst getName])]} {
     lappend sinks(spine$group([$inst getName])) [clock_pin $inst]
   } else {
-    lappend sinks(core) [clock_pin $inst]
+    set name [$inst getName]
+    if {![info exists core_row($name)]} {
+      set core_row($name) core_[expr {[um [lindex [$inst getLocation] 1]] >= $centre_y ? "north" : "south"}]
+    }
+    lappend sinks($core_row($name)) [clock_pin $inst]
   }
 }
 set sinks(pclk) [lmap inst $pclk_registers {clock_pin $inst}]
@@ -314,7 +358,7 @@ set_timing_derate -late 1.0
 estimate_parasitics -placement
 
 # branches of each tap tree to its latest branch
-set tap_nets [list core $core_root]
+set tap_nets [list core_north $core_root(north) core_south $core_root(south)]
 foreach index [dict keys $facing] {
   lappend tap_nets spine$index [$block findNet clk_[lindex $banks $index]_spine_net]
 }
@@ -407,6 +451,41 @@ for {set round 0} {$round < 4} {incr round} {
 }
 puts "clock leaf nets split: $split, [llength $wide] left wider than $clock_net_span um"
 
+# a leaf driver that the tree builder left at its branch point, more than half the span from its
+# registers, moves to their centre: run 48 had leaves of 16 registers within 30 um driven from up
+# to 60 um away, 88 um in all and 129 ps of slew at TT. the single wire ahead of it is driven by
+# a larger buffer
+set moved 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || ![llength $loads] || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  if {[lsearch -not [lmap iterm $loads {cone_kind [$iterm getInst]}] register] >= 0} {
+    continue
+  }
+  lassign [patch_centre $loads] x y
+  lassign [$driver getAvgXY] found driver_x driver_y
+  if {abs($driver_x - $x) + abs($driver_y - $y) > $span_limit / 2} {
+    [$driver getInst] setLocation $x $y
+    [$driver getInst] setPlacementStatus PLACED
+    incr moved
+  }
+}
+detailed_placement
+puts "clock leaf drivers moved to their registers: $moved"
+
 balance [spread_roots clk_branch $tap_nets clock_branch] 3
 
 # leaves of each tap tree: the branch balance leaves a tree as wide as its widest branch. a leaf
@@ -462,10 +541,12 @@ foreach bank $banks {
   lappend shared [expr {$spine_target - [mean_arrival $sinks(spine$index)]}]
 }
 
-# the core tree spreads wider than a bank's, so the middle of its range goes to the window's centre
-set core_target [expr {($earliest + $latest) / 2.0}]
-lappend roots clk_core [[$block findInst clk_core] findITerm A] $sinks(core) $core_target middle_arrival
-lappend shared [expr {$core_target - [middle_arrival $sinks(core)]}]
+# each core tree's mean goes to the banks' mean sink arrival
+set core_target [expr {$pin_target + $bank_tree(insertion_ps)}]
+foreach row {north south} {
+  lappend roots clk_core_$row [[$block findInst clk_core_$row] findITerm A] $sinks(core_$row) $core_target mean_arrival
+  lappend shared [expr {$core_target - [mean_arrival $sinks(core_$row)]}]
+}
 set shared_delay [tcl::mathfunc::min {*}$shared]
 if {$shared_delay > 0} {
   set all_pins {}
@@ -536,11 +617,13 @@ foreach bank $banks {
   set all_min [expr {min($all_min, $pin_arrival + $bank_tree(min_ps), [lindex [arrival_stats $sinks(spine$index)] 0])}]
   set all_max [expr {max($all_max, $pin_arrival + $bank_tree(max_ps), [lindex [arrival_stats $sinks(spine$index)] 2])}]
 }
-foreach tree {core pclk} {
+foreach tree {core_north core_south pclk} {
   puts [format "%-24s %6s %8.1f %8.1f %8.1f" "$tree tree" [llength $sinks($tree)] {*}[arrival_stats $sinks($tree)]]
 }
-set all_min [expr {min($all_min, [lindex [arrival_stats $sinks(core)] 0])}]
-set all_max [expr {max($all_max, [lindex [arrival_stats $sinks(core)] 2])}]
+foreach tree {core_north core_south} {
+  set all_min [expr {min($all_min, [lindex [arrival_stats $sinks($tree)] 0])}]
+  set all_max [expr {max($all_max, [lindex [arrival_stats $sinks($tree)] 2])}]
+}
 puts [format "clk insertion %.1f to %.1f ps, skew %.1f ps, window %d to %d ps" $all_min $all_max \
   [expr {$all_max - $all_min}] $earliest $latest]
 if {$all_min < $earliest || $all_max > $latest} {

@@ -39,8 +39,21 @@ if {$::env(DESIGN) eq "rtm"} {
     return 0
   }
 
+  # each clone loads the gate's enable net, which the electrical repair then buffers
+  source flow/clock_gates.tcl
+  split_clock_gates $clock_gate_max_sinks $clock_gate_max_span
+  estimate_parasitics -placement
+  repair_design
+  detailed_placement
+
+  # balance_levels puts the ungated leaves at the depth of the gated ones
+  set tree_options {}
+  if {[info exists clock_buffer_distance]} {
+    lappend tree_options -distance_between_buffers $clock_buffer_distance
+  }
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
-    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    -balance_levels {*}$tree_options
 
   # single sinks hung a level above their tree's leaves go onto a leaf
   source flow/bank_facing.tcl
@@ -128,9 +141,11 @@ if {$::env(DESIGN) eq "rtm"} {
     estimate_parasitics -placement
   }
 
-  # delay at every clock gate's CLK pin, ahead of the ungated tree and ahead of each sram's
-  # buffer brings each group's mean to that of the latest register group
-  set roots [spread_roots clk_group [list bank $clock_net] clock_branch mean_arrival]
+  # delay ahead of every leaf driver, clock gate clone and sram buffer brings each leaf's mean to
+  # the latest leaves' mean. a root at the tree's top (run 45) delayed every gate behind it too,
+  # and the balance chased its own target
+  source flow/clock_leaves.tcl
+  set roots [leaf_roots clk_leaf $sinks(bank) $clock_net $clock_leaf_percentile]
   set target [lindex $roots 3]
   set index 0
   foreach pin $ram_clocks {
@@ -138,7 +153,7 @@ if {$::env(DESIGN) eq "rtm"} {
       [list [get_pins [[$pin getInst] getName]/clk]] $target mean_arrival
     incr index
   }
-  balance $roots 3
+  balance_at_once $roots 3
   unset_propagated_clock [all_clocks]
 }
 detailed_placement

@@ -1,3 +1,5 @@
+include flow/stamps.mk
+
 BANK_DIR := build/rtm_bank
 TOP_DIR := build/rtm
 KIT := flow/asap7.tcl flow/open.tcl
@@ -7,6 +9,8 @@ BANK_RTL := $(WRAPPERS) $(sort $(wildcard rtl/rtm_bank*.sv))
 TOP_RTL := $(WRAPPERS) $(filter-out $(WRAPPERS) rtl/rtm_bank%,$(sort $(wildcard rtl/rtm*.sv)))
 BANK_VIEWS := $(BANK_DIR)/views/rtm_bank.lef $(foreach corner,SS TT FF,$(BANK_DIR)/views/rtm_bank_$(corner).lib)
 EARLY_VIEWS := $(BANK_DIR)/early/rtm_bank.lef $(foreach corner,SS TT FF,$(BANK_DIR)/early/rtm_bank_$(corner).lib)
+BANK_CHECK := $(call stamps,scripts/check_floorplan.tcl flow/rtm_bank.tcl signoff/rtm_bank.limits.toml)
+TOP_CHECK := $(call stamps,scripts/check_floorplan.tcl flow/rtm.tcl signoff/rtm.limits.toml)
 
 .PHONY: bank-synth bank-floorplan bank-scan bank-pdn bank-place bank-cts bank-grt bank-route bank-eco bank-final bank-gds
 .PHONY: bank-abstract bank-check bank-check-final top-check-final power-sources check-floorplan-test
@@ -38,36 +42,36 @@ top-final: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds
 
 # bank
-$(BANK_DIR)/synth.v: $(BANK_RTL) flow/synth.tcl flow/asap7.tcl flow/rtm_bank.tcl
+$(BANK_DIR)/synth.v: $(call stamps,$(BANK_RTL) flow/synth.tcl flow/asap7.tcl flow/rtm_bank.tcl)
 	mkdir -p $(@D)
 	DESIGN=rtm_bank OUT=$(@D) RTL="$(BANK_RTL)" yosys -q -l $(@D)/synth.log -c flow/synth.tcl
 
-$(BANK_DIR)/floorplan.odb: $(BANK_DIR)/synth.v flow/floorplan_bank.tcl $(KIT) flow/rtm_bank.tcl
+$(BANK_DIR)/floorplan.odb: $(BANK_DIR)/synth.v $(call stamps,flow/floorplan_bank.tcl $(KIT) flow/rtm_bank.tcl)
 	DESIGN=rtm_bank OUT=$(@D) openroad -exit -no_init -log $(@D)/floorplan.log flow/floorplan_bank.tcl
 
-$(BANK_DIR)/scan.odb: $(BANK_DIR)/floorplan.odb flow/scan_swap.tcl
+$(BANK_DIR)/scan.odb: $(BANK_DIR)/floorplan.odb $(call stamps,flow/scan_swap.tcl)
 	DESIGN=rtm_bank OUT=$(@D) openroad -exit -no_init -log $(@D)/scan.log flow/scan_swap.tcl
 
-$(BANK_DIR)/pdn.odb: $(BANK_DIR)/scan.odb flow/pdn_bank.tcl
+$(BANK_DIR)/pdn.odb: $(BANK_DIR)/scan.odb $(call stamps,flow/pdn_bank.tcl)
 	DESIGN=rtm_bank OUT=$(@D) openroad -exit -no_init -log $(@D)/pdn.log flow/pdn_bank.tcl
 
-$(BANK_DIR)/placed.odb: $(BANK_DIR)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/rtm_bank.tcl sdc/rtm_bank_func.sdc
+$(BANK_DIR)/placed.odb: $(BANK_DIR)/pdn.odb $(call stamps,flow/place.tcl flow/scan_stitch.tcl flow/rtm_bank.tcl sdc/rtm_bank_func.sdc)
 	DESIGN=rtm_bank OUT=$(@D) openroad -exit -no_init -log $(@D)/place.log flow/place.tcl
 
 # clock tree, routing and the final database, the same scripts at both levels
 STAGE_SETTINGS = flow/asap7.tcl flow/open.tcl flow/$(if $(filter $(BANK_DIR)/%,$@),rtm_bank,rtm).tcl
-$(BANK_DIR)/cts.odb $(TOP_DIR)/cts.odb: %/cts.odb: %/placed.odb flow/cts.tcl flow/clock_balance.tcl flow/clock_arrivals.tcl
-$(TOP_DIR)/cts.odb: flow/clock_top.tcl flow/clock_leaves.tcl flow/bank_facing.tcl flow/clock_arrivals.tcl $(BANK_VIEWS)
-$(BANK_DIR)/grt.odb $(TOP_DIR)/grt.odb: %/grt.odb: %/cts.odb flow/grt.tcl
-$(BANK_DIR)/routed.odb $(TOP_DIR)/routed.odb: %/routed.odb: %/grt.odb flow/drt.tcl
+$(BANK_DIR)/cts.odb $(TOP_DIR)/cts.odb: %/cts.odb: %/placed.odb $(call stamps,flow/cts.tcl flow/bank_facing.tcl flow/clock_balance.tcl flow/clock_arrivals.tcl flow/clock_gates.tcl flow/clock_leaves.tcl)
+$(TOP_DIR)/cts.odb: $(call stamps,flow/clock_top.tcl) $(BANK_VIEWS)
+$(BANK_DIR)/grt.odb $(TOP_DIR)/grt.odb: %/grt.odb: %/cts.odb $(call stamps,flow/grt.tcl)
+$(BANK_DIR)/routed.odb $(TOP_DIR)/routed.odb: %/routed.odb: %/grt.odb $(call stamps,flow/drt.tcl)
 # the ECO stage changes only threshold voltages, so it needs no routing
-$(BANK_DIR)/eco.odb $(TOP_DIR)/eco.odb: %/eco.odb: %/routed.odb flow/eco.tcl
-$(BANK_DIR)/final.odb $(TOP_DIR)/final.odb: %/final.odb: %/eco.odb flow/final.tcl
+$(BANK_DIR)/eco.odb $(TOP_DIR)/eco.odb: %/eco.odb: %/routed.odb $(call stamps,flow/eco.tcl)
+$(BANK_DIR)/final.odb $(TOP_DIR)/final.odb: %/final.odb: %/eco.odb $(call stamps,flow/final.tcl)
 
-$(BANK_DIR)/cts.odb $(BANK_DIR)/grt.odb $(BANK_DIR)/routed.odb $(BANK_DIR)/eco.odb $(BANK_DIR)/final.odb: flow/rtm_bank.tcl $(KIT)
+$(BANK_DIR)/cts.odb $(BANK_DIR)/grt.odb $(BANK_DIR)/routed.odb $(BANK_DIR)/eco.odb $(BANK_DIR)/final.odb: $(call stamps,flow/rtm_bank.tcl $(KIT))
 	DESIGN=rtm_bank OUT=$(@D) $(STAGE_CORNERS_$(basename $(@F))) openroad -exit -no_init -log $(@D)/$(basename $(@F)).log flow/$(STAGE_$(basename $(@F))).tcl
 
-$(TOP_DIR)/cts.odb $(TOP_DIR)/grt.odb $(TOP_DIR)/routed.odb $(TOP_DIR)/eco.odb $(TOP_DIR)/final.odb: flow/rtm.tcl $(KIT)
+$(TOP_DIR)/cts.odb $(TOP_DIR)/grt.odb $(TOP_DIR)/routed.odb $(TOP_DIR)/eco.odb $(TOP_DIR)/final.odb: $(call stamps,flow/rtm.tcl $(KIT))
 	DESIGN=rtm OUT=$(@D) $(STAGE_CORNERS_$(basename $(@F))) openroad -exit -no_init -log $(@D)/$(basename $(@F)).log flow/$(STAGE_$(basename $(@F))).tcl
 
 STAGE_cts := cts
@@ -82,69 +86,69 @@ STAGE_CORNERS_grt := REPAIR_CORNERS="SS FF"
 STAGE_CORNERS_eco := REPAIR_CORNERS="SS FF"
 
 # gds: the def with every cell's layout, the bank's own for the top
-$(BANK_DIR)/final.gds: $(BANK_DIR)/final.odb flow/gds.py flow/gds.tcl
+$(BANK_DIR)/final.gds: $(BANK_DIR)/final.odb $(call stamps,flow/gds.py flow/gds.tcl)
 	DESIGN=rtm_bank OUT=$(BANK_DIR) openroad -exit -no_init -log $(BANK_DIR)/gds.log flow/gds.tcl
 
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(BANK_DIR)/final.gds flow/gds.py flow/gds.tcl
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(BANK_DIR)/final.gds $(call stamps,flow/gds.py flow/gds.tcl)
 	DESIGN=rtm OUT=$(TOP_DIR) openroad -exit -no_init -log $(TOP_DIR)/gds.log flow/gds.tcl
 
 # early views from the placed bank, for the top through placement
-$(BANK_DIR)/early/rtm_bank_SS.lib $(BANK_DIR)/early/rtm_bank.lef &: $(BANK_DIR)/placed.odb flow/abstract.tcl
+$(BANK_DIR)/early/rtm_bank_SS.lib $(BANK_DIR)/early/rtm_bank.lef &: $(BANK_DIR)/placed.odb $(call stamps,flow/abstract.tcl)
 	DESIGN=rtm_bank OUT=$(BANK_DIR) VIEWS=$(BANK_DIR)/early CORNER=SS openroad -exit -no_init -log $(BANK_DIR)/early_SS.log flow/abstract.tcl
 
-$(BANK_DIR)/early/rtm_bank_TT.lib $(BANK_DIR)/early/rtm_bank_FF.lib: $(BANK_DIR)/early/rtm_bank_%.lib: $(BANK_DIR)/placed.odb flow/abstract.tcl
+$(BANK_DIR)/early/rtm_bank_TT.lib $(BANK_DIR)/early/rtm_bank_FF.lib: $(BANK_DIR)/early/rtm_bank_%.lib: $(BANK_DIR)/placed.odb $(call stamps,flow/abstract.tcl)
 	DESIGN=rtm_bank OUT=$(BANK_DIR) VIEWS=$(BANK_DIR)/early CORNER=$* openroad -exit -no_init -log $(BANK_DIR)/early_$*.log flow/abstract.tcl
 
 # the slow session also writes the lef
-$(BANK_DIR)/views/rtm_bank_SS.lib $(BANK_DIR)/views/rtm_bank.lef &: $(BANK_DIR)/final.odb flow/abstract.tcl
+$(BANK_DIR)/views/rtm_bank_SS.lib $(BANK_DIR)/views/rtm_bank.lef &: $(BANK_DIR)/final.odb $(call stamps,flow/abstract.tcl)
 	DESIGN=rtm_bank OUT=$(BANK_DIR) CORNER=SS openroad -exit -no_init -log $(BANK_DIR)/abstract_SS.log flow/abstract.tcl
 
-$(BANK_DIR)/views/rtm_bank_TT.lib $(BANK_DIR)/views/rtm_bank_FF.lib: $(BANK_DIR)/views/rtm_bank_%.lib: $(BANK_DIR)/final.odb flow/abstract.tcl
+$(BANK_DIR)/views/rtm_bank_TT.lib $(BANK_DIR)/views/rtm_bank_FF.lib: $(BANK_DIR)/views/rtm_bank_%.lib: $(BANK_DIR)/final.odb $(call stamps,flow/abstract.tcl)
 	DESIGN=rtm_bank OUT=$(BANK_DIR) CORNER=$* openroad -exit -no_init -log $(BANK_DIR)/abstract_$*.log flow/abstract.tcl
 
-bank-check: $(BANK_DIR)/placed.odb
+bank-check: $(BANK_DIR)/placed.odb $(BANK_CHECK)
 	DESIGN=rtm_bank SETTINGS=flow/rtm_bank.tcl ODB=$< openroad -exit -no_init scripts/check_floorplan.tcl
 
 # top, with the bank as its abstract
-$(TOP_DIR)/synth.v: $(TOP_RTL) $(EARLY_VIEWS) flow/synth.tcl flow/asap7.tcl flow/rtm.tcl
+$(TOP_DIR)/synth.v: $(call stamps,$(TOP_RTL) flow/synth.tcl flow/asap7.tcl flow/rtm.tcl) $(EARLY_VIEWS)
 	mkdir -p $(@D)
 	BANK_VIEWS=$(BANK_DIR)/early DESIGN=rtm OUT=$(@D) RTL="$(TOP_RTL)" yosys -q -l $(@D)/synth.log -c flow/synth.tcl
 
-$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth.v flow/floorplan_top.tcl flow/north_tracks.tcl $(KIT) flow/rtm.tcl
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth.v $(call stamps,flow/floorplan_top.tcl flow/north_tracks.tcl $(KIT) flow/rtm.tcl)
 	BANK_VIEWS=$(BANK_DIR)/early DESIGN=rtm OUT=$(@D) openroad -exit -no_init -log $(@D)/floorplan.log flow/floorplan_top.tcl
 
-$(TOP_DIR)/scan.odb: $(TOP_DIR)/floorplan.odb flow/scan_swap.tcl
+$(TOP_DIR)/scan.odb: $(TOP_DIR)/floorplan.odb $(call stamps,flow/scan_swap.tcl)
 	BANK_VIEWS=$(BANK_DIR)/early DESIGN=rtm OUT=$(@D) openroad -exit -no_init -log $(@D)/scan.log flow/scan_swap.tcl
 
-$(TOP_DIR)/pdn.odb: $(TOP_DIR)/scan.odb flow/pdn_top.tcl
+$(TOP_DIR)/pdn.odb: $(TOP_DIR)/scan.odb $(call stamps,flow/pdn_top.tcl)
 	BANK_VIEWS=$(BANK_DIR)/early DESIGN=rtm OUT=$(@D) openroad -exit -no_init -log $(@D)/pdn.log flow/pdn_top.tcl
 
-$(TOP_DIR)/placed.odb: $(TOP_DIR)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/rtm.tcl sdc/rtm_func.sdc
+$(TOP_DIR)/placed.odb: $(TOP_DIR)/pdn.odb $(call stamps,flow/place.tcl flow/scan_stitch.tcl flow/rtm.tcl sdc/rtm_func.sdc)
 	BANK_VIEWS=$(BANK_DIR)/early DESIGN=rtm OUT=$(@D) openroad -exit -no_init -log $(@D)/place.log flow/place.tcl
 
-top-check: $(TOP_DIR)/placed.odb
+top-check: $(TOP_DIR)/placed.odb $(TOP_CHECK)
 	BANK_VIEWS=$(BANK_DIR)/early DESIGN=rtm SETTINGS=flow/rtm.tcl ODB=$< openroad -exit -no_init scripts/check_floorplan.tcl
 
 # the same targets on the final databases
-bank-check-final: $(BANK_DIR)/final.odb
+bank-check-final: $(BANK_DIR)/final.odb $(BANK_CHECK)
 	DESIGN=rtm_bank SETTINGS=flow/rtm_bank.tcl ODB=$< openroad -exit -no_init scripts/check_floorplan.tcl
 
-top-check-final: $(TOP_DIR)/final.odb
+top-check-final: $(TOP_DIR)/final.odb $(TOP_CHECK)
 	DESIGN=rtm SETTINGS=flow/rtm.tcl ODB=$< openroad -exit -no_init scripts/check_floorplan.tcl
 
 # feed points of the top's IR analysis, committed with this generator
-power-sources: $(TOP_DIR)/pdn.odb flow/power_sources.tcl
+power-sources: $(TOP_DIR)/pdn.odb $(call stamps,flow/power_sources.tcl)
 	BANK_VIEWS=$(BANK_DIR)/early DESIGN=rtm OUT=$(TOP_DIR) openroad -exit -no_init flow/power_sources.tcl
 
 # routed layout pictures for the run records
-$(BANK_DIR)/final.png $(TOP_DIR)/final.png: %/final.png: %/final.gds flow/layout_png.py
+$(BANK_DIR)/final.png $(TOP_DIR)/final.png: %/final.png: %/final.gds $(call stamps,flow/layout_png.py)
 	klayout -zz -r flow/layout_png.py -rd gds=$< -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=$@ -rd width=900
 
 # the floorplan check must fail on a settings file with the data srams mirrored
-check-floorplan-test: $(BANK_DIR)/placed.odb
+check-floorplan-test: $(BANK_DIR)/placed.odb $(call stamps,tests/cases/rtm_bank_mirrored_data.tcl) $(BANK_CHECK)
 	! DESIGN=rtm_bank SETTINGS=tests/cases/rtm_bank_mirrored_data.tcl ODB=$< openroad -exit -no_init scripts/check_floorplan.tcl
 
 # layout pictures for the run records
-$(BANK_DIR)/placed.png $(TOP_DIR)/placed.png: %/placed.png: %/placed.odb flow/picture.tcl flow/picture.py
+$(BANK_DIR)/placed.png $(TOP_DIR)/placed.png: %/placed.png: %/placed.odb $(call stamps,flow/picture.tcl flow/picture.py)
 	ODB=$< BOXES=$*/boxes.txt openroad -exit -no_init flow/picture.tcl
 	python3 flow/picture.py $*/boxes.txt $@ 3

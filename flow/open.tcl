@@ -1,7 +1,7 @@
 source flow/asap7.tcl
 source flow/$::env(DESIGN).tcl
 set out $::env(OUT)
-set_thread_count 8
+set_thread_count $stage_threads
 
 foreach lef [list $tech_lef {*}$cell_lefs {*}$ram_lefs {*}$block_lefs] {
   read_lef $lef

@@ -1,3 +1,6 @@
+# openroad threads of every stage but detailed routing (route_threads)
+set stage_threads 8
+
 # synthesis
 set clock_period 943
 
@@ -94,6 +97,11 @@ set repair_max_fanout 40
 set clock_leaf_spread 20.0
 # the tree builder's nets are split until their loads span at most 30 um (flow/clock_top.tcl)
 set clock_net_span 30.0
+# gates with more than 32 registers are cloned by location, and clock wires over 60 um get
+# repeaters (flow/clock_gates.tcl, flow/clock_top.tcl)
+set clock_gate_max_sinks 32
+set clock_gate_max_span 40.0
+set clock_wire_limit 60
 set clock_leaf_percentile 95
 set clock_min_layer M4
 set route_adjustment 0.25

@@ -1,3 +1,5 @@
+include flow/stamps.mk
+
 SIM_DIR := build/sims
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_SOURCES := $(addprefix $(CELL_MODELS)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
@@ -28,7 +30,7 @@ sim-checks-fail:
 # timing-check conditions are dropped, which halves the run time of a shift. Flops and latches
 # get a 10 ps output delay, so that a clock that reaches its flop a few delta cycles late through
 # a gate or buffer still captures the old value of the flop before it.
-$(SIM_DIR)/cells/asap7_cells.v: $(CELL_SOURCES) flow/sim.mk
+$(SIM_DIR)/cells/asap7_cells.v: $(CELL_SOURCES) $(call stamps,flow/sim.mk)
 	mkdir -p $(@D)
 	cat $(CELL_SOURCES) | awk -v own_model=ICGx2_ASAP7_75t_L ' \
 	  BEGIN { print "`timescale 1ns/10ps"; split("R L SL", flavours, " ") } \
