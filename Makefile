@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: all test lint bench bank-test model signoff signoff-bank signoff-top checks
+.PHONY: all test lint bench bank-test model proof signoff signoff-bank signoff-top checks
 
 all: bank-gds bank-abstract top-gds
 
@@ -9,6 +9,7 @@ include flow/stamps.mk
 include flow/flow.mk
 -include flow/sim.mk
 -include flow/flat.mk
+include flow/handoff.mk
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module rtm \
@@ -23,6 +24,9 @@ bank-test:
 
 model:
 	model/run.sh
+
+proof:
+	tests/proof/run.sh
 
 test:
 	scripts/ci.sh

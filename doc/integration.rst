@@ -1,28 +1,166 @@
 Integration notes
 =================
 
-``rtm`` is delivered as a hard block of 359.4 x 276.4 um, with its four banks placed inside as
-copies of one partition. The chip places 84 copies, one in each streaming multiprocessor, beside
-the two traversal pipes, the L1, the MMU port and the fault buffer that it serves. The pipe,
-return, spill and scan ports lie on the south edge and the L1, MMU, fault, APB, clock and reset
-ports on the north edge, all within the width of the spine between the bank pairs. The ports and
-registers are specified in the interface manual (Paaliaq-RTM interface), and the budgets in the
-specification (Paaliaq-RTM specification, Budgets). The outline is that of the plan. The top's
-own logic is estimated at about twice its planned cell count (Paaliaq-RTM specification, Area,
-Vt and IR drop), so the spine, and with it the outline, may grow after the top is placed.
+``rtm`` is delivered as a hard block of 359.424 x 276.21 um with four copies of the bank
+partition ``rtm_bank`` placed inside. The chip carries 84 copies, one in each streaming
+multiprocessor, beside the two traversal pipes, the L1, the MMU port and the fault buffer that it
+serves. The ports and registers are specified in the interface manual (Paaliaq-RTM interface) and
+the budgets in the specification (Paaliaq-RTM specification, Budgets). The views and reports named
+below are written by ``make handoff`` into ``build/handoff`` from the final databases of both
+levels.
 
-Reset and ordering
-------------------
+The block is not signed off. The bank passes its sign-off (run 45). The top's sign-off is open
+with setup 5.3 ps short at SS on 8 endpoints, 9 slew misses at SS and clock slew up to 133.1 ps at
+TT, and flat timing across both levels misses the insertion and skew targets (run 48). Every
+figure below is from those runs unless another is named.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - outline
+     - 359.424 x 276.21 um, the die and core of the block (1,023 rows of 0.27 um)
+   * - layout extent
+     - the M7 supply straps end 9 nm beyond the south and north edges (y = -0.009 to 276.219 um)
+   * - routing
+     - M1 to M7 inside the block, M8 and above free for the chip
+   * - signal pins
+     - M5 and M7, on the south and north edges only, within the spine (x = 130.716 to 227.868 um)
+   * - south edge
+     - 950 pins: pipe requests and returns, spill, scan
+   * - north edge
+     - 468 pins: L1, MMU, fault resolution, APB, ``clk``, ``pclk``, ``rst_n``, ``presetn``
+   * - east and west edges
+     - no signal pins
+
+The clock, reset and scan enable pins stand at these places:
+
+=============  ======  =============
+pin            edge    x (um)
+=============  ======  =============
+``clk``        north   224.988
+``pclk``       north   164.412
+``presetn``    north   164.988
+``rst_n``      north   170.268
+``scan_en``    south   132.348
+=============  ======  =============
+
+The order of every pin along its edge, with its layer and position, is in
+``reports/pin_order_rtm.tsv``, and the same for the bank's spine edge in
+``reports/pin_order_rtm_bank.tsv``. A copy that is mirrored about its vertical axis keeps every
+pin on its edge and reverses the order along it.
+
+Clock
+-----
+
+``clk`` is meant to share one tap of the chip's clock with the texture unit and the L1, whose
+registers are clocked at 595 ps at SS. The block's own tree runs from its clock port through a
+trunk in the spine to the four bank clock pins and the spine's registers. Flat timing across
+both levels gives these arrivals at the 29,963 flop and SRAM clock pins on ``clk``, with the
+derates of the constraints and a BUFx2 driving the clock port (7.1 ps of every figure at SS):
+
+======  ===============  ==============  ===============  ==========================
+corner  earliest (ps)    mean (ps)       latest (ps)      skew after credit (ps)
+======  ===============  ==============  ===============  ==========================
+SS      446.3            515.2           625.2            155.3
+TT      333.5            390.5           479.2            126.1
+FF      268.5            319.6           400.0            115.7
+======  ===============  ==============  ===============  ==========================
+
+The mean is that of each sink's midway arrival between early and late. The specification's
+targets are 595 ps insertion and 100 ps skew at SS, so the latest arrival (a top register,
+``bank_fill_data[492]``) misses by 30.2 ps and the skew by 55.3 ps. Every sink with its
+early arrival, insertion and skew is in ``reports/clock_sinks_<corner>.tsv``, and the flat summary
+in ``reports/flat_<corner>.txt``.
+
+``pclk`` has its own small tree, with 62 sinks between 66.4 and 85.5 ps at SS, and no insertion
+target. It is asynchronous to ``clk``. In shift mode both clocks run at 10 ns.
+
+The top's Liberty states a minimum and a maximum clock tree path. They are taken from the
+top's own registers and, at SS, from the bank clock pins, not from the registers inside the banks.
+The insertion that the chip's tree is balanced to must be taken from the table above.
+
+Port budgets
+------------
+
+The constraints count every port budget from the mean clock arrival at the block's registers:
+each input and output delay refers to the register nearest that mean (``at_mean_arrival``). An
+input budget is the time from that arrival to the data at the pin, and an output budget the time
+from the pin to the capturing register of the neighbour, both in the functional mode.
+
+=================  =====  =========  ======  ==================  ================
+interface          edge   direction  clock   delay outside (ps)  left inside (ps)
+=================  =====  =========  ======  ==================  ================
+pipe requests      south  in, out    clk     330                 583
+returns            south  out, in    clk     330                 583
+spill              south  in, out    clk     330                 583
+L1                 north  in, out    clk     420                 493
+MMU                north  in, out    clk     470                 443
+fault resolution   north  in         clk     515                 398
+APB                north  in, out    pclk    2,500               2,470
+scan (shift mode)  south  in, out    own     330                 9,640
+=================  =====  =========  ======  ==================  ================
+
+Every minimum delay is 0. The resets have no budget, only a bound of one period of their own clock
+from the pin to the first synchronizer flop (Reset).
+
+The budgets assume these of each neighbour:
+
+* Its launching register, clocked at 595 ps at SS, is 80 ps later than the block's mean (515.2
+  ps). Its clock-to-output and wire must fit in the budget less those 80 ps, 250 ps at a pipe or
+  spill input.
+* Its capturing register gains the same 80 ps on the block's outputs.
+* The block's outputs are held only to its own reference: a minimum output delay of 0 checks that
+  an output changes no earlier than 8 ps after the mean arrival, plus the hold slack. A neighbour
+  that captures 80 ps later needs that slack to exceed 72 ps and its own hold time. The worst
+  output hold slack is 76.7 ps at SS (returns) and 32.1 ps at FF (L1), so hold at these ports must
+  be closed at the chip with the neighbours' real clock arrival. The neighbours' arrival at TT
+  and FF is not given in the requirements.
+
+The setup and hold slack of every port at each corner and mode is in
+``reports/ports_rtm_<mode>_<corner>.tsv``. At SS one pipe request path is 5.3 ps short
+(``pipe0_req_valid``, the sign-off miss).
+
+Bank partition budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The spine gives each bank input 40% of the period outside the bank and each output 60%, with
+``fill_data`` at 45% and ``req_tag`` and ``rst_n`` at 42% after the rebudget from flat timing
+(Paaliaq-RTM specification, Budgets). ``reports/partition_budgets_<corner>.tsv`` gives every bank
+port with its budget, the spine time used in each of the four placed copies (two of them
+mirrored), the spare of the worst copy and the flat setup slack in each copy. At SS
+``miss_valid`` uses 648.3 ps of its 565.8 ps in ``u_bank0``, where the whole path still has
+72.2 ps of slack, and ``req_tag`` and ``fill_data`` keep 4.0 and 13.5 ps.
+
+Reset
+-----
 
 ``rst_n`` is the core reset of the ray unit and must reach the block together with the pipes,
 the L1 logic that holds this block's misses, the MMU port logic and the fault-buffer logic that
 reports resolutions to it. All of these are reset at once, so that no response, fill or
-resolution for a transfer begun before the reset arrives after it. The block ignores anything
-that arrives while it is in reset, and no port takes a transfer while the logic behind it is in
-reset. ``presetn`` resets only the APB registers and may be asserted on its own. Both resets may
-be asserted asynchronously. They are synchronized inside the block and must last at least the
-minimum lengths given in the specification (Resets, Minimum reset lengths), with both clocks
-running. At power-on both are asserted together.
+resolution for a transfer begun before the reset arrives after it. ``presetn`` resets only the
+APB registers and may be asserted on its own.
+
+Both resets may be asserted asynchronously. Each passes two flops of its own clock inside the
+block, so the chip's reset tree needs no balance against the clock. The constraints bound the
+path from ``rst_n`` to its synchronizer by 943 ps and from ``presetn`` by 5 ns, without a hold
+check. Each reset must last at least its minimum length with both clocks running:
+
+===========  ==================
+reset        minimum length
+===========  ==================
+``rst_n``    48 ``clk`` cycles
+``presetn``  8 ``pclk`` cycles
+===========  ==================
+
+At power-on both are asserted together. The block ignores everything that arrives while it is
+in reset, and no port takes a transfer while the logic behind it is in reset. After ``rst_n`` is
+released the banks clear their tags for 128 cycles before the request and spill ports become
+ready, and neighbours wait for ``ready`` rather than count cycles.
 
 The neighbours must keep these rules:
 
@@ -35,92 +173,134 @@ The neighbours must keep these rules:
 * A pipe has at most one fetch in flight for each ray, and sends a stack only after a fault
   notice for that ray.
 
-After ``rst_n`` is released, the banks clear their tags for 128 cycles before the request and
-spill ports become ready. Neighbours wait for ``ready`` rather than count cycles.
-
-Credit start-up
----------------
-
 The block holds no return credit after reset. Each pipe sends its buffer depth as credit pulses
 once it has seen its ``pipeN_req_ready`` high, because a pulse sent while the block is in reset is
-lost. The buffer depth needed for full rate and the largest depth the block accepts are given in
-the interface manual (Returns). The testbench gives 16 beats.
-
-Clock
------
-
-``clk`` enters on the north edge on the centre line of the spine, and ``pclk`` near it. The
-block's clock port is meant to share one tap of the chip's clock with the texture unit and the
-L1. The derated late arrival at every flop and SRAM clock pin, measured from the block's clock
-port, is at most 595 ps, and the skew within the block at most 100 ps. The registers on the ports
-are clocked at 545 to 565 ps nominal (572 to 593 ps derated), close to the 595 ps of the
-texture unit and the L1 on the same tap. The port budgets therefore hold without a clock offset.
-``pclk`` has no insertion target and is asynchronous to ``clk``. In shift mode both clocks run at
-10 ns.
-
-Power
------
-
-The supply pins are VDD and VSS straps on M7 over the whole block. The static IR drop budget of
-2.5% for each rail is shared between the levels, because the drops add. A bank may drop 1.0%
-from its M6 supply pins, and the top's grid 1.5% from the feed points to the bank pins.
-
-Top-level analysis feeds the grid where the chip's M8 straps cross the block's M7 straps. The M8
-straps of each net are assumed 21.6 um apart, VDD at y = 5.4 + 21.6k um and VSS at
-y = 16.2 + 21.6k um in the block's coordinates, which gives 13 straps of each net across the
-276.2 um height. Every crossing with an M7 strap of the same net is a feed point (429 for VDD and
-429 for VSS, generated from the grid by ``flow/power_sources.tcl``). That pitch must be
-confirmed by the chip's own IR analysis, because a wider pitch lengthens the M7 paths and moves
-drop into the block's budget. The drop in the chip grid above M8 is outside this budget.
+lost (Paaliaq-RTM interface, Returns).
 
 Scan
 ----
 
-The block has 21 scan chains on the south edge: ``scan_in[20:0]``, ``scan_out[20:0]`` and
-``scan_en``. Chains 0 to 15 belong to the banks (bank k has chains 4k to 4k + 3), chains 16 to
-19 to the top's ``clk`` registers, and chain 20 to the ``pclk`` registers. Chains 0 to 19 shift
-on ``clk`` and chain 20 on ``pclk``, both at 10 ns, with ``scan_en`` high. Every scan flop has
-only an inverted output, so a bit is inverted once for each flop that it passes. Each bank chain
-runs from its top-level scan input straight into the bank and leaves it through a lockup latch
-in the top, which is transparent while ``clk`` is low, so the bank's later clock cannot make a
-bit pass early. The latch adds no shift cycle. ``scan_en`` also drives the test enable of every
-clock gate. The chain order and length of each chain are written by the flow to
-``build/rtm/scan/chains.txt``.
+The block has 21 scan chains with their ports on the south edge, and every flop is a scan flop.
+Both clocks shift at 10 ns with ``scan_en`` high. ``scan_en`` also drives the test enable of
+every clock gate.
 
-``scan_out`` is meaningful only in shift mode, with ``scan_en`` high. In functional mode it
-follows the last register of each chain and must not be sampled, so the functional constraints
-leave it untimed.
+==========  ========  ===============================  ============================
+chains      clock     contents                         length
+==========  ========  ===============================  ============================
+0 to 15     ``clk``   bank k has chains 4k to 4k + 3   1,181 flops (1,180 in the
+                                                       first of each bank) and one
+                                                       lockup latch
+16 to 19    ``clk``   the top's core registers         2,762 or 2,763 flops
+20          ``pclk``  the APB registers and the        62 flops
+                      ``pclk`` synchronizers
+==========  ========  ===============================  ============================
+
+The longest chain takes 2,763 shift cycles to load. Each bank chain runs from its top-level
+scan input straight into the bank and leaves it through a lockup latch (``DLLx1``) in the top,
+transparent while ``clk`` is low, so that the bank's later clock cannot let a bit pass early. The
+latch adds no shift cycle. Every scan flop has only an inverted output, so a bit is inverted once
+for each flop that it passes. The order of each chain is written by the flow to
+``build/rtm/scan/chains.txt`` and ``build/rtm_bank/scan/chains.txt``. A shift simulation through
+all 21 chains passes on the netlists of runs 45 and 48.
+
+The scan ports are constrained in shift mode, each against the clock of its own chain, with the
+budgets of the pipe ports. ``scan_out`` follows the last register of each chain in functional
+mode and must not be sampled then, so the functional constraints leave the scan ports untimed.
+
+Shift-mode timing covers less than the chains. With ``scan_en`` held at 1 the timing does not
+carry ``clk`` through the clock gates, so every register behind a clock gate is unclocked in
+shift mode at both levels, and the shift paths into, out of and between those registers are not
+timed. The bank's Liberty, written in the functional mode, has no arcs on its scan inputs. On
+run 48's database only ``scan_in[17]``, ``scan_in[20]``, ``scan_out[0]`` to ``scan_out[16]``
+and ``scan_out[20]`` have timed paths in shift mode. The shift simulation passes every chain,
+but checks function only.
+
+Power
+-----
+
+The supply pins are the M7 straps of the top's grid over the whole height: 33 of VDD and 33 of
+VSS, 0.544 um wide, in pairs every 10.8 um, with VSS centred at x = 3.600 + 10.8k um and VDD at
+x = 4.272 + 10.8k um. The abstract also lists a few small M1, M2 and M6 supply shapes where the
+grid meets the east and west edges between the north and south banks.
+
+The static IR drop limit of 2.5% for each rail is shared between the levels, because the drops
+add. A bank may drop 1.0% from its M6 supply pins, and the top's grid 1.5% from the feed points to
+the bank pins. The drop in the chip's grid above M8 is outside both.
+
+============================  ====================================================
+item                          assumption or figure
+============================  ====================================================
+feed points                   where the chip's M8 straps cross the block's M7 straps
+M8 pitch                      21.6 um for each net, VDD at y = 5.4 + 21.6k um and VSS
+                              at y = 16.2 + 21.6k um, 13 straps of each net
+feed points a net             429 (33 x 13), generated from the grid by
+                              ``flow/power_sources.tcl``
+SRAM power                    6 mW per 256 x 128, 2 mW per 128 x 64, 4 mW for the
+                              64 x 256 (108 mW, 171 mA at 0.63 V in the block)
+bank power                    44.7 mW (run 45), about 71 mA at 0.63 V
+block power                   205.8 mW with each bank copy at its own figure (run 48),
+                              about 327 mA at 0.63 V
+drop in a bank                0.70% VDD, 0.64% VSS (run 45)
+drop at the top               1.12% VDD at the west edge of the spine, 0.99% VSS
+                              (run 48)
+============================  ====================================================
+
+The M8 pitch must be confirmed by the chip's own IR analysis, because a wider pitch lengthens
+the M7 paths and moves drop into the block's budget.
 
 Hand-off views
 --------------
 
-The views are built by the Makefile from the routed database of each level, and the reports
-come from sign-off.
-
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - content
-   * - GDS
-     - the top with the partitions merged in, and the partition on its own
-   * - LEF
-     - abstracts of ``rtm`` and of ``rtm_bank``, with pins and blockages
-   * - Liberty
-     - timing views of ``rtm_bank`` at SS, TT and FF (``make bank-abstract``), each written in a
-       session with only its own corner loaded, from an SDC without a driving cell on the clock;
-       the top's views are not written yet
-   * - netlist
-     - Verilog of each level after routing, with scan
-   * - SPEF
-     - extracted parasitics of each level (ASAP7 has one set of extraction rules for every
-       corner)
-   * - SDC
-     - constraints of each level in ``func`` and ``shift`` mode
-   * - budgets and pin order
-     - the port budgets of the top and of the bank, and the pin order of every edge
-   * - reports
-     - flat timing with insertion delay and skew at every sink, IR drop, DRC and LVS
+     - how it was checked
+   * - ``rtm.gds``
+     - the top, with the bank's layout merged in from the bank's GDS
+     - DRC and LVS in the top's sign-off (run 48); the bank cell inside it matches the bank's own
+       GDS on every layer by XOR. The standard cells that the bank uses carry each shape twice
+       (the same geometry), because the kit's GDS and the bank's are both read into the top
+   * - ``rtm_bank.gds``, ``rtm_bank.lef``
+     - the bank's layout and the abstract that the top was built with: obstructions over the
+       whole outline on each layer that the bank uses, M6 supply pins in segments between the
+       top's M7 straps
+     - the bank's sign-off (run 45) and the top's macro and LVS checks (run 48)
+   * - ``rtm.lef``
+     - the top's abstract from its final database: obstructions over the whole outline on M1 to
+       M7, pins on M5 and M7, the M7 supply straps
+     - not checked by a tool; it holds the 1,418 signal pins of the pin order report
+   * - ``rtm_<corner>.lib``, ``rtm_bank_<corner>.lib``
+     - timing models at SS, TT and FF in the functional mode, each written in a session with only
+       its own corner loaded, from the functional constraints without a driving cell on the
+       clock ports
+     - the bank's models equal those that the top was signed off with (run 48); the top's
+       clock-to-output arcs at SS lie within 5 ps of the top's own timing on three outputs, and
+       have not been compared with flat timing
+   * - ``rtm.v``, ``rtm_bank.v``
+     - the final netlists of both levels, with scan
+     - LVS and the scan shift simulation (runs 45 and 48)
+   * - ``rtm_<corner>.spef``, ``rtm_bank_<corner>.spef``
+     - extracted parasitics of each level, read with the bank's under each bank instance
+     - flat timing reads every net of both levels (runs 45 and 48)
+   * - ``rtm_func.sdc``, ``rtm_shift.sdc``, ``rtm_bank_func.sdc``, ``rtm_bank_shift.sdc``
+     - the constraints of each level and mode as signed off
+     - the sign-off of each level
 
-The timing views rest on the SRAM models, which are typical only. Their figures are
-estimates derated by 10% at sign-off.
+ASAP7 has one set of extraction rules, so the three SPEF files of a level hold the same
+parasitics under the name of each corner, and corners differ only in their Liberty. The
+constraints source the sign-off's ``sdc.tcl`` for ``at_mean_arrival``, which an integration
+flow must provide or replace with its own reference register.
+
+The reports are in ``reports/``: the pin order of both levels, the timing of each level in
+each mode at SS, TT and FF (worst paths of each path group and a table of every port against its
+budget), flat insertion and skew at every sink, and the bank partition budgets in the four copies.
+
+SRAM models
+-----------
+
+The SRAMs have Liberty at the typical corner only, which is used unchanged at SS, TT and FF and
+derated by 10% in the constraints. Every figure that rests on them is an estimate: the timing of
+every path into or out of an SRAM at both levels, the Liberty of both levels, the SRAM clock pins
+among the insertion figures, and the IR drop, whose SRAM power is assumed as stated above.

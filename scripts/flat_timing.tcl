@@ -243,7 +243,7 @@ progress sinks
 # plus the period, less the setup uncertainty, less the required time at the driver inside the
 # bank. the wire inside the bank, between the pin and that cell, is counted to the spine
 set budget_file [open $out/port_budgets.tsv w]
-puts $budget_file "bank\tport\tdirection\tbudget_ps\tused_ps"
+puts $budget_file "bank\tport\tdirection\tbudget_ps\tused_ps\tslack_ps"
 set period 943.0
 set setup_uncertainty 30.0
 set budgets [dict create input [expr {0.40 * $period}] output [expr {0.60 * $period}]]
@@ -278,6 +278,7 @@ foreach bank $banks {
     set direction [get_property $pin direction]
     if {$direction ni {input output}} continue
     set used ""
+    set port_slack ""
     foreach leaf [get_pins -quiet -of_objects [get_nets -quiet $bank/$port]] {
       if {[get_property $leaf is_hierarchical]} continue
       if {[get_property $leaf direction] ne [expr {$direction eq "input" ? "input" : "output"}]} continue
@@ -286,6 +287,11 @@ foreach bank $banks {
         set path [sta::vertex_worst_arrival_path $vertex max]
         if {$path eq "NULL" || $path eq ""} continue
         set time [expr {[sta::time_sta_ui [$path arrival]] - $mean}]
+        set slack ""
+        set path [sta::vertex_worst_slack_path $vertex max]
+        if {$path ne "NULL" && $path ne ""} {
+          set slack [sta::time_sta_ui [$path slack]]
+        }
       } else {
         set path [sta::vertex_worst_slack_path $vertex max]
         if {$path eq "NULL" || $path eq ""} continue
@@ -297,13 +303,17 @@ foreach bank $banks {
       if {$used eq "" || $time > $used} {
         set used $time
       }
+      if {$slack ne "" && abs($slack) < 1e6 && ($port_slack eq "" || $slack < $port_slack)} {
+        set port_slack $slack
+      }
     }
     if {$used eq ""} {
       incr untimed_ports
-      puts $budget_file [format "%s\t%s\t%s\t%.1f\t-" $bank $port $direction [port_budget $port $direction]]
+      puts $budget_file [format "%s\t%s\t%s\t%.1f\t-\t-" $bank $port $direction [port_budget $port $direction]]
       continue
     }
-    puts $budget_file [format "%s\t%s\t%s\t%.1f\t%.1f" $bank $port $direction [port_budget $port $direction] $used]
+    puts $budget_file [format "%s\t%s\t%s\t%.1f\t%.1f\t%s" $bank $port $direction [port_budget $port $direction] $used \
+      [expr {$port_slack eq "" ? "-" : [format %.1f $port_slack]}]]
     regsub {\[\d+\]$} $port {} bus
     set key [list $bus $direction]
     if {![dict exists $port_use $key] || $used > [lindex [dict get $port_use $key] 0]} {

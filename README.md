@@ -107,6 +107,8 @@ KLayout, Icarus Verilog, the ASAP7 platform of OpenROAD-flow-scripts
 | `make model` | the Murphi models of the freeze protocol and the bank pipeline (outside CI) |
 | `make bank-gds`, `make top-gds` | the flow of each level to its GDS: synthesis, floorplan, scan, power grid, placement with chain stitching, clock tree, global and detailed routing, the ECO stage (threshold-voltage swaps for the last setup, slew and small hold misses), fill and extraction |
 | `make bank-abstract` | the bank's LEF and its Liberty at SS, TT and FF, each corner in a session of its own |
+| `make handoff` | the hand-off views in `build/handoff/` from the final databases: the top's GDS with the bank's layout merged in, the bank's GDS and LEF beside it, the top's LEF, Liberty of both levels at SS, TT and FF (one corner a session, no driving cell on the clock ports), the final netlists, SPEF of both levels named per corner (one extraction, the same parasitics at every corner) and the SDC of both levels in the `func` and `shift` modes |
+| `make handoff` (reports) | in `build/handoff/reports/`: the pin order of both levels, timing of both levels in both modes at SS, TT and FF (worst paths of each path group, every port against its budget), the bank port budgets with the spine time and slack in each of the four copies, and flat insertion and skew at every clock sink; runs the flat timing of `make flat` first where its results are out of date, and takes its figures whether or not it passes |
 | `make lint` | Verilator lint of the RTL |
 
 `build/` holds every result and is rebuilt from the committed files.
