@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before any design work by engineers who had no part in it and who had only
 the requirements and the plan. Each finding below was shown with a concrete failing case. R1 to
 R12 were found in that first review. R13 to R17 were found when the translation, freeze and bank
-rules were reviewed again, and R18 by the model checking. Their fixes are part of the
+rules were reviewed again, and R18 by the model checking. R19 to R29 were found when the clock
+was planned again as one structure through both levels (Specification, Clocks), by a reviewer
+who had only the requirements and the clock plan. Their fixes are part of the
 specification. Testbench runs are named by their argument in ``tb/runs.txt`` (for example
 ``test=misses``, run by ``tests/bench/run.sh``). The unit tests are run by
 ``tests/bank/run.sh``, ``tests/front/run.sh`` and ``tests/spine/run.sh``, and the freeze and
@@ -187,3 +189,85 @@ checking, Counterexamples). A flow run or script marked pending has not been mad
        helps progress but is not needed for deadlock freedom.
      - freeze model with three and with four queue entries (``make model``), ``test=faults``,
        ``test=random``
+   * - R19
+     - Spine registers are balanced to the bank's port registers at SS only. Their tap makes up
+       about 140 ps with delay cells, whose share of the delay (0.75 to 0.8) is higher than the
+       bank path's (about 0.6), so at FF the bank's register arrives 26 to 31 ps later and hold
+       into the bank needs 33 to 42 ps of added delay a bit, not 10.
+     - high
+     - Offsets are taken up with clock buffers of the tree's sizes where they can be, and the
+       balance, the tap arrivals and hold are reported at SS and FF (Clocks, Budgets). The hold
+       repair runs on SS and FF together.
+     - seventh full pass: tap and bank arrivals at SS and FF, flat hold at FF, hold cells a
+       level (pending)
+   * - R20
+     - The hold allowance at the bank ports (38 ps, 10 ps added) counts OCV on one side only and
+       mixes SS clock figures with the FF clock-to-output. With both clock paths below the leg
+       end, FF binds: 45 ps against 28 ps, 16 to 20 ps a bit.
+     - medium
+     - The allowance is restated from both paths at FF (Budgets, Banks), and the hold cells are
+       counted from it.
+     - flat hold at FF and the hold-cell count of each level (seventh full pass, pending)
+   * - R21
+     - A latest sink at 560 ps on the estimate leaves 7 ps of insertion margin, and a routed
+       leaf or branch that is 5 to 10 ps slower than estimated passes 595 ps.
+     - high
+     - The window is 510 to 550 ps on the tree stage's estimate, 17.5 ps under the limit.
+     - flat insertion on the routed databases (seventh full pass, pending)
+   * - R22
+     - SS binds only if every path has the same share of cell and wire delay. A bank path at
+       0.58 and a top path at 0.74 give 80.7 ps of skew at FF against 78.8 ps at SS.
+     - medium
+     - Insertion, spread and skew are reported and judged at SS, TT and FF, and offsets are
+       made with tree-sized buffers where possible.
+     - flat timing at SS, TT and FF (seventh full pass, pending)
+   * - R23
+     - Tree means within 7 ps of the bank mean with a 30 ps spread each do not add up to the
+       window: a top tree at +7 ps with its late end at 574.5 ps.
+     - medium
+     - The rule is every sink within 510 to 550 ps, which the tree stage prints.
+     - the top's tree-stage arrival table and flat insertion (seventh full pass, pending)
+   * - R24
+     - 45 ps of slew at SS on the estimate gives 66 ps at TT after routing when the wire
+       carries most of the slew and the routed RC is 1.5 times the estimate.
+     - medium
+     - Clock nets are held to 40 ps at SS on the estimate, to a span of 30 um with the driver,
+       and long wires get repeaters.
+     - sign-off clock slew at TT (seventh full pass, pending)
+   * - R25
+     - The port budgets count from the mean arrival and do not take off the port registers'
+       own clock derate and offset: an output register 8 ps after the mean loses about 36 ps
+       of the 583 ps.
+     - medium
+     - None in the budgets: the sign-off counts every port from the mean arrival with the
+       derate on the clock paths, so the loss appears as slack at the ports. The integration
+       notes state it.
+     - sign-off setup at the port paths (seventh full pass, pending)
+   * - R26
+     - In the ``shift`` mode a chain step from a ``pclk`` flop to a ``clk`` flop would need
+       about 450 ps of hold delay.
+     - medium
+     - A chain changes clock only through a lockup latch (Scan).
+     - scan shift simulation through every chain, sign-off hold in the ``shift`` mode
+   * - R27
+     - Equal numbers of levels leave the gate against buffer delay, and a 33-register group cut
+       32 + 1 loads one clone twenty times more than the other. A group of 32 or fewer spread
+       over 150 um is not cloned.
+     - medium
+     - Patches are cut into near-equal halves, a group wider than 40 um is cloned too, and the
+       leaves are balanced on the estimate after the tree is built.
+     - the bank's tree-stage arrivals (seventh full pass)
+   * - R28
+     - A stem of 200 ps is not the binding quantity: the skew adds 5% of the path below the
+       divide on each side, and stem delay cells shrink at FF against wire, so the alignment
+       with the neighbours at 595 ps holds at SS only.
+     - low
+     - The budget names the latency below the divide (at most 350 ps), and the alignment with
+       the neighbours is stated as an SS figure.
+     - flat skew at SS, TT and FF (seventh full pass, pending)
+   * - R29
+     - The bank tree was 250 ps in one section and 290 ps in another, and the 330 ps below the
+       leg end fits only the latest sinks.
+     - low
+     - One set of figures in Clocks and Budgets.
+     - the specification

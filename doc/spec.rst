@@ -816,14 +816,246 @@ limits as ``die_area_um2``:
   101,221 um2, held to at most 101,300 um2.
 
 The built outlines, 129.708 x 133.11 um (17,265 um2) for the bank and 359.424 x 276.21 um
-(99,276 um2) for the top, lie within both. The 52% is measured on the bank's core area, from
-cells, taps and SRAMs as placed, before the clock tree (Area, Vt and IR drop).
+(99,276 um2) for the top, lie within both.
 
 The spine width is set by the south edge, which carries the pipe, return, spill and scan ports,
 950 in all (104 request, 536 return, 267 spill and 43 scan). On every third track of M5
 (0.144 um) and M7 (0.192 um), 100 um gives 694 + 520 = 1,214 places, about 28% more than
 needed. The north edge carries 468 ports. Each bank has 884 pins on its spine edge of 133.2 um,
 on M4 and M6.
+
+Cells by cause
+~~~~~~~~~~~~~~
+
+The requirement estimates about 20,000 cells for each bank and about 18,000 for the top, 98,000
+cells in all. The plan kept 20,000 as the bank's budget at ``FILL_DEPTH`` 6, hold cells at its
+ports included, and estimated the top at about 38,000 cells from synthesis of its units, because
+the frozen-ray table and the spine and return registers alone are larger than 18,000 (Area, Vt
+and IR drop). The block was therefore planned at about 118,000 cells.
+
+Synthesis gives 15,002 cells for the bank and 40,235 for the top, 100,243 for the block. Placed,
+the block holds 117,401 cells (17,369 in each bank and 47,925 at the top), close to the plan. The
+clock trees and the hold repair then bring the bank to 20,750 cells and the top to 69,496, 38%
+and 73% over their synthesis, and the routed block to 152,496 cells, taps and filler aside. Every
+cell added after synthesis is a buffer, gate clone, latch or clock cell of the flow. Hold buffers
+are the largest share at both levels, 15,931 at the top and 2,708 in each bank. Placement
+buffering and electrical and setup repair follow with 6,976 and 1,581 cells, then the clock trees
+with 4,954 and 578 cells and the port buffers with 1,359 and 873.
+
+Most of the top's hold buffers do not come from the clock tree. Timed flat through both levels on
+the routed databases, 10,190 of them lie on scan shift paths between neighbouring flops of one
+tree, with a median skew of 4 ps at FF. Without them, 80% of these paths would keep 3 to 20 ps of
+hold slack at FF, and they are there because the top's hold repair keeps a margin of 25 ps. A
+further 3,887 lie behind the top's input ports, whose minimum delays count from a register clocked
+near the mean arrival, while the port registers are clocked later (44 ps at FF in the median). In
+each bank, 932 hold buffers stand behind the input ports for the bank's own minimum input delays.
+Timed flat with the top and held to the bank's 10 ps repair margin, 12 of the 3,728 in the four
+copies are needed.
+
+Synthesis flattens each level, so a register is counted to the unit that names it and a logic cell
+to the unit of the registers that it feeds. The tables give every cell of the routed databases by
+cause (run 48 for the top and run 45 for the bank), with its area as routed. The function rows
+include the scan flops that replace the synthesized flops (810.1 um2 more at the top and
+344.3 um2 in the bank) and the resizing of the repair steps (10.7 and 0.7 um2).
+
+.. list-table:: Top, run 48
+   :header-rows: 1
+
+   * - cause
+     - added at
+     - cells
+     - area (um2)
+   * - function ``u_front``
+     - synthesis
+     - 22,207
+     - 3,695.7
+   * - function ``u_return``
+     - synthesis
+     - 7,413
+     - 1,636.2
+   * - function ``u_l1``
+     - synthesis
+     - 6,736
+     - 1,155.1
+   * - function ``u_sched``
+     - synthesis
+     - 2,519
+     - 347.3
+   * - function ``u_counters``
+     - synthesis
+     - 804
+     - 135.0
+   * - function, other units (APB registers, crossing, reset synchronizers)
+     - synthesis
+     - 555
+     - 88.5
+   * - port buffers
+     - placement
+     - 1,359
+     - 99.5
+   * - scan lockup latches and scan port buffers
+     - placement
+     - 42
+     - 5.6
+   * - buffers of the timing-driven global placement
+     - placement
+     - 5,412
+     - 506.3
+   * - electrical repair buffers
+     - placement
+     - 814
+     - 244.3
+   * - setup repair buffers and gate clones
+     - placement
+     - 64
+     - 6.2
+   * - clock tree builder buffers
+     - clock tree
+     - 1,560
+     - 325.3
+   * - clock tree builder dummy loads
+     - clock tree
+     - 1,071
+     - 128.9
+   * - placed trunk and split leaf drivers
+     - clock tree
+     - 33
+     - 9.4
+   * - clock delay cells (1,965 on early leaves of the tap trees, 193 on gated branches, 105 on
+       leaves ahead of the window, 27 at the taps and trunk)
+     - clock tree
+     - 2,290
+     - 166.9
+   * - setup repair buffers and gate clones
+     - clock tree
+     - 248
+     - 23.1
+   * - hold buffers
+     - clock tree
+     - 11,232
+     - 818.8
+   * - electrical repair buffers
+     - global route
+     - 335
+     - 54.9
+   * - setup repair buffers and gate clones
+     - global route
+     - 103
+     - 9.0
+   * - hold buffers
+     - global route
+     - 4,699
+     - 342.6
+   * - total as routed (the ECO only changes threshold voltages, 41 cells)
+     -
+     - 69,496
+     - 9,798.9
+
+The synthesized top also holds one tie cell, which placement removes. The top's 3,363 taps
+(98.1 um2), the spill SRAM (1,556.1 um2) and the four banks are not counted above.
+
+.. list-table:: Bank, run 45
+   :header-rows: 1
+
+   * - cause
+     - added at
+     - cells
+     - area (um2)
+   * - function ``u_fill_buffer``
+     - synthesis
+     - 8,237
+     - 1,635.3
+   * - function, the bank's own pipeline (request, tag compare, LRU, entries, return register)
+     - synthesis
+     - 5,198
+     - 763.9
+   * - function ``u_waiters``
+     - synthesis
+     - 1,445
+     - 214.8
+   * - function ``u_fill_order``
+     - synthesis
+     - 120
+     - 18.3
+   * - return clock gate and tie cell
+     - synthesis
+     - 2
+     - 0.3
+   * - port buffers
+     - placement
+     - 873
+     - 63.6
+   * - scan port buffers
+     - placement
+     - 8
+     - 0.6
+   * - buffers of the timing-driven global placement
+     - placement
+     - 1,144
+     - 101.8
+   * - electrical repair buffers
+     - placement
+     - 342
+     - 101.0
+   * - clock tree builder buffers and delay buffers
+     - clock tree
+     - 376
+     - 71.0
+   * - clock tree builder dummy loads
+     - clock tree
+     - 163
+     - 32.7
+   * - SRAM clock buffers and clock delay cells (25 at the gates, 9 at the SRAMs)
+     - clock tree
+     - 39
+     - 3.1
+   * - setup repair buffers
+     - clock tree
+     - 11
+     - 1.2
+   * - hold buffers
+     - clock tree
+     - 1,718
+     - 125.2
+   * - electrical repair buffers
+     - global route
+     - 65
+     - 10.3
+   * - setup repair buffers and gate clones
+     - global route
+     - 19
+     - 1.8
+   * - hold buffers
+     - global route
+     - 990
+     - 72.2
+   * - total as routed (the ECO only changes threshold voltages, 7 cells)
+     -
+     - 20,750
+     - 3,217.1
+
+The bank's 3,438 taps (100.3 um2) and five SRAMs (5,979.1 um2) are not counted above. Of the
+3,381 cells added after placement, 2,708 are hold buffers, 578 belong to the clock tree and 95 to
+repair.
+
+The bank's 52% is the share of its core taken by every cell, tap and SRAM, filler aside, where the
+core is the outline less its 0.54 um margin (128.628 x 132.03 um, 16,982.8 um2). The outline was
+sized on its whole area (17,265.4 um2), on which the placed bank stands at 52.0%. The floorplan
+check holds the core figure to 50% to 54% after placement and again on the final database,
+where run 45's bank is over it (54.7%).
+
+=============================  =======  ===========  =======  ==========
+stage                          cells    used (um2)   core     outline
+=============================  =======  ===========  =======  ==========
+floorplan (synthesized)        15,002   8,367.0      49.3%    48.5%
+placement                      17,369   8,977.7      52.9%    52.0%
+clock tree                     19,676   9,211.1      54.2%    53.3%
+global route                   20,750   9,296.4      54.7%    53.8%
+detailed route, ECO, final     20,750   9,296.4      54.7%    53.8%
+=============================  =======  ===========  =======  ==========
+
+The bank passes 54% at the clock tree. Its hold buffers alone take 197.4 um2, 1.2 points of the
+core.
 
 Arrangement
 ~~~~~~~~~~~

@@ -5,7 +5,8 @@
 # wider than span, is cloned, one clone for each patch cut by halving along the longer side into
 # near-equal parts, and each clone stands at its patch's centre, so that every gated branch starts
 # beside its registers at the depth of the ungated leaves. every clone shares the gate's clock,
-# enable and scan enable nets
+# enable and scan enable nets. a level may give every gate a cell of its own (cell), strong enough
+# to drive its patch without a tree below it
 
 proc gate_patches {iterms limit span} {
   set xs {}
@@ -41,8 +42,12 @@ proc patch_centre {iterms} {
   return [list [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]]
 }
 
-proc split_clock_gates {limit span} {
+proc split_clock_gates {limit span {cell ""}} {
   set block [ord::get_db_block]
+  set master ""
+  if {$cell ne ""} {
+    set master [[ord::get_db] findMaster $cell]
+  }
   set span [expr {round($span * [$block getDbUnitsPerMicron])}]
   set gates 0
   set clones 0
@@ -57,6 +62,9 @@ proc split_clock_gates {limit span} {
       if {[$iterm isInputSignal]} {
         lappend loads $iterm
       }
+    }
+    if {$master ne ""} {
+      $inst swapMaster $master
     }
     set patches [gate_patches $loads $limit $span]
     if {[llength $patches] < 2} {

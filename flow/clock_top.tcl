@@ -13,7 +13,7 @@ source flow/clock_gates.tcl
 set block [ord::get_db_block]
 
 # clock gates split by location, their enables buffered again
-split_clock_gates $clock_gate_max_sinks $clock_gate_max_span
+split_clock_gates $clock_gate_max_sinks $clock_gate_max_span $clock_gate_cell
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -252,15 +252,10 @@ foreach name $trunk_insts {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
-# trees below the taps, gated branches listed with their parent
-foreach name $clock_nets {
-  foreach register [[$block findNet $name] getITerms] {
-    set inst [$register getInst]
-    if {[cone_kind $inst] eq "gate"} {
-      lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
-    }
-  }
-}
+# trees below the taps. a gate drives its patch without a tree, so it stands in its tap's tree
+# as a sink beside the registers: listed, a gated net got a tree of its own, which the builder
+# does not balance against its parent's (run 49's trial: leaf means spread over 130 ps in each
+# tap tree)
 lappend clock_nets [[[$block findBTerm pclk] getNet] getName]
 # a level may set its sink clusters (clock_cluster_size, clock_cluster_diameter), else the defaults
 set clustering {}
@@ -486,43 +481,15 @@ foreach net [$block getNets] {
 detailed_placement
 puts "clock leaf drivers moved to their registers: $moved"
 
-balance [spread_roots clk_branch $tap_nets clock_branch] 3
-
-# leaves of each tap tree: the branch balance leaves a tree as wide as its widest branch. a leaf
-# whose earliest register lies more than clock_leaf_spread ahead of the tree's late reference,
-# the latest arrival of its leaves at the given percentile, gets delay ahead of its driver
-if {[info exists clock_leaf_spread]} {
-  set leaves {}
-  set count 0
-  foreach {tree root} $tap_nets {
-    array unset leaf_pins
-    foreach pin $sinks($tree) {
-      set load [clock_leaf $pin $root]
-      if {$load ne ""} {
-        lappend leaf_pins($load) $pin
-      }
-    }
-    if {[array size leaf_pins] == 0} {
-      continue
-    }
-    set lates [lsort -real [lmap load [array names leaf_pins] {lindex [arrival_stats $leaf_pins($load)] 2}]]
-    set reference [lindex $lates [expr {int(floor($clock_leaf_percentile / 100.0 * ([llength $lates] - 1)))}]]
-    set floor [expr {$reference - $clock_leaf_spread}]
-    set ahead 0
-    foreach load [lsort [array names leaf_pins]] {
-      if {[early_arrival $leaf_pins($load)] < $floor} {
-        lappend leaves clk_spread[incr count] $load $leaf_pins($load) [expr {$floor + $delay_step_guess / 2}] \
-          early_arrival
-        incr ahead
-      }
-    }
-    puts [format "%s tree: %d leaves, late reference %.1f ps, %d leaves ahead of %.1f ps" $tree \
-      [array size leaf_pins] $reference $ahead $floor]
-  }
-  if {[llength $leaves] > 0} {
-    balance_at_once $leaves 3
-  }
+# each tap tree's leaves, gate clones among them, brought to the mean of its late leaves (the
+# given percentile), every leaf measured before any delay goes in. balanced branch by branch
+# first, as in run 48, the trees with gate clones overshot by up to 224 ps, since each insertion
+# moved the shared loads under the next measure
+set leaves {}
+foreach {tree root} $tap_nets {
+  lappend leaves {*}[leaf_roots clk_${tree}_leaf $sinks($tree) $root $clock_leaf_percentile]
 }
+balance_at_once $leaves 3
 
 # taps to their targets, the delay that they share ahead of the whole trunk
 lassign $insertion_window earliest latest

@@ -171,11 +171,18 @@ estimate_parasitics -placement
 # setup in functional mode
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 
-# hold with scan_en free, so that the shift paths between neighbouring flops are repaired too
+# hold with scan_en free, so that the shift paths between neighbouring flops are repaired too. a
+# level with a shift margin of its own repairs the functional mode first with its full margin: at
+# the top's 25 ps, 10,190 of run 48's 15,931 hold buffers sat on shift paths with under 4 ps of skew
+if {[info exists shift_hold_margin]} {
+  repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -max_buffer_percent $hold_buffer_percent
+} else {
+  set shift_hold_margin $hold_margin
+}
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 unset_path_exceptions -from [get_ports scan_in*]
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $shift_hold_margin -skip_pin_swap -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

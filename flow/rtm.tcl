@@ -83,26 +83,30 @@ set setup_margin 40
 # hold at FF read +10 ps at global route and -19.4 ps in sign-off (run 44): the routed clock of the
 # return-port gates came 29 ps later than its estimate, so the repair keeps 25 ps
 set hold_margin 25
+# shift paths join neighbouring flops on one leaf, and keep the bank's margin
+set shift_hold_margin 10
 # sink clustering: the tool's defaults (run 44) left a 13-sink leaf across 63 um of fill-data
 # registers, 101 ps of clock slew at TT in sign-off and 322 pins over 60 ps; 20 sinks within 25 um
 # (run 46) still gave 21-sink leaves across 62 um on the core register tree, 143 ps and 956 pins
-# over. the top leaves clustering at the tool's defaults again, and the long leaves remain to be
-# traced in the tree scripts
+# over. the top leaves clustering at the tool's defaults again; run 48's long leaves were drivers
+# left at their branch points, which the tree script now moves to their registers
 set hold_buffer_percent 40
 set clock_slew 60
 # the global-route stage's electrical repair splits nets of more than 40 loads (flow/grt.tcl)
 set repair_max_fanout 40
-# after the branch balance, a leaf whose earliest register lies more than 20 ps ahead of the 95th
-# percentile of its tap tree's leaf arrivals gets delay ahead of its driver
-set clock_leaf_spread 20.0
 # the tree builder's nets are split until their loads span at most 30 um (flow/clock_top.tcl)
 set clock_net_span 30.0
-# gates with more than 32 registers are cloned by location, and clock wires over 60 um get
-# repeaters (flow/clock_gates.tcl, flow/clock_top.tcl)
-set clock_gate_max_sinks 32
-set clock_gate_max_span 40.0
-set clock_wire_limit 60
-set clock_leaf_percentile 95
+# gates with more than 16 registers, or wider than 20 um, are cloned by location, and every gate
+# is an ICGx5, which drives its patch without a tree; clock wires over 100 um get repeaters
+# (flow/clock_gates.tcl, flow/clock_top.tcl), the resizer putting the best spacing at about 150 um
+set clock_gate_max_sinks 16
+set clock_gate_max_span 20.0
+set clock_gate_cell ICGx5_ASAP7_75t_L
+set clock_wire_limit 100
+# each tap tree's leaves are delayed up to the mean of its latest leaf: at the 98th percentile
+# (trial of run 49) the last 2% stood up to 52 ps later, and setup between the two core trees
+# missed by 167 ps
+set clock_leaf_percentile 100
 set clock_min_layer M4
 set route_adjustment 0.25
 # M2 and M3 filled the spine while M5 to M7 stayed mostly empty with 0.25 on every layer (run 37);
