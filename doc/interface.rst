@@ -617,7 +617,8 @@ cycle in which ``req_valid`` is high.
    * - ``fill_valid``, ``fill_entry``, ``fill_beat``, ``fill_data``
      - in
      - 1, 3, 1, 256
-     - a fill beat for an entry; beat 0 of an entry comes before its beat 1
+     - a fill beat for an entry; beat 0 of an entry comes before its beat 1. ``fill_valid``
+       is low in every cycle in which the bank is in reset
    * - ``init_done``
      - out
      - 1

@@ -40,6 +40,7 @@ signoff_step() {
 step bank_function signoff_step bank_function signoff/rtm_bank.toml --only lock,design,bench,coverage
 step top_function signoff_step top_function signoff/rtm.toml --only lock,design,bench,mutants,coverage
 step reset_xsim scripts/reset_xsim.sh rtl
+step mutant_proofs tests/proof/run.sh
 step reset_xsim_fails scripts/reset_xsim_fails.sh
 step bank_place make bank-place
 step bank_early signoff_step bank_early signoff/rtm_bank.toml --early build/rtm_bank/placed.odb
