@@ -20,14 +20,17 @@ if {[info exists route_layer_adjustments]} {
   set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
 }
 
-# a level may route its clock nets without the tree's non-default rules (clock_ndr 0): at the
-# top, the double spacing of the gated roots in the full spine kept the router in its congestion
-# iterations for most of an hour (run 37; runs 38 to 40 compare)
+# a level may route its clock nets without the tree builder's non-default rules (clock_ndr 0): at
+# the top, the double spacing of the gated roots in the full spine kept the router in its
+# congestion iterations for most of an hour (run 37; runs 38 to 40 compare), and in the bank the
+# delay cells ahead of every leaf copied the rule onto 749 nets (run 49, against 39 in run 45),
+# which made detailed routing four times slower. the placed trunk keeps its own rule
 set block [ord::get_db_block]
 if {[info exists clock_ndr] && !$clock_ndr} {
   set count 0
   foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
       $net setNonDefaultRule NULL
       incr count
     }

@@ -65,6 +65,8 @@ set hold_margin 10
 # that need hold buffers at FF
 set hold_buffer_percent 40
 set clock_slew 60
+# the tree builder's non-default rules come off at global route (flow/grt.tcl)
+set clock_ndr 0
 set clock_min_layer M4
 set route_adjustment 0.25
 # the detailed route comes out the same on 8 and on 14 threads (runs 42 and 43)
