@@ -56,8 +56,14 @@ set lane_y1 [expr {ceil(($spill_y1 + $macro_halo) / $row_height) * $row_height}]
 odb::dbBlockage_create $block [ord::microns_to_dbu $spill_x1] [ord::microns_to_dbu $lane_y0] \
   [ord::microns_to_dbu [expr {$bank_width + $spine_width}]] [ord::microns_to_dbu $lane_y1]
 
-# ports within the spine's width: pipes, spill, returns and scan south, the rest north
-set span "[lindex $pin_span 0]-[lindex $pin_span 1]"
+# ports within the spine's width: pipes, spill, returns and scan south, the rest north. the placer
+# keeps pin centres inside the region and the floorplan check reads pin boxes, so the region is
+# narrowed by half the widest pin (run 48: scan_in[8]'s box began 4 nm inside the span)
+set pin_half 0.0
+foreach layer $pin_layers {
+  set pin_half [expr {max($pin_half, [[[ord::get_db_tech] findLayer $layer] getWidth] / 2.0 / [$block getDbUnitsPerMicron])}]
+}
+set span [format "%.3f-%.3f" [expr {[lindex $pin_span 0] + $pin_half}] [expr {[lindex $pin_span 1] - $pin_half}]]
 set south {}
 set north {}
 foreach bterm [$block getBTerms] {
