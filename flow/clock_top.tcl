@@ -523,11 +523,11 @@ if {$shared_delay > 0} {
   balance [list clk_trunk [[$block findInst clk_trunk_1] findITerm A] $all_pins \
     [expr {[mean_arrival $all_pins] + $shared_delay}] mean_arrival] 3
 }
-balance $roots 3
+balance_at_once $roots 3
 
 # legal, a last correction on the legal places
 detailed_placement
-balance $roots 2
+balance_at_once $roots 2
 
 # leaves clocked ahead of the window, which the spread of their own tree leaves there
 set leaves {}
@@ -548,7 +548,7 @@ foreach {tree root} $tap_nets {
   }
 }
 if {[llength $leaves] > 0} {
-  balance $leaves 2
+  balance_at_once $leaves 2
 }
 detailed_placement
 
