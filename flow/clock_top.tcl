@@ -481,6 +481,9 @@ foreach net [$block getNets] {
 detailed_placement
 puts "clock leaf drivers moved to their registers: $moved"
 
+# every balance starts from levels built again: one trial of run 49 stopped in the timer with
+# STA-2300 (a vertex's level against its search level) after some thousand insertions
+
 # each tap tree's leaves, gate clones among them, brought to the mean of its late leaves (the
 # given percentile), every leaf measured before any delay goes in. balanced branch by branch
 # first, as in run 48, the trees with gate clones overshot by up to 224 ps, since each insertion
@@ -489,6 +492,7 @@ set leaves {}
 foreach {tree root} $tap_nets {
   lappend leaves {*}[leaf_roots clk_${tree}_leaf $sinks($tree) $root $clock_leaf_percentile]
 }
+sta::levelize
 balance_at_once $leaves 3
 
 # taps to their targets, the delay that they share ahead of the whole trunk
@@ -520,13 +524,16 @@ if {$shared_delay > 0} {
   foreach bank $banks {
     lappend all_pins {*}$sinks($bank)
   }
+  sta::levelize
   balance [list clk_trunk [[$block findInst clk_trunk_1] findITerm A] $all_pins \
     [expr {[mean_arrival $all_pins] + $shared_delay}] mean_arrival] 3
 }
+sta::levelize
 balance_at_once $roots 3
 
 # legal, a last correction on the legal places
 detailed_placement
+sta::levelize
 balance_at_once $roots 2
 
 # leaves clocked ahead of the window, which the spread of their own tree leaves there
@@ -548,6 +555,7 @@ foreach {tree root} $tap_nets {
   }
 }
 if {[llength $leaves] > 0} {
+  sta::levelize
   balance_at_once $leaves 2
 }
 detailed_placement
