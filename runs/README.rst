@@ -11,6 +11,12 @@ tree on, and on extracted parasitics where the row says sign-off. Hold at placem
 indication, since no clock tree exists yet. Figures that rest on the SRAMs' typical-only Liberty are
 estimates.
 
+From run 49 on, a stage reruns when the content of one of its sources changes (stamps in
+``build/stamps``), and the thread counts are fixed: every OpenROAD stage 8 threads
+(``stage_threads`` in ``flow/rtm_bank.tcl`` and ``flow/rtm.tcl``), detailed routing 8 in the bank
+and 14 at the top (``route_threads``), synthesis 1, flat timing 4 a corner, and the sign-off
+command ``-j 8`` in ``make signoff``. A stage gives the same result at the same thread count.
+
 .. list-table::
    :header-rows: 1
 
@@ -524,3 +530,33 @@ estimates.
      - 0; sign-off: SIGNOFF OPEN (slack, clocks, electrical)
      - 9,798.9 cells, 69,496 routed, filler aside, with the bank abstracts; 81.1%
      - rtm_sixth_pass.rst
+   * - 49a
+     - rtm_bank
+     - trials from run 45's placement, clock stage only (separate checkouts, not kept): gates cloned per 32 registers with the group balance of run 45 (A), the same with buffers every 40 um (B), without the group balance (C), with every leaf brought to the latest leaf (D) or to the 95th percentile (E); D to global route
+     - D: +42.3 (tree), +10.6 (global route)
+     - 0
+     - D: -2.1 (global route)
+     - D: 0
+     - not routed
+     - tree-stage clock with the top's driver: run 45 234.3 to 285.0 ps; C 196.1 to 248.8; D 234.6 to 261.2; D on global-route parasitics 244.8 to 310.4
+     - rtm_seventh_pass.rst
+   * - 49b
+     - rtm
+     - trials from run 48's placement on run 45's bank views, clock stage only (not kept): gate clones listed as tree roots (T2, T3), tap trees to the 98th (T4) and latest leaf (T5)
+     - T4: -166.7 (tree stage, before repair)
+     - -
+     - -
+     - -
+     - not routed
+     - T3: tree stage 501.3 to 604.1 ps; T5 stopped in the timer (STA-2300)
+     - rtm_seventh_pass.rst
+   * - 49
+     - rtm_bank
+     - rebuild from synthesis with the clock of the specification (Clocks): 126 gate clones, leaves to the latest leaf; full sign-off
+     - +10.3 (sign-off, SS)
+     - 0
+     - +0.7 (sign-off, FF)
+     - 0
+     - 0; sign-off: SIGNOFF PASS
+     - 3,396.3 cells and 5,979 SRAM, 21,681 cells; 55.8%; clock 205.0 to 247.9 ps at the tree stage, 212.1 to 280.6 ps routed
+     - rtm_seventh_pass.rst

@@ -56,3 +56,78 @@ Changes
   10 ps (``flow/cts.tcl``, ``flow/grt.tcl``).
 - The tree builder's non-default rules come off at global route at both levels; the trunk keeps
   its own.
+
+Trials at the clock-tree stage
+------------------------------
+
+Five bank trials (run 49a) started from run 45's placement, in separate checkouts, and were
+judged on the tree stage's estimate with the bank's clock pin driven by a BUFx24 as the top
+drives it:
+
+======================================================  ==================  ================
+trial                                                    sinks (ps)          delay cells
+======================================================  ==================  ================
+run 45: one tree a gate, group balance                   234.3 to 285.0      34
+A: gates cloned (32), group balance                      241.9 to 294.5      232
+C: gates cloned, no balance                              196.1 to 248.8      0
+D: gates cloned, every leaf to the latest leaf           234.6 to 261.2      748
+======================================================  ==================  ================
+
+A shows the fault of the old balance: its root for the ungated group was the tree's root
+branch, so each step ahead of it delayed every gate as well, and the balance overshot gated
+patches by up to 24 ps. D met the bank's 30 ps share on the estimate. On D's global-route
+parasitics the same tree read 244.8 to 310.4 ps: every level's wire read longer there than on
+the estimate or after routing (run 45: +2.3 ps mean from the tree stage to the routed database),
+so the global-route figures were not taken as the judge of spread.
+
+Top trials (run 49b) from run 48's placement on run 45's bank views:
+
+- With the gate clones listed to the tree builder as roots of their own, the builder gave each
+  a tree of its own and did not balance them against their tap's tree: leaf means spread over
+  130 ps in each tap tree (T2). Unlisted, with every gate an ICGx5 driving its patch directly,
+  they spread 60 to 110 ps (T3).
+- Brought to the 98th percentile of their tree, the last 2% of leaves stood up to 52 ps later;
+  between the two core trees a path from ``u_front.g_lane[1].u_lane.took_port`` (launched at
+  583 ps) to ``u_front.u_xmq.slot[8]`` (captured at 494 ps) missed setup by 166.7 ps before
+  repair (T4). Every tap tree now goes to its latest leaf.
+- T5 stopped in the timer with ``STA-2300`` (a vertex's level against its search level) after
+  3,590 delay insertions; every balance now starts from levels built again.
+
+The bank, run 49
+----------------
+
+The first build of run 49's bank routed four times slower than run 45 (9,385 violations after
+the first pass, 2 h 13 min of processor time): the delay cells ahead of every leaf had copied the
+tree builder's non-default rule onto 749 nets (39 in run 45). The rule now comes off at global
+route, and the rebuilt bank routed to 0 violations in its usual time.
+
+The bank signs off on its own (``signoff run signoff/rtm_bank.toml -j 4 --record``)::
+
+  figures: ... cell_area_um2=3396.3 ... setup_slack_ns=0.01026 hold_slack_ns=0.00071 ...
+           clock_skew_ns=0.0643 clock_slew_ps=45.4 port_skew_ns=0.0308 utilisation_pct=55.8
+  SIGNOFF PASS rtm_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its clock, with the top's BUFx24 at its pin:
+
+=============================  =====================  =====================
+group                          tree stage (ps)        routed (ps)
+=============================  =====================  =====================
+every sink                     205.0 to 247.9         212.1 to 280.6
+ungated registers (881)        209.1 to 232.3         212.1 to 233.3
+return gate's registers (519)  222.9 to 236.8         234.2 to 272.9
+fill beat registers (256)      218.0 to 236.5         249.2 to 271.3
+=============================  =====================  =====================
+
+The tree stage met neither its own trial (D) nor the 30 ps share: the span criterion added 19
+clones, and a few patches (``u_fill_buffer.line_entry[4].line_half[1]``, part 8) came out of the
+later steps of the stage 20 to 40 ps from the rest. After routing, the gated groups moved about
+25 ps later while the ungated ones stayed. Traced edge by edge, one net carries it: the root
+buffer's output ``clknet_0_clk`` (four loads across 48 um) took 5.6 ps of wire to the branch
+that feeds most gate clones on the estimate and 24.9 ps routed; no other edge moved by more than
+5 ps, and the mean change over 1,342 edges was +0.03 ps. The bank's routed spread is therefore
+68.5 ps, about what run 45 had, and its cause is now one routed net at the root rather than the
+gated trees. The root levels need a route that follows the estimate (a rule and layers of their
+own, as the top's trunk has), which is the next change.
+
+The bank holds 21,681 cells (run 45: 20,750) and 55.8% of its core (54.7%): 126 gate clones,
+472 leaf delay cells and the buffers of their enables.

@@ -31,7 +31,7 @@ and misses setup by 4.7 ps at SS; the clock misses its insertion (625.2 ps at SS
 | mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 20 of 20 (survivor 10, see below); bank 29 of 30 and 20 of 20 (survivor 29, see below) | sign-off mutant check |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage check |
 | bank cells | about 20,000 placed | 20,750 routed at FILL_DEPTH 6 (15,002 synthesized), 3,217.1 um2 of cells | run 45, sign-off |
-| top cells | about 18,000 | 69,496 routed, taps included, filler aside (40,235 synthesized), most of the difference hold, repair and clock delay buffers; see the size note below | run 48 |
+| top cells | about 18,000 | 69,496 routed, taps and filler aside (40,235 synthesized), most of the difference hold, repair and clock delay buffers; see the size note below | run 48 |
 | bank outline | 52% utilization | 129.708 x 133.11 um, 52.9% placed, 54.7% routed | runs 17 and 45 |
 | top outline | 1.3 wide for 1 tall | 359.424 x 276.21 um, 1.301, channels 9.93 um (north banks on the die's M4 and M6 grids) | run 46 |
 | clock insertion and skew | at most 595 ps, skew within 100 ps | flat, both levels: insertion 625.2 ps at SS (a top register, `bank_fill_data[492]`), skew 155.3 ps SS, 126.1 TT, 115.7 FF; bank alone 288 ps, skew 66 ps, port skew 34 ps (sign-off) | runs 45 and 48 |
@@ -74,10 +74,15 @@ nets are split and early leaves are delayed toward each tap tree's late end. Fla
 300.2 ps with the top's driver). Two trials of leaf balancing inside the bank, at the clock tree
 and at global route, did not narrow the routed tree or broke hold, and were not kept.
 
-Two mutants survive. Top mutant 10 changes the APB side's request index only while no counter
-read is open, and bank mutant 29 loads the fill buffer's beat valid with the value that the
-reset gives, because the bank's `fill_valid` is low in every cycle of the bank's reset. No test
-at the block's ports was found for either, and neither has a proof of equivalence.
+Two mutants survive the sign-off's mutant check, and both are proved invisible at the ports of
+their level (`make proof`, in CI). Top mutant 10 loads the APB side's request index on every
+`pclk` edge while no request waits. A PDR proof shows that the core takes a read only while the
+APB side waits, and a k-induction proof then shows every output of the APB side, the crossing and
+the counters equal at every step, under the clock and reset contract. Bank mutant 29 loads the
+fill buffer's beat valid during reset too. A k-induction proof shows every fill-buffer register
+and output equal under the bank's contract that `fill_valid` is low in every cycle of its reset
+(Interface, bank boundary). Each proof is also run on a bad input where it must fail. The proofs
+start the top's copies from zeros and cover the bank at `FILL_DEPTH` 6 only.
 
 Own checks, outside the sign-off command:
 
@@ -100,10 +105,11 @@ KLayout, Icarus Verilog, the ASAP7 platform of OpenROAD-flow-scripts
 
 | command | what it does |
 |---|---|
-| `make test` | the checks of every landing (the CI test command): the sign-off command's lock, design, bench, coverage and mutant checks, the reset simulation and its bad case, the bank through placement, the early constraint checks of both levels and the floorplan check with its bad cases |
+| `make test` | the checks of every landing (the CI test command): the sign-off command's lock, design, bench, coverage and mutant checks, the reset simulation and its bad case, the proofs of the two surviving mutants, the bank through placement, the early constraint checks of both levels and the floorplan check with its bad cases |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on the bank and then the top, and the own checks (`make checks`); several hours |
 | `make bench` | the top-level testbench, every run of `tb/runs.txt` |
 | `make bank-test` | the bank unit test at FILL_DEPTH 2 to 6 |
+| `make proof` | the proofs that the two surviving mutants change no port under the interface contract, each also run where it must fail (about 2 min) |
 | `make model` | the Murphi models of the freeze protocol and the bank pipeline (outside CI) |
 | `make bank-gds`, `make top-gds` | the flow of each level to its GDS: synthesis, floorplan, scan, power grid, placement with chain stitching, clock tree, global and detailed routing, the ECO stage (threshold-voltage swaps for the last setup, slew and small hold misses), fill and extraction |
 | `make bank-abstract` | the bank's LEF and its Liberty at SS, TT and FF, each corner in a session of its own |
