@@ -26,14 +26,15 @@ sim-checks-fail:
 	scripts/scan_shift_fails.sh
 
 # Only RVT models ship with the kit. Each cell is copied for the L and SL flavours, each UDP is
-# kept once, and the clock gate is left to the project's own model. The gates that only form
+# kept once, and the clock gates are left to the project's own models. The gates that only form
 # timing-check conditions are dropped, which halves the run time of a shift. Flops and latches
 # get a 10 ps output delay, so that a clock that reaches its flop a few delta cycles late through
 # a gate or buffer still captures the old value of the flop before it.
 $(SIM_DIR)/cells/asap7_cells.v: $(CELL_SOURCES) $(call stamps,flow/sim.mk)
 	mkdir -p $(@D)
-	cat $(CELL_SOURCES) | awk -v own_model=ICGx2_ASAP7_75t_L ' \
-	  BEGIN { print "`timescale 1ns/10ps"; split("R L SL", flavours, " ") } \
+	cat $(CELL_SOURCES) | awk -v own_models='ICGx2_ASAP7_75t_L ICGx5_ASAP7_75t_L' ' \
+	  BEGIN { print "`timescale 1ns/10ps"; split("R L SL", flavours, " "); split(own_models, owned, " "); \
+	    for (k in owned) own[owned[k]] = 1 } \
 	  /^(module|primitive)[ \t]/ { kind = $$1; name = $$2; sub(/\(.*/, "", name); block = "" } \
 	  /Additional timing wires/ { timing = 1 } \
 	  /^[ \t]*specify/ { timing = 0 } \
@@ -45,7 +46,7 @@ $(SIM_DIR)/cells/asap7_cells.v: $(CELL_SOURCES) $(call stamps,flow/sim.mk)
 	      if (block ~ /altos_(dff|latch) \(/) gsub(/\n[ \t]*buf \(Q/, "\n\tbuf #0.01 (Q", copy); \
 	      gsub(/_ASAP7_75t_R/, "_ASAP7_75t_" flavours[i], copy); \
 	      sub(/_ASAP7_75t_R$$/, "_ASAP7_75t_" flavours[i], cell); \
-	      if (cell != own_model) printf "%s", copy \
+	      if (!(cell in own)) printf "%s", copy \
 	    } \
 	    kind = "" \
 	  }' > $@.tmp

@@ -133,7 +133,7 @@ cat "$work/chains.log"
 read -r ports longest < "$work/size"
 
 make -s -f flow/sim.mk build/sims/cells/asap7_cells.v > "$work/cells.log" 2>&1 || fail "cell models, see $work/cells.log"
-sources=(build/sims/cells/asap7_cells.v tb/cells/ICGx2_ASAP7_75t_L.v tb/rtm_tb_pkg.sv
+sources=(build/sims/cells/asap7_cells.v tb/cells/ICGx2_ASAP7_75t_L.v tb/cells/ICGx5_ASAP7_75t_L.v tb/rtm_tb_pkg.sv
   rtl/macros/fakeram_256x128.sv rtl/macros/fakeram7_128x64.sv rtl/macros/fakeram7_64x256.sv
   "${netlists[@]}" "$work/rtm_scan_dut.sv" tb/rtm_scan_tb.sv)
 
