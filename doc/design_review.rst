@@ -103,18 +103,21 @@ checking, Counterexamples). A flow run or script marked pending has not been mad
        credit. The nominal window becomes 510 to 565 ps, with a trunk of about 240 ps, bank
        trees of 290 +/- 20 ps and port registers at 545 to 565 ps.
      - flat timing script with insertion and skew at every flop and SRAM clock pin of both
-       levels (written, pending on routed netlists); the top's tree estimate puts every sink at
-       511.6 to 592.5 ps, a spread of 80.9 ps (Implementation runs, second full pass, run 31)
+       levels; the top's tree estimate put every sink at 511.6 to 592.5 ps in run 31. The window
+       was derived again (R21 to R28). Run 49 (seventh full pass): insertion 607.4 ps at SS,
+       skew 146.5 ps at SS, 108.8 at TT and 87.8 at FF; open (signoff/pending)
    * - R10
      - With a 100 ps skew window, a bank output straight from a register needs 113 ps of minimum
        delay against 28 ps of clock-to-output at FF, about 7,000 hold cells a bank.
      - medium
      - Spine registers facing a bank are clocked from its branch and balanced to its port
        registers within 15 ps. About one hold cell a bit remains and is counted in the bank.
-     - flat hold at FF across both levels (pending); hold cells per bank counted in the first
-       full pass: 7,091, far above one a bit, most of them on shift paths and SRAM inputs
-       inside the bank (Implementation runs, first full pass); 964 after global routing with
-       scan chains kept together behind each clock gate (run 33)
+     - flat hold at FF across both levels: +1.6 ps in run 49 (seventh full pass), met at SS
+       and TT as well; hold cells per bank counted in the first full pass: 7,091, most of them
+       on shift paths and SRAM inputs inside the bank; 964 after global routing with scan
+       chains kept together behind each clock gate (run 33); run 45's bank held 2,708, of which
+       932 stand behind its input ports for its own minimum input delays and are not needed
+       in flat timing (Specification, Sizes)
    * - R11
      - An 8 um pin channel beside each data SRAM holds 314 um2, but the fill buffer at
        ``FILL_DEPTH`` 6 needs 376 um2 there besides the escapes of 266 pins.
@@ -198,8 +201,8 @@ checking, Counterexamples). A flow run or script marked pending has not been mad
      - Offsets are taken up with clock buffers of the tree's sizes where they can be, and the
        balance, the tap arrivals and hold are reported at SS and FF (Clocks, Budgets). The hold
        repair runs on SS and FF together.
-     - seventh full pass: tap and bank arrivals at SS and FF, flat hold at FF, hold cells a
-       level (pending)
+     - seventh full pass: flat hold met at SS, TT and FF (+1.6 ps at FF); hold buffers 14,754
+       at the top; the balance at FF is not yet reported by tap
    * - R20
      - The hold allowance at the bank ports (38 ps, 10 ps added) counts OCV on one side only and
        mixes SS clock figures with the FF clock-to-output. With both clock paths below the leg
@@ -207,33 +210,37 @@ checking, Counterexamples). A flow run or script marked pending has not been mad
      - medium
      - The allowance is restated from both paths at FF (Budgets, Banks), and the hold cells are
        counted from it.
-     - flat hold at FF and the hold-cell count of each level (seventh full pass, pending)
+     - flat hold at FF (+1.6 ps, seventh full pass); the bank's hold cells are not yet counted
+       again from the restated allowance
    * - R21
      - A latest sink at 560 ps on the estimate leaves 7 ps of insertion margin, and a routed
        leaf or branch that is 5 to 10 ps slower than estimated passes 595 ps.
      - high
      - The window is 510 to 550 ps on the tree stage's estimate, 17.5 ps under the limit.
-     - flat insertion on the routed databases (seventh full pass, pending)
+     - flat insertion on the routed databases: 607.4 ps at SS in the seventh full pass, with the
+       tree stage at 504 to 576 ps; open
    * - R22
      - SS binds only if every path has the same share of cell and wire delay. A bank path at
        0.58 and a top path at 0.74 give 80.7 ps of skew at FF against 78.8 ps at SS.
      - medium
      - Insertion, spread and skew are reported and judged at SS, TT and FF, and offsets are
        made with tree-sized buffers where possible.
-     - flat timing at SS, TT and FF (seventh full pass, pending)
+     - flat timing at SS, TT and FF: skew 146.5, 108.8 and 87.8 ps (seventh full pass)
    * - R23
      - Tree means within 7 ps of the bank mean with a 30 ps spread each do not add up to the
        window: a top tree at +7 ps with its late end at 574.5 ps.
      - medium
      - The rule is every sink within 510 to 550 ps, which the tree stage prints.
-     - the top's tree-stage arrival table and flat insertion (seventh full pass, pending)
+     - the top's tree-stage arrival table (seventh full pass: top trees 528 to 573 ps, the bank
+       view 504 to 576 ps)
    * - R24
      - 45 ps of slew at SS on the estimate gives 66 ps at TT after routing when the wire
        carries most of the slew and the routed RC is 1.5 times the estimate.
      - medium
      - Clock nets are held to 40 ps at SS on the estimate, to a span of 30 um with the driver,
        and long wires get repeaters.
-     - sign-off clock slew at TT (seventh full pass, pending)
+     - sign-off clock slew at TT: 84.8 ps on 36 pins in the seventh full pass (run 48: 133.1 ps
+       on 1,040); open
    * - R25
      - The port budgets count from the mean arrival and do not take off the port registers'
        own clock derate and offset: an output register 8 ps after the mean loses about 36 ps
@@ -242,7 +249,7 @@ checking, Counterexamples). A flow run or script marked pending has not been mad
      - None in the budgets: the sign-off counts every port from the mean arrival with the
        derate on the clock paths, so the loss appears as slack at the ports. The integration
        notes state it.
-     - sign-off setup at the port paths (seventh full pass, pending)
+     - sign-off setup, met at every corner in the seventh full pass
    * - R26
      - In the ``shift`` mode a chain step from a ``pclk`` flop to a ``clk`` flop would need
        about 450 ps of hold delay.
@@ -264,7 +271,7 @@ checking, Counterexamples). A flow run or script marked pending has not been mad
      - low
      - The budget names the latency below the divide (at most 350 ps), and the alignment with
        the neighbours is stated as an SS figure.
-     - flat skew at SS, TT and FF (seventh full pass, pending)
+     - flat skew at SS, TT and FF (seventh full pass)
    * - R29
      - The bank tree was 250 ps in one section and 290 ps in another, and the 330 ps below the
        leg end fits only the latest sinks.

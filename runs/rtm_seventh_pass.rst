@@ -131,3 +131,55 @@ own, as the top's trunk has), which is the next change.
 
 The bank holds 21,681 cells (run 45: 20,750) and 55.8% of its core (54.7%): 126 gate clones,
 472 leaf delay cells and the buffers of their enables.
+
+The top, run 49
+---------------
+
+``make top-gds`` from synthesis on run 49's bank. At the clock-tree stage (nominal, with the
+routed bank's view) the taps' leaves came to 2,205 delay cells, and the arrival table read::
+
+  u_bank0 flops                 -    505.8    550.7    574.3
+  u_bank1 spine registers     828    531.2    539.3    551.5
+  core_north tree            4203    528.4    542.0    556.4
+  core_south tree            3957    540.1    551.4    572.8
+  clk insertion 504.0 to 575.7 ps, skew 71.7 ps, window 510 to 550 ps
+
+The top's own trees stay within 528 to 573 ps; the bank's 68.5 ps spread decides the whole.
+Global route ended with no overflow, setup +9.9 ps and hold +3.9 ps on its estimate and no
+electrical miss. Detailed routing stopped after its 20 iterations with 21 violations, all of the
+kind ``Rect Only`` on M4 (two places, 180.7, 198.4 and 228.0, 209.8 um), where run 48 reached 0.
+
+==========================  =================  =================
+cells, filler and taps out  run 48             run 49
+==========================  =================  =================
+all                         69,496             67,479
+hold buffers                15,931             14,754
+clock delay cells           2,290              2,244
+clock tree builder          2,631              1,087
+gate clones                 0                  708
+==========================  =================  =================
+
+Flat timing across both levels
+------------------------------
+
+``make flat`` on run 49's netlists and parasitics (4 threads a corner):
+
+=================================  ==============  ==============
+figure                             run 48          run 49
+=================================  ==============  ==============
+setup WNS at SS, TT, FF (ps)       -4.7, +138.9,   +11.9, +161.3,
+                                   +208.0          +220.2
+hold WNS at SS, TT, FF (ps)        +25.6, +10.5,   +19.9, +9.4,
+                                   -1.9            +1.6
+insertion at SS (ps)               625.2           607.4
+skew at SS, TT, FF (ps)            155.3, 126.1,   146.5, 108.8,
+                                   115.7           87.8
+``miss_valid`` port (ps, budget    648.3           603.4
+565.8)
+=================================  ==============  ==============
+
+Setup and hold now meet at every corner, and the skew meets its limit at FF. The latest sink is
+a top register, ``u_front.u_xlate.entry_page[235]`` (607.4 ps at SS), and the earliest a register
+of ``u_bank3``'s waiters (506.0 ps), with their paths dividing at the die centre
+(``clk_trunk_3``). The bank's routed spread (above) and the top tree's late end between them
+make the 146.5 ps; the stem's credit is about 15 ps of it.

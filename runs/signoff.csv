@@ -21,15 +21,15 @@ rtm_bank,bench_cycles,10068
 rtm_bank,bench_hit_latency_max,8
 rtm_bank,bench_hit_latency_min,8
 rtm_bank,bench_hit_nodes_per_cycle,1
-rtm_bank,cell_area_um2,3217.11
+rtm_bank,cell_area_um2,3396.31
 rtm_bank,core_area_um2,16982.8
 rtm_bank,die_area_um2,17265.4
 rtm_bank,excepted_endpoints,4
 rtm_bank,exceptions,3
-rtm_bank,hold_slack_ns,0.000508
+rtm_bank,hold_slack_ns,0.00071
 rtm_bank,period_ns,0.943
-rtm_bank,power_mw,44.6811
-rtm_bank,setup_slack_ns,0.011233
+rtm_bank,power_mw,45.2641
+rtm_bank,setup_slack_ns,0.01026
 rtm_bank,synth_cells,15002
-rtm_bank,timed_endpoints,21290
-rtm_bank,wire_length_um,233655
+rtm_bank,timed_endpoints,21542
+rtm_bank,wire_length_um,240482

@@ -10,34 +10,33 @@ partition `rtm_bank`, 21 SRAM macros in all.
 
 ![Routed bank](runs/rtm_bank_routed.png)
 
-The design is not signed off. The bank signs off on its own: its full sign-off run ends in
-SIGNOFF PASS (run 45, run again on the current GDS). The top (run 48, sixth full pass, see
-`runs/rtm_sixth_pass.rst`) has had its sign-off run in full with the routed bank: SIGNOFF OPEN,
-26 checks passed, among them lvs, drc, routing, crossings, ir (1.12%) and hold at SS, TT and FF.
-What is left at the top is in `signoff/pending`: setup 5.3 ps short at SS on 8 endpoints, 9 slew
-misses at SS (the lockup latch that ends chain 0 and its port buffer), and clock slew up to
-133.1 ps at TT against 60. Flat timing across both levels meets hold at SS and TT (-1.9 ps at FF)
-and misses setup by 4.7 ps at SS; the clock misses its insertion (625.2 ps at SS) and skew
-(155.3 ps) targets.
+The design is not signed off. The bank signs off on its own: run 49's full sign-off run ends in
+SIGNOFF PASS. The top (run 49, seventh full pass, see `runs/rtm_seventh_pass.rst`) has had its
+sign-off run in full with the routed bank: setup and hold now pass at SS, TT and FF in both modes,
+and what is left is in `signoff/pending`: 21 small routing shapes on two trunk nets, 13 slew
+misses at SS and clock slew up to 84.8 ps at TT against 60 (36 pins). Flat timing across both
+levels meets setup and hold at every corner; the clock misses its insertion (607.4 ps at SS) and
+skew (146.5 ps at SS, 108.8 at TT; 87.8 at FF passes) targets, mainly through the bank's routed
+tree, whose root net routes 19 ps longer than its estimate.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, bank | 943 ps at SS | routed, extracted: setup +11.2 ps at SS, hold +0.5 ps, functional and shift modes at SS, TT and FF; no electrical miss; SIGNOFF PASS | run 45, sign-off |
-| clock, top | 943 ps at SS | routed with 0 violations, extracted: hold met at SS, TT and FF in both modes (+0.9 ps); setup -5.3 ps at SS on 8 endpoints (listed) | run 48, sign-off |
+| clock, bank | 943 ps at SS | routed, extracted: setup +10.3 ps at SS, hold +0.7 ps, functional and shift modes at SS, TT and FF; no electrical miss; SIGNOFF PASS | run 49 (scripts at 469124c), sign-off |
+| clock, top | 943 ps at SS | routed, extracted: setup and hold met at SS, TT and FF in both modes; 21 routing shapes left on two trunk nets (listed) | run 49 (40a1827), sign-off |
 | hit latency, all four banks | equal, at most 8 cycles | 8 cycles from every bank (max 8, min 8) | testbench `test=hits`, sign-off bench check |
 | hit throughput | at least 0.8 node per cycle | 1.000 node per cycle | testbench `test=workload` |
 | mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 20 of 20 (survivor 10, see below); bank 29 of 30 and 20 of 20 (survivor 29, see below) | sign-off mutant check |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage check |
-| bank cells | about 20,000 placed | 20,750 routed at FILL_DEPTH 6 (15,002 synthesized), 3,217.1 um2 of cells | run 45, sign-off |
-| top cells | about 18,000 | 69,496 routed, taps and filler aside (40,235 synthesized), most of the difference hold, repair and clock delay buffers; see the size note below | run 48 |
-| bank outline | 52% utilization | 129.708 x 133.11 um, 52.9% placed, 54.7% routed | runs 17 and 45 |
+| bank cells | about 20,000 placed | 21,681 routed at FILL_DEPTH 6 (15,002 synthesized), 3,396.3 um2 of cells | run 49 (469124c), sign-off |
+| top cells | about 18,000 | 67,479 routed, taps and filler aside (40,235 synthesized), 14,754 of them hold buffers and 4,039 clock cells; the specification (Sizes) gives run 48's by cause | run 49 (40a1827) |
+| bank outline | 52% utilization | 129.708 x 133.11 um (17,265 um2, limit 17,700), 52.0% of the outline and 52.9% of the core placed, 55.8% of the core routed | run 49 (469124c) |
 | top outline | 1.3 wide for 1 tall | 359.424 x 276.21 um, 1.301, channels 9.93 um (north banks on the die's M4 and M6 grids) | run 46 |
-| clock insertion and skew | at most 595 ps, skew within 100 ps | flat, both levels: insertion 625.2 ps at SS (a top register, `bank_fill_data[492]`), skew 155.3 ps SS, 126.1 TT, 115.7 FF; bank alone 288 ps, skew 66 ps, port skew 34 ps (sign-off) | runs 45 and 48 |
+| clock insertion and skew | at most 595 ps, skew within 100 ps | flat, both levels: insertion 607.4 ps at SS (a top register, `u_front.u_xlate.entry_page[235]`), skew 146.5 ps SS, 108.8 TT, 87.8 FF; bank alone 291 ps, skew 64 ps, port skew 31 ps (sign-off) | run 49 (40a1827) |
 | SLVT share | at most 32% of cells | bank 0.5% (106 of 20,750, run 45), top 5.3% (3,670 of 69,496), routed, filler aside | runs 45 and 48 |
 | static IR drop | 1.0% in a bank, 1.5% at the top | bank 0.70% VDD, 0.64% VSS (run 45); top 1.12% VDD at the spine's west edge, 0.99% VSS (estimates, SRAM power as stated, fed at the chip's M8 crossings; the bank abstract's supply pins in segments, see below) | runs 45 and 48, sign-off |
-| flat timing at both levels | closed with extracted parasitics | setup -4.7 ps SS, +138.9 TT, +208.0 FF; hold +25.6 ps SS, +10.5 TT, -1.9 FF; insertion and skew as above; `miss_valid` uses 648.3 of its 565.8 ps port budget | runs 45 and 48 |
+| flat timing at both levels | closed with extracted parasitics | setup +11.9 ps SS, +161.3 TT, +220.2 FF; hold +19.9 ps SS, +9.4 TT, +1.6 FF; insertion and skew as above; `miss_valid` uses 603.4 of its 565.8 ps port budget | run 49 (40a1827) |
 
 Every figure that involves an SRAM rests on its typical-only Liberty and is an estimate.
 
@@ -61,18 +60,17 @@ RTL freeze is declared at commit 101d9d8 (the lane's registered translation comp
 freeze the bank holds 3,211 um2 of cells and 5,979 um2 of SRAM macros (run 34). Later RTL
 changes need a reason from a report, a review or a failing test.
 
-Open: the misses in `signoff/pending`. The sixth full pass (`runs/rtm_sixth_pass.rst`) rebuilt
-the top twice on the bank of run 45. The static IR drop at the top came from how the sign-off's
-IR solver takes a hardened block's current: at the centre of each of its supply pin shapes, so
-one M6 shape a strap put each bank's 71 mA into its middle column (2.49% in run 46). The bank's
-abstract now writes those pins as segments between the top's M7 pairs (the same metal), and the
-top reads 1.12%. The top's tree had been balanced to a bank clock view from the bank's tree
-stage, 35 to 45 ps later than the routed bank clocked from the top's BUFx24; the view now comes
-from the routed bank. Bank-facing registers far from their bank go on the core tree, long leaf
-nets are split and early leaves are delayed toward each tap tree's late end. Flat skew fell from
-208.4 to 155.3 ps at SS; it is still over 100 ps, and the bank's own tree spans 70 ps (230.0 to
-300.2 ps with the top's driver). Two trials of leaf balancing inside the bank, at the clock tree
-and at global route, did not narrow the routed tree or broke hold, and were not kept.
+Open: the misses in `signoff/pending`. The seventh full pass (`runs/rtm_seventh_pass.rst`)
+rebuilt both levels with the clock planned again as one structure through both levels
+(specification, Clocks), after a review of that plan (design review, R19 to R29). Clock gates
+are cloned by location so that gated registers start beside their patch, every leaf of the bank
+and of each top tap tree is delayed to its tree's latest leaf, the top's own registers are tapped
+at the end of each leg beside the bank pins, and the trunk carries a non-default rule. Top setup
+and hold now meet in sign-off and in flat timing at every corner, the clock slew misses fell from
+1,040 to 36 pins, and the flat skew from 155.3 to 146.5 ps at SS. The bank's tree met its 30 ps
+share on the estimate in a trial but not in the built pass (43 ps), and after routing it spans
+68.5 ps: one root net of the bank routes 19 ps longer than estimated. The trunk's rule of twice
+the width left 21 routing shapes. Both are the next changes (record, end).
 
 Two mutants survive the sign-off's mutant check, and both are proved invisible at the ports of
 their level (`make proof`, in CI). Top mutant 10 loads the APB side's request index on every
