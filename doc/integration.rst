@@ -9,10 +9,11 @@ the budgets in the specification (Paaliaq-RTM specification, Budgets). The views
 below are written by ``make handoff`` into ``build/handoff`` from the final databases of both
 levels.
 
-The block is not signed off. The bank passes its sign-off (run 45). The top's sign-off is open
-with setup 5.3 ps short at SS on 8 endpoints, 9 slew misses at SS and clock slew up to 133.1 ps at
-TT, and flat timing across both levels misses the insertion and skew targets (run 48). Every
-figure below is from those runs unless another is named.
+The block is not signed off. The bank passes its sign-off (run 49). The top's sign-off (run 49)
+meets setup and hold at every corner and is open with 21 routing shapes on two trunk nets, 13
+slew misses at SS and clock slew up to 84.8 ps at TT, and flat timing across both levels misses
+the insertion and skew targets. The clock figures below are from run 49; every other figure names
+its run (runs 45 and 48 where the newer run has not been measured again).
 
 Outline and pins
 ----------------
@@ -60,22 +61,22 @@ Clock
 ``clk`` is meant to share one tap of the chip's clock with the texture unit and the L1, whose
 registers are clocked at 595 ps at SS. The block's own tree runs from its clock port through a
 trunk in the spine to the four bank clock pins and the spine's registers. Flat timing across
-both levels gives these arrivals at the 29,963 flop and SRAM clock pins on ``clk``, with the
+both levels (run 49) gives these arrivals at the 29,963 flop and SRAM clock pins on ``clk``, with the
 derates of the constraints and a BUFx2 driving the clock port (7.1 ps of every figure at SS):
 
 ======  ===============  ==============  ===============  ==========================
 corner  earliest (ps)    mean (ps)       latest (ps)      skew after credit (ps)
 ======  ===============  ==============  ===============  ==========================
-SS      446.3            515.2           625.2            155.3
-TT      333.5            390.5           479.2            126.1
-FF      268.5            319.6           400.0            115.7
+SS      435.2            512.9           607.4            146.5
+TT      330.7            390.2           458.5            108.8
+FF      270.8            320.1           373.8            87.8
 ======  ===============  ==============  ===============  ==========================
 
 The mean is that of each sink's midway arrival between early and late. The specification's
 targets are 595 ps insertion and 100 ps skew at SS, so the latest arrival (a top register,
-``bank_fill_data[492]``) misses by 30.2 ps and the skew by 55.3 ps. Every sink with its
-early arrival, insertion and skew is in ``reports/clock_sinks_<corner>.tsv``, and the flat summary
-in ``reports/flat_<corner>.txt``.
+``u_front.u_xlate.entry_page[235]``) misses by 12.4 ps and the skew by 46.5 ps at SS; at FF the
+skew passes. Every sink with its early arrival, insertion and skew is in
+``reports/clock_sinks_<corner>.tsv``, and the flat summary in ``reports/flat_<corner>.txt``.
 
 ``pclk`` has its own small tree, with 62 sinks between 66.4 and 85.5 ps at SS, and no insertion
 target. It is asynchronous to ``clk``. In shift mode both clocks run at 10 ns.

@@ -183,3 +183,32 @@ a top register, ``u_front.u_xlate.entry_page[235]`` (607.4 ps at SS), and the ea
 of ``u_bank3``'s waiters (506.0 ps), with their paths dividing at the die centre
 (``clk_trunk_3``). The bank's routed spread (above) and the top tree's late end between them
 make the 146.5 ps; the stem's credit is about 15 ps of it.
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/rtm.toml --out build/signoff/rtm -j 8 --record`` on run 49 with run 49's
+bank. Setup and hold pass at SS, TT and FF in both modes (run 48: -5.3 ps at SS). Open:
+
+- routing: 21 ``Rect Only`` shapes on M4 and M5, all on ``clk_trunk_1_net`` and
+  ``clk_u_bank1_pin_net``, two of the trunk nets that carry the new rule of twice the width.
+  The sign-off notes that nets with a non-default rule were held to the LEF's spacing. The rule
+  is to be narrowed to spacing, or to M6 and M7, where the trunk runs.
+- clocks: clock slew 84.8 ps at TT at ``scan_lockup_13/CLK``, 36 of 11,128 pins over (run 48:
+  133.1 ps, 1,040 pins). Not traced yet.
+- electrical: 13 slew misses at SS, on the lockup latches that end chains 0, 1 and 3 and the
+  buffers of their ``scan_out`` ports (a DLLx1 driving the wire to the south edge), two placement
+  buffers and the scan paths of ``u_return.g_bank[2]``'s data registers.
+
+Not done, and next
+------------------
+
+- The bank's root levels need a route that follows the estimate: one root net moved 19 ps after
+  routing and sets the bank's 68.5 ps spread, and with it most of the flat skew and insertion.
+- The bank's tree stage met 26.6 ps in trial D and 43 ps in the built pass; the difference (the
+  40 um span criterion or the repair after cloning) was not isolated.
+- The spine taps are balanced at SS only; their arrivals at FF are not reported by tap (design
+  review R19).
+- Port budget: ``miss_valid`` uses 603.4 ps of 565.8 ps in ``u_bank1``'s context; not addressed.
+- The integration notes still quote run 48's clock figures per corner.
+- The top's picture (``rtm_routed_run49.png``) shows the M7 grid over the banks and spine.
