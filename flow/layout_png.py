@@ -3,6 +3,11 @@ import pya
 # usage: klayout -zz -r flow/layout_png.py -rd gds=... -rd lyp=... -rd out=... -rd width=800
 # routing layers M2 to M7 drawn solid, the rest hidden, so that the wiring and the macros show
 shown = {20: "#a0a0a0", 30: "#4080ff", 40: "#40c040", 50: "#ff8000", 60: "#c040c0", 70: "#ff3030"}
+# a picture of the whole block may leave the strap layers out (-rd layers=20,30,40,50)
+try:
+    shown = {number: shown[number] for number in [int(item) for item in layers.split(",")]}
+except NameError:
+    pass
 view = pya.LayoutView()
 view.load_layout(gds, 0)
 # the largest top cell is the block; the merged GDS can hold stray top cells

@@ -8,7 +8,7 @@ in a spill SRAM and replays the fetch once the fault buffer resolves it. It is b
 943 ps at SS (0.63 V, 100 C) as a top level `rtm` with four placed copies of one hardened bank
 partition `rtm_bank`, 21 SRAM macros in all.
 
-![Routed bank](runs/rtm_bank_routed.png)
+![Routed block, run 49: four banks with their data SRAMs, the spine between them and the spill SRAM in its south third, M2 to M4 drawn](runs/rtm_block_run49.png)
 
 The design is not signed off. The bank signs off on its own: run 49's full sign-off run ends in
 SIGNOFF PASS. The top (run 49, seventh full pass, see `runs/rtm_seventh_pass.rst`) has had its
