@@ -563,10 +563,10 @@ command ``-j 8`` in ``make signoff``. A stage gives the same result at the same 
    * - 49
      - rtm
      - rebuild from synthesis on run 49's bank with the clock of the specification (Clocks): 731 gate clones, tap trees' leaves to the latest leaf, core taps at the leg ends, trunk on a non-default rule, shift hold margin 10 ps; full sign-off, flat timing, scan shift
-     - setup met (sign-off, SS, TT, FF); flat +11.9 at SS
+     - +11.9 (sign-off, SS); flat +11.9 at SS
      - 0
-     - hold met (sign-off, SS, TT, FF); flat +19.9 at SS, +1.6 at FF
+     - +7.9 (sign-off); flat +19.9 at SS, +1.6 at FF
      - 0
-     - 21 after 20 iterations, on two trunk nets; sign-off: see the record
+     - 21 after 20 iterations, on two trunk nets; sign-off: SIGNOFF FAIL (routing and drc on the trunk rule; slack on its stale pending row; open: clocks, electrical)
      - 67,479 cells routed, filler and taps aside; 81.0%; flat insertion 607.4 ps, skew 146.5 ps at SS
      - rtm_seventh_pass.rst

@@ -188,12 +188,24 @@ Sign-off of the top
 -------------------
 
 ``signoff run signoff/rtm.toml --out build/signoff/rtm -j 8 --record`` on run 49 with run 49's
-bank. Setup and hold pass at SS, TT and FF in both modes (run 48: -5.3 ps at SS). Open:
+bank (44 minutes)::
+
+  figures: ... cell_area_um2=9680.2 ... power_mw=211.24 setup_slack_ns=0.011889 hold_slack_ns=0.007873
+  SIGNOFF FAIL rtm (not signed off): 24 passed; failed: routing, drc, slack; open: clocks, electrical
+
+The slack check failed only on its stale pending row (``nothing fails under the pending row
+rtm:slack: remove the row``): setup (+11.9 ps) and hold (+7.9 ps) pass at SS, TT and FF in both
+modes (run 48: setup -5.3 ps at SS). The row is removed. ir, lvs, crossings, equivalence, the
+bench on the netlist, power and the rest pass. Open or failed:
 
 - routing: 21 ``Rect Only`` shapes on M4 and M5, all on ``clk_trunk_1_net`` and
   ``clk_u_bank1_pin_net``, two of the trunk nets that carry the new rule of twice the width.
   The sign-off notes that nets with a non-default rule were held to the LEF's spacing. The rule
   is to be narrowed to spacing, or to M6 and M7, where the trunk runs.
+- drc: 4 ``M4.AUX.3`` (M4 may not bend) and 6 ``M4.W.3`` (vertical M4 width an even multiple of
+  its minimum) markers, all at x = 179.4 to 180.7 um on the spine's centre line, where the
+  trunk runs. Twice the minimum width is exactly what ``M4.W.3`` forbids, so the trunk's rule
+  must leave M4's width alone.
 - clocks: clock slew 84.8 ps at TT at ``scan_lockup_13/CLK``, 36 of 11,128 pins over (run 48:
   133.1 ps, 1,040 pins). Not traced yet.
 - electrical: 13 slew misses at SS, on the lockup latches that end chains 0, 1 and 3 and the

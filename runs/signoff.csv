@@ -3,20 +3,20 @@ rtm,bench_cycles,10068
 rtm,bench_hit_latency_max,8
 rtm,bench_hit_latency_min,8
 rtm,bench_hit_nodes_per_cycle,1
-rtm,cell_area_um2,9798.87
+rtm,cell_area_um2,9680.22
 rtm,core_area_um2,99276.5
 rtm,die_area_um2,99276.5
 rtm,excepted_endpoints,362
 rtm,exceptions,20
 rtm,hit_latency_spread,0
-rtm,hold_slack_ns,0.000871
+rtm,hold_slack_ns,0.007873
 rtm,max_delays_ns,15.943
 rtm,period_ns,0.943
-rtm,power_mw,205.801
-rtm,setup_slack_ns,-0.005309
+rtm,power_mw,211.236
+rtm,setup_slack_ns,0.011889
 rtm,synth_cells,40235
-rtm,timed_endpoints,48896
-rtm,wire_length_um,907175
+rtm,timed_endpoints,50312
+rtm,wire_length_um,887258
 rtm_bank,bench_cycles,10068
 rtm_bank,bench_hit_latency_max,8
 rtm_bank,bench_hit_latency_min,8

@@ -13,8 +13,9 @@ partition `rtm_bank`, 21 SRAM macros in all.
 The design is not signed off. The bank signs off on its own: run 49's full sign-off run ends in
 SIGNOFF PASS. The top (run 49, seventh full pass, see `runs/rtm_seventh_pass.rst`) has had its
 sign-off run in full with the routed bank: setup and hold now pass at SS, TT and FF in both modes,
-and what is left is in `signoff/pending`: 21 small routing shapes on two trunk nets, 13 slew
-misses at SS and clock slew up to 84.8 ps at TT against 60 (36 pins). Flat timing across both
+and what is left is in `signoff/pending`: 21 routing shapes and 10 DRC markers on the trunk's
+new rule of twice the width (which M4's width rules forbid), 13 slew misses at SS and clock slew
+up to 84.8 ps at TT against 60 (36 pins). Flat timing across both
 levels meets setup and hold at every corner; the clock misses its insertion (607.4 ps at SS) and
 skew (146.5 ps at SS, 108.8 at TT; 87.8 at FF passes) targets, mainly through the bank's routed
 tree, whose root net routes 19 ps longer than its estimate.
@@ -24,7 +25,7 @@ tree, whose root net routes 19 ps longer than its estimate.
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, bank | 943 ps at SS | routed, extracted: setup +10.3 ps at SS, hold +0.7 ps, functional and shift modes at SS, TT and FF; no electrical miss; SIGNOFF PASS | run 49 (scripts at 469124c), sign-off |
-| clock, top | 943 ps at SS | routed, extracted: setup and hold met at SS, TT and FF in both modes; 21 routing shapes left on two trunk nets (listed) | run 49 (40a1827), sign-off |
+| clock, top | 943 ps at SS | routed, extracted: setup +11.9 ps and hold +7.9 ps, met at SS, TT and FF in both modes; 21 routing shapes and 10 DRC markers on the trunk's rule (listed) | run 49 (40a1827), sign-off |
 | hit latency, all four banks | equal, at most 8 cycles | 8 cycles from every bank (max 8, min 8) | testbench `test=hits`, sign-off bench check |
 | hit throughput | at least 0.8 node per cycle | 1.000 node per cycle | testbench `test=workload` |
 | mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 20 of 20 (survivor 10, see below); bank 29 of 30 and 20 of 20 (survivor 29, see below) | sign-off mutant check |
@@ -34,8 +35,8 @@ tree, whose root net routes 19 ps longer than its estimate.
 | bank outline | 52% utilization | 129.708 x 133.11 um (17,265 um2, limit 17,700), 52.0% of the outline and 52.9% of the core placed, 55.8% of the core routed | run 49 (469124c) |
 | top outline | 1.3 wide for 1 tall | 359.424 x 276.21 um, 1.301, channels 9.93 um (north banks on the die's M4 and M6 grids) | run 46 |
 | clock insertion and skew | at most 595 ps, skew within 100 ps | flat, both levels: insertion 607.4 ps at SS (a top register, `u_front.u_xlate.entry_page[235]`), skew 146.5 ps SS, 108.8 TT, 87.8 FF; bank alone 291 ps, skew 64 ps, port skew 31 ps (sign-off) | run 49 (40a1827) |
-| SLVT share | at most 32% of cells | bank 0.5% (106 of 20,750, run 45), top 5.3% (3,670 of 69,496), routed, filler aside | runs 45 and 48 |
-| static IR drop | 1.0% in a bank, 1.5% at the top | bank 0.70% VDD, 0.64% VSS (run 45); top 1.12% VDD at the spine's west edge, 0.99% VSS (estimates, SRAM power as stated, fed at the chip's M8 crossings; the bank abstract's supply pins in segments, see below) | runs 45 and 48, sign-off |
+| SLVT share | at most 32% of cells | bank 1.1% (232 of 21,681), top 6.8% (4,594 of 67,479), routed, taps and filler aside | run 49 (40a1827) |
+| static IR drop | 1.0% in a bank, 1.5% at the top | bank 0.70% VDD (run 49); top 1.16% VDD at the west spine taps, 1.04% VSS (estimates, SRAM power as stated, fed at the chip's M8 crossings; the bank abstract's supply pins in segments) | run 49 (40a1827), sign-off |
 | flat timing at both levels | closed with extracted parasitics | setup +11.9 ps SS, +161.3 TT, +220.2 FF; hold +19.9 ps SS, +9.4 TT, +1.6 FF; insertion and skew as above; `miss_valid` uses 603.4 of its 565.8 ps port budget | run 49 (40a1827) |
 
 Every figure that involves an SRAM rests on its typical-only Liberty and is an estimate.
@@ -70,7 +71,7 @@ and hold now meet in sign-off and in flat timing at every corner, the clock slew
 1,040 to 36 pins, and the flat skew from 155.3 to 146.5 ps at SS. The bank's tree met its 30 ps
 share on the estimate in a trial but not in the built pass (43 ps), and after routing it spans
 68.5 ps: one root net of the bank routes 19 ps longer than estimated. The trunk's rule of twice
-the width left 21 routing shapes. Both are the next changes (record, end).
+the width left 21 routing shapes and 10 DRC markers. Both are the next changes (record, end).
 
 Two mutants survive the sign-off's mutant check, and both are proved invisible at the ports of
 their level (`make proof`, in CI). Top mutant 10 loads the APB side's request index on every
