@@ -657,9 +657,11 @@ bring each leaf's mean to that of the latest leaf. At the top, delay cells ahead
 bring its tree to the bank sinks, and the leaves of each tap's tree are brought to within 20 ps
 of its late end.
 
-Every clock net is held, at the tree stage, to a span of 30 um between its driver and its loads
-and to 40 ps of slew at SS on the estimate, which leaves room for a routed RC of 1.5 times the
-estimate under the 60 ps that sign-off holds at TT. Run 48 had 125 nets over 60 ps at TT after
+Every clock net should stay, at the tree stage, within a span of 30 um between its driver and
+its loads and within 40 ps of slew at SS on the estimate, which leaves room for a routed RC of
+1.5 times the estimate under the 60 ps that sign-off holds at TT. The tree scripts split leaves
+wider than 30 um, move leaf drivers to their registers and repeat clock wires over 100 um; the
+stage's repair holds clock pins to 60 ps, and the 40 ps is not yet enforced. Run 48 had 125 nets over 60 ps at TT after
 routing, all of the tree builder's making: leaves whose driver stood up to 60 um from their
 registers (88 um in all) and upper levels that crossed up to 158 um of the spine with ten loads.
 Most were already over 60 ps at the tree stage (Implementation runs, Seventh full pass).
