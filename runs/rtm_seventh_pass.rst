@@ -212,6 +212,14 @@ bench on the netlist, power and the rest pass. Open or failed:
   buffers of their ``scan_out`` ports (a DLLx1 driving the wire to the south edge), two placement
   buffers and the scan paths of ``u_return.g_bank[2]``'s data registers.
 
+Scan shift and the own checks
+-----------------------------
+
+``make scan-sim-top`` on run 49's routed netlists (the ICGx5 gates with the project's own gate
+model): ``21 chains, 0 failed``, 30,004 flops checked in place after 11,061 shift cycles (33
+minutes). The floorplan check is clean on the top's final database (``scan_in[8]``'s pin now
+lies inside the span) and fails on the bank's utilization, 55.8% against 54%.
+
 Not done, and next
 ------------------
 

@@ -87,11 +87,11 @@ Own checks, outside the sign-off command:
 
 | check | command | result |
 |---|---|---|
-| floorplan and chains: utilization, keep-outs, pin sides and layers, macro orientation, Vt mix, aspect, channels, every scan chain traced | `make bank-check top-check` | clean at both levels after placement; seen to fail on two bad settings files; on the final databases the bank's routed utilization (54.7%) is over the 54% bound, and on run 48's top one pin box (`scan_in[8]`) starts 4 nm inside the 1 um margin beside a bank (both listed) |
+| floorplan and chains: utilization, keep-outs, pin sides and layers, macro orientation, Vt mix, aspect, channels, every scan chain traced | `make bank-check top-check` | clean at both levels after placement; seen to fail on two bad settings files; on run 49's final databases the top is clean and the bank's routed utilization (55.8%) is over the 54% bound (listed) |
 | top power grid: every M7 strap over a bank lands on each of the bank's M6 supply straps | part of `make top-pdn` (`flow/pdn_top.tcl`) | 300 via arrays a net on each bank in runs 47 and 48; seen to stop the stage on a grid with one via removed |
 | four-state reset simulation (Icarus) | `make reset-xsim` | no control output unknown after reset (RTL and netlists); seen to fail on a stuck-unknown case |
-| scan shift through every chain | `make scan-sim-bank scan-sim-top` | bank: 4 chains pass on run 45's routed netlist; top: 21 chains pass on run 48's routed netlist with run 45's (30 min) |
-| flat timing across both levels | `make flat` | written and seen to fail on a late bank clock; also writes the spine time used at each bank port against the bank's budgets (`port_budgets.txt`); on runs 45 and 48: fails setup at SS (-4.7 ps), hold at FF (-1.9 ps), insertion (SS 625.2 ps) and skew (155.3 ps SS); `miss_valid` over its port budget (648.3 of 565.8 ps) |
+| scan shift through every chain | `make scan-sim-bank scan-sim-top` | bank: 4 chains pass on run 45's routed netlist; top: 21 chains pass on run 49's routed netlists (33 min) |
+| flat timing across both levels | `make flat` | written and seen to fail on a late bank clock; also writes the spine time used at each bank port against the bank's budgets (`port_budgets.txt`); on run 49: setup and hold met at SS, TT and FF; fails insertion (607.4 ps at SS) and skew (146.5 ps SS, 108.8 TT; FF passes), `miss_valid` over its port budget (603.4 of 565.8 ps) |
 
 ## Tools
 
