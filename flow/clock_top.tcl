@@ -234,8 +234,10 @@ foreach row {north south} {
 }
 set trunk_insts [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] clk_*]
 
-# the trunk's nets at twice the width and spacing, so that the routed delay follows the estimate
-create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+# the trunk's nets at twice the spacing, so that the routed delay follows the estimate, and at
+# twice the width only on M6 and M7: M4's width rules (M4.W.3, M4.AUX.3) forbid a doubled wire,
+# which left 21 shapes that the router could not fix in run 49
+create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M6:M7 *2}
 set trunk_nets 0
 foreach name $trunk_insts {
   set net [[[$block findInst $name] findITerm Y] getNet]
@@ -263,14 +265,19 @@ if {[info exists clock_cluster_size]} {
   lappend clustering -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter
 }
+# no dummy loads: the leaf balance below levels the leaves, and in run 49 a dummy beside a leaf's
+# driver held it at the builder's branch point, up to 64 um from its registers (the leaf moves and
+# splits below skip a leaf that drives anything but registers), with 85 ps of clock slew at TT
 clock_tree_synthesis -clk_nets [join $clock_nets] -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable {*}$clustering -balance_levels -repair_clock_nets
+  -sink_clustering_enable {*}$clustering -balance_levels -repair_clock_nets -dont_use_dummy_load
 # upper levels of the tree builder crossed up to 158 um of the spine with 10 loads (run 48,
 # 145 ps of slew at TT): long wires get repeaters
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length $clock_wire_limit
 
-# spill sram on the nearest leaf of the core register tree
+# spill sram on a leaf buffer of its own beside it, a sibling of the nearest leaf of the core
+# register tree: hung on that leaf itself (run 49), it pinned the leaf's driver beside the sram,
+# 45 um from the leaf's registers, which then saw 64 ps of clock slew at TT
 set leaves {}
 lassign [$spill_clock getAvgXY] found spill_x spill_y
 set pending [list $core_root([expr {[um $spill_y] >= $centre_y ? "north" : "south"}])]
@@ -310,8 +317,16 @@ foreach net $leaves {
     }
   }
 }
-$spill_clock connect $nearest
-puts "spill sram clock on [$nearest getName], [format %.1f [um $best]] um from its driver"
+set leaf_driver ""
+foreach iterm [$nearest getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set leaf_driver [$iterm getInst]
+  }
+}
+set spill_leaf [clock_buffer clk_spill_leaf [[$leaf_driver getMaster] getName] [um $spill_x] [um $spill_y] \
+  [[$leaf_driver findITerm A] getNet]]
+$spill_clock connect $spill_leaf
+puts "spill sram clock on its own leaf beside [$nearest getName], whose driver stands [format %.1f [um $best]] um away"
 
 
 # sinks by group

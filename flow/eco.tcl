@@ -49,7 +49,9 @@ proc flavor {inst vt} {
 }
 
 # slew misses left after routing: the driver of each pin over its limit takes the super-low
-# threshold voltage, whose stronger drive keeps the footprint and the wires
+# threshold voltage, whose stronger drive keeps the footprint and the wires. a flop or lockup
+# latch that drives a long scan or data wire (run 49: 13 pins up to 355 ps, 250 ps on the global
+# route's estimate) swaps too, but only where its earlier output keeps hold met
 report_check_types -max_slew -violators > $reports/slew_before.rpt
 set file [open $reports/slew_before.rpt]
 set slew_pins {}
@@ -70,14 +72,17 @@ foreach pin [lsort -unique $slew_pins] {
   }
   foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    if {[[$inst getMaster] isSequential]} {
+    set cell [flavor $inst SL]
+    if {$cell eq ""} {
       continue
     }
-    set cell [flavor $inst SL]
-    if {$cell ne ""} {
-      replace_cell [get_cells -of_objects $driver] $cell
-      incr slew_swaps
+    set old [get_lib_cells -of_objects [get_cells -of_objects $driver]]
+    replace_cell [get_cells -of_objects $driver] $cell
+    if {[[$inst getMaster] isSequential] && [get_property $driver slack_min] < 0} {
+      replace_cell [get_cells -of_objects $driver] $old
+      continue
     }
+    incr slew_swaps
   }
 }
 puts "eco: $slew_swaps drivers of [llength $slew_pins] slew misses swapped"
