@@ -4,8 +4,9 @@ SIM_DIR := build/sims
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_SOURCES := $(addprefix $(CELL_MODELS)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
   OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v SEQ_RVT_TT_220101.v) $(CELL_MODELS)/empty.v
-SIM_BANK_NETLIST = $(firstword $(wildcard build/rtm_bank/final.v) build/rtm_bank/placed.v)
-SIM_TOP_NETLIST = $(firstword $(wildcard build/rtm/final.v) build/rtm/placed.v)
+# the routed netlists, written with the final databases
+SIM_BANK_NETLIST := build/rtm_bank/final.v
+SIM_TOP_NETLIST := build/rtm/final.v
 
 .PHONY: reset-xsim reset-xsim-netlist scan-sim-bank scan-sim-top sim-checks-fail
 
@@ -15,10 +16,10 @@ reset-xsim:
 reset-xsim-netlist: build/rtm/synth.v build/rtm_bank/synth.v
 	scripts/reset_xsim.sh netlist $^
 
-scan-sim-bank:
+scan-sim-bank: build/rtm_bank/final.odb
 	scripts/scan_shift.sh rtm_bank $(SIM_BANK_NETLIST)
 
-scan-sim-top:
+scan-sim-top: build/rtm/final.odb build/rtm_bank/final.odb
 	scripts/scan_shift.sh rtm $(SIM_TOP_NETLIST) $(SIM_BANK_NETLIST)
 
 sim-checks-fail:
