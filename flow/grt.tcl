@@ -77,10 +77,12 @@ check_placement -verbose
 if {[info exists reroute_after_repair] && $reroute_after_repair} {
   global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_final.rpt -verbose
   # the new route moves wires, and run 44 left 7 slew misses here and 124 after extraction, so the
-  # electrical repair runs once more on the new route, with its changed nets routed incrementally
+  # electrical repair runs once more on the new route, with its changed nets routed incrementally.
+  # its margin is wider: a scan enable net of 33 loads read 235 ps here and 346 ps extracted in
+  # run 50, after the ECO stage's swap of its driver
   estimate_parasitics -global_routing
   global_route -start_incremental
-  repair_design -slew_margin 20 -cap_margin 10
+  repair_design -slew_margin 35 -cap_margin 10
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_slew.rpt
   check_placement -verbose
