@@ -9,11 +9,11 @@ the budgets in the specification (Paaliaq-RTM specification, Budgets). The views
 below are written by ``make handoff`` into ``build/handoff`` from the final databases of both
 levels.
 
-The block is not signed off. The bank passes its sign-off (run 49). The top's sign-off (run 49)
-meets setup and hold at every corner and is open with 21 routing shapes on two trunk nets, 13
-slew misses at SS and clock slew up to 84.8 ps at TT, and flat timing across both levels misses
-the insertion and skew targets. The clock figures below are from run 49; every other figure names
-its run (runs 45 and 48 where the newer run has not been measured again).
+The block is not signed off. The bank passes its sign-off (run 50, the first clean-checkout
+``make signoff``). The top's state is in the README and ``runs/rtm_eighth_pass.rst``, and flat
+timing across both levels misses the skew target at SS and TT, setup at SS by 3.1 ps on one top
+path, and the budgets of two bank ports. The clock figures below are from run 50; every other
+figure names its run (runs 45 and 48 where the newer run has not been measured again).
 
 Outline and pins
 ----------------
@@ -61,24 +61,24 @@ Clock
 ``clk`` is meant to share one tap of the chip's clock with the texture unit and the L1, whose
 registers are clocked at 595 ps at SS. The block's own tree runs from its clock port through a
 trunk in the spine to the four bank clock pins and the spine's registers. Flat timing across
-both levels (run 49) gives these arrivals at the 29,963 flop and SRAM clock pins on ``clk``, with the
+both levels (run 50) gives these arrivals at the 29,979 flop and SRAM clock pins on ``clk``, with the
 derates of the constraints and a BUFx2 driving the clock port (7.1 ps of every figure at SS):
 
 ======  ===============  ==============  ===============  ==========================
 corner  earliest (ps)    mean (ps)       latest (ps)      skew after credit (ps)
 ======  ===============  ==============  ===============  ==========================
-SS      435.2            512.9           607.4            146.5
-TT      330.7            390.2           458.5            108.8
-FF      270.8            320.1           373.8            87.8
+SS      423.2            499.6           581.6            129.9
+TT      322.0            380.0           442.4            101.6
+FF      264.5            311.5           364.5            85.0
 ======  ===============  ==============  ===============  ==========================
 
 The mean is that of each sink's midway arrival between early and late. The specification's
-targets are 595 ps insertion and 100 ps skew at SS, so the latest arrival (a top register,
-``u_front.u_xlate.entry_page[235]``) misses by 12.4 ps and the skew by 46.5 ps at SS; at FF the
-skew passes. Every sink with its early arrival, insertion and skew is in
-``reports/clock_sinks_<corner>.tsv``, and the flat summary in ``reports/flat_<corner>.txt``.
+targets are 595 ps insertion and 100 ps skew at SS. The latest arrival (a fill-buffer register
+of ``u_bank2``) meets the insertion target with 13.4 ps to spare, and the skew misses by 29.9 ps
+at SS and 1.6 ps at TT; at FF it passes. Every sink with its early arrival, insertion and skew
+is in ``reports/clock_sinks_<corner>.tsv``, and the flat summary in ``reports/flat_<corner>.txt``.
 
-``pclk`` has its own small tree, with 62 sinks between 66.4 and 85.5 ps at SS, and no insertion
+``pclk`` has its own small tree, with 62 sinks between 70.8 and 89.5 ps at SS, and no insertion
 target. It is asynchronous to ``clk``. In shift mode both clocks run at 10 ns.
 
 The top's Liberty states a minimum and a maximum clock tree path. They are taken from the
@@ -133,9 +133,10 @@ The spine gives each bank input 40% of the period outside the bank and each outp
 ``fill_data`` at 45% and ``req_tag`` and ``rst_n`` at 42% after the rebudget from flat timing
 (Paaliaq-RTM specification, Budgets). ``reports/partition_budgets_<corner>.tsv`` gives every bank
 port with its budget, the spine time used in each of the four placed copies (two of them
-mirrored), the spare of the worst copy and the flat setup slack in each copy. At SS
-``miss_valid`` uses 648.3 ps of its 565.8 ps in ``u_bank0``, where the whole path still has
-72.2 ps of slack, and ``req_tag`` and ``fill_data`` keep 4.0 and 13.5 ps.
+mirrored), the spare of the worst copy and the flat setup slack in each copy. At SS in run 50
+two ports are over: ``fill_entry[2]`` uses 425.9 ps of its 377.2 ps in ``u_bank0`` and
+``miss_valid`` 596.0 ps of its 565.8 ps in ``u_bank1``, where the whole paths keep 270.3 and
+140.4 ps of slack. Every other port keeps at least 21 ps.
 
 Reset
 -----

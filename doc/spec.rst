@@ -643,7 +643,10 @@ centre line to the die centre. There it divides into a north and a south leg, ea
 mid-height of its bank pair. At the end of each leg, at the same depth, stand the drivers of the
 two bank clock pins (BUFx24), a tap for each bank's spine registers and a tap for the top's own
 registers of that half. Stem, legs and bank pin nets are placed by script and carry a non-default
-rule of twice the width and spacing, so that their routed delay follows the estimate.
+rule of twice the spacing, so that their routed delay follows the estimate. The rule doubles the
+width on M6 and M7 only, because M4's width rules (M4.W.3, M4.AUX.3) forbid a doubled wire. The
+spill SRAM's clock comes from a leaf buffer of its own beside the SRAM, fed from the input of the
+nearest leaf of its core tree.
 
 Below every tap and inside the bank the tree builder makes the trees, with two rules that keep
 gated and ungated registers at one depth. A clock gate whose group holds more than 32 registers,
@@ -651,7 +654,9 @@ or spreads wider than 40 um, is cloned, one clone for each near-equal patch cut 
 each clone stands at its patch's centre, so that a gated group starts beside its registers
 instead of across the whole fill strip. Every clone shares the gate's clock, enable and scan
 enable nets, and the equivalence check proves clock gates as enables. The builder then balances
-the number of levels between gated and ungated sinks. In the bank, the remaining offsets are
+the number of levels between gated and ungated sinks. At the top the builder adds no dummy loads,
+since the leaf balance below levels the leaves and a dummy load held its leaf driver at the
+branch point, away from the registers. In the bank, the remaining offsets are
 taken up by delay cells ahead of every leaf driver, gate clone and SRAM clock buffer, which
 bring each leaf's mean to that of the latest leaf. At the top, delay cells ahead of each tap
 bring its tree to the bank sinks, and the leaves of each tap's tree are brought to within 20 ps

@@ -570,3 +570,53 @@ command ``-j 8`` in ``make signoff``. A stage gives the same result at the same 
      - 21 after 20 iterations, on two trunk nets; sign-off: SIGNOFF FAIL (routing and drc on the trunk rule; slack on its stale pending row; open: clocks, electrical)
      - 67,479 cells routed, filler and taps aside; 81.0%; flat insertion 607.4 ps, skew 146.5 ps at SS
      - rtm_seventh_pass.rst
+   * - 50a
+     - rtm
+     - from run 49's placement and bank: trunk rule with twice the width on M6 and M7 only, no dummy loads from the tree builder, the spill SRAM on a leaf of its own, flops and latches in the ECO stage's slew swaps; full sign-off
+     - +10.1 (sign-off, SS)
+     - 0
+     - +0.1 (sign-off, FF)
+     - 0
+     - 0; sign-off: SIGNOFF FAIL (stale pending rows for routing, drc and clocks, which all passed; open: electrical, 6 pins on one scan-enable net)
+     - 67,912 cells routed, filler and taps aside; 81.0%; clock slew 45.3 ps at TT
+     - rtm_eighth_pass.rst
+   * - 50b
+     - rtm
+     - as 50a from its clock-tree database, with a 35% slew margin in the last electrical repair at global route
+     - +11.5 (sign-off, SS); flat +11.5 at SS on run 49's bank
+     - 0
+     - +0.8 (sign-off, FF); flat +0.8 at FF
+     - 0
+     - 0; sign-off: SIGNOFF PASS
+     - 68,117 cells placed; 81.0%; flat insertion 593.8 ps, skew 136.4 ps at SS
+     - rtm_eighth_pass.rst
+   * - 50c
+     - rtm_bank
+     - trials from run 50's placement, clock stage only (separate checkout, not kept): upper-level buffers moved clear of the SRAMs (1), and also gate patches cut at the SRAM columns (2)
+     - -
+     - -
+     - -
+     - -
+     - not routed
+     - tree-stage clock with the top's driver: run 50 205.0 to 247.9 ps; (1) 204.4 to 249.4; (2) 246.2 to 293.6 with 1,213 leaf delay cells
+     - rtm_eighth_pass.rst
+   * - 50
+     - rtm_bank
+     - clean checkout at fa392aa, ``make -k -j2 signoff`` (scripts of run 49 and the ECO stage's sequential swaps); full sign-off, scan shift, hand-off views
+     - +12.7 (sign-off, SS)
+     - 0
+     - +4.5 (sign-off, FF)
+     - 0
+     - 0; sign-off: SIGNOFF PASS
+     - 3,368.8 cells and 5,979 SRAM, 21,310 cells; 55.6%; clock 205.0 to 247.9 ps at the tree stage, 214.8 to 280.6 ps routed
+     - rtm_eighth_pass.rst
+   * - 50
+     - rtm
+     - the same checkout on run 50's bank, with run 50a's changes; routing rebuilt by ``make handoff`` after the first attempt was ended out of memory; full sign-off (-j 4), flat timing, scan shift, hand-off views
+     - -3.1 (sign-off, SS, 1 endpoint); flat -3.1 at SS
+     - -3.1
+     - +1.1 (sign-off, FF); flat +18.9 at SS, +1.0 at FF
+     - 0
+     - 0; sign-off: SIGNOFF FAIL (slack, electrical: 1 pin 0.1 ps over)
+     - 67,642 cells routed, filler and taps aside; 81.0%; flat insertion 581.6 ps, skew 129.9 ps at SS
+     - rtm_eighth_pass.rst
