@@ -592,13 +592,13 @@ command ``-j 8`` in ``make signoff``. A stage gives the same result at the same 
      - rtm_eighth_pass.rst
    * - 50c
      - rtm_bank
-     - trials from run 50's placement, clock stage only (separate checkout, not kept): upper-level buffers moved clear of the SRAMs (1), and also gate patches cut at the SRAM columns (2)
+     - trials from run 50's placement (separate checkout, not kept): upper-level buffers moved clear of the SRAMs (1), and also gate patches cut at the SRAM columns (2), (2) routed
      - -
      - -
      - -
      - -
-     - not routed
-     - tree-stage clock with the top's driver: run 50 205.0 to 247.9 ps; (1) 204.4 to 249.4; (2) 246.2 to 293.6 with 1,213 leaf delay cells
+     - (1) not routed; (2) 0
+     - tree-stage clock with the top's driver: run 50 205.0 to 247.9 ps; (1) 204.4 to 249.4; (2) 246.2 to 293.6 with 1,213 leaf delay cells, routed 242.2 to 311.3 (sinks +3.6 ps on average from the tree stage, run 50 +16.8)
      - rtm_eighth_pass.rst
    * - 50
      - rtm_bank

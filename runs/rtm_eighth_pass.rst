@@ -186,5 +186,10 @@ Two bank trials (run 50c, separate checkout, clock-tree stage only, not kept) te
   246.2 to 293.6 ps with 1,213 leaf delay cells (472 before), since a few small patches came out
   late and every leaf was delayed to them.
 
-Neither was routed in this pass. The second needs its latest patches found before it can be
-judged.
+The second trial was then routed in the same checkout (8 threads, not kept). Sink by sink, its
+routed arrivals moved +3.6 ps on average from the tree stage (run 50: +16.8 ps), the gated sinks
++4.5 ps at most +17.8 (run 50: +11 to +40 ps) and the ungated ones -0.3 ps. Cutting patches at
+the SRAM columns thus removes most of the gap between estimate and route. Its routed tree spans
+242.2 to 311.3 ps, no narrower than run 50's, because the tree stage itself came out 48 ps wide
+and 45 ps later. The few late patches that set the leaf balance's target must be found and
+built earlier before the change can go into the flow. The first trial was not routed.
