@@ -3,12 +3,41 @@
 # line half covers the bank's 100 um fill strip), and the tree builder then hangs the whole group
 # below one gate on nets of 100 um or more. a gate whose registers are more than limit, or spread
 # wider than span, is cloned, one clone for each patch cut by halving along the longer side into
-# near-equal parts, and each clone stands at its patch's centre, so that every gated branch starts
-# beside its registers at the depth of the ungated leaves. every clone shares the gate's clock,
+# near-equal parts, and never across a macro, and each clone stands at its patch's centre, so that
+# every gated branch starts beside its registers at the depth of the ungated leaves. every clone
+# shares the gate's clock,
 # enable and scan enable nets. a level may give every gate a cell of its own (cell), strong enough
 # to drive its patch without a tree below it
 
+# the macros that stand in a load's row, counted from the west: loads with different counts have
+# a macro between them, across which a horizontal clock wire must climb to M6 or go round (run 50's
+# bank: gated patches across a data sram routed up to 40 ps later than estimated)
+proc macro_column {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  set count 0
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    if {$y > $bottom && $y < $top && $x >= $right} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc gate_patches {iterms limit span} {
+  if {[llength $iterms] > 1} {
+    array set columns {}
+    foreach iterm $iterms {
+      lappend columns([macro_column $iterm]) $iterm
+    }
+    if {[array size columns] > 1} {
+      set patches {}
+      foreach column [lsort -integer [array names columns]] {
+        lappend patches {*}[gate_patches $columns($column) $limit $span]
+      }
+      return $patches
+    }
+  }
   set xs {}
   set ys {}
   foreach iterm $iterms {
@@ -49,6 +78,13 @@ proc split_clock_gates {limit span {cell ""}} {
     set master [[ord::get_db] findMaster $cell]
   }
   set span [expr {round($span * [$block getDbUnitsPerMicron])}]
+  set ::macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
   set gates 0
   set clones 0
   foreach inst [$block getInsts] {

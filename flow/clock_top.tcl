@@ -116,23 +116,28 @@ set facing [bank_facing $clock_net $banks]
 # a register that exchanges data with one bank only but lies beyond that bank's rows, more than
 # facing_reach above or below it, is clocked from the core tree: run 46 clocked bank 3's return
 # registers near the south edge from that bank's tap in the north, 190 um away, and they were the
-# latest sinks of the die (603 ps at SS, routed)
+# latest sinks of the die (603 ps at SS, routed). so is one in the far half of the spine: run 50
+# clocked bank 0's fill registers, placed beside bank 1, from bank 0's branch 80 um away, and
+# they were the latest sinks of the die again (581.6 ps)
 set facing_reach 10.0
+set facing_width [expr {$spine_width / 2}]
 set beside [dict create]
 foreach index [dict keys $facing] {
   dict set beside $index {}
   set box [[$block findInst [lindex $banks $index]] getBBox]
   set reach [expr {round($facing_reach * [$block getDbUnitsPerMicron])}]
+  set width [expr {round($facing_width * [$block getDbUnitsPerMicron])}]
   set far 0
   foreach inst [dict get $facing $index] {
-    set y [lindex [$inst getLocation] 1]
-    if {$y >= [$box yMin] - $reach && $y <= [$box yMax] + $reach} {
+    lassign [$inst getLocation] x y
+    if {$y >= [$box yMin] - $reach && $y <= [$box yMax] + $reach
+        && $x >= [$box xMin] - $width && $x <= [$box xMax] + $width} {
       dict lappend beside $index $inst
     } else {
       incr far
     }
   }
-  puts "bank [lindex $banks $index]: $far registers that exchange data with it lie beyond its rows, on the core tree"
+  puts "bank [lindex $banks $index]: $far registers that exchange data with it lie beyond its rows or across the spine, on the core tree"
 }
 set facing $beside
 foreach index [dict keys $facing] {

@@ -41,19 +41,29 @@ if {$::env(DESIGN) eq "rtm"} {
 
   # each clone loads the gate's enable net, which the electrical repair then buffers
   source flow/clock_gates.tcl
-  split_clock_gates $clock_gate_max_sinks $clock_gate_max_span
+  split_clock_gates $clock_gate_max_sinks $clock_gate_max_span $clock_gate_cell
   estimate_parasitics -placement
   repair_design
   detailed_placement
 
-  # balance_levels puts the ungated leaves at the depth of the gated ones
+  # the tree is built on the clock net alone, so every gate clone is one of its sinks and drives
+  # its patch itself. with a tree below each gate (run 50), the builder's level balance put up to
+  # four delay buffers on some branches, and the leaves' means spread over 80 ps at the tree stage
   set tree_options {}
   if {[info exists clock_buffer_distance]} {
     lappend tree_options -distance_between_buffers $clock_buffer_distance
   }
-  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
-    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-    -balance_levels {*}$tree_options
+  clock_tree_synthesis -clk_nets [[[$block findBTerm clk] getNet] getName] -root_buf $clock_root_buffer \
+    -buf_list $clock_buffers -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter -dont_use_dummy_load {*}$tree_options
+
+  # the builder places each buffer at the centre of its loads, blind to the srams, and the placement
+  # estimate runs its wires straight through them. in run 49 the root's wires to its two west
+  # branches went round the first data sram, 20 ps later than estimated, which set most of the
+  # tree's routed spread. a buffer whose wires cross an sram moves, top level first, to the
+  # nearest spot from which every wire, and the one that feeds it, runs clear of the srams
+  source flow/clock_clear.tcl
+  clear_clock_buffers [[$block findBTerm clk] getNet] -0.5 40.0 2.0
 
   # single sinks hung a level above their tree's leaves go onto a leaf
   source flow/bank_facing.tcl

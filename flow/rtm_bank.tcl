@@ -48,10 +48,12 @@ set sdc_func sdc/rtm_bank_func.sdc
 # small leaf clusters keep the gated fill-buffer halves within a few ps of the ungated flops
 set clock_cluster_size 20
 set clock_cluster_diameter 25
-# a fill line half's 256 registers span the fill strip, so each gate is cloned for every 32 of
-# them (flow/clock_gates.tcl)
-set clock_gate_max_sinks 32
-set clock_gate_max_span 40.0
+# a fill line half's 256 registers span the fill strip, so each gate is cloned for every 16 of
+# them within 20 um and one column between the srams (flow/clock_gates.tcl). each clone is an
+# ICGx5 that drives its patch with no tree below it, as at the top
+set clock_gate_max_sinks 16
+set clock_gate_max_span 20.0
+set clock_gate_cell ICGx5_ASAP7_75t_L
 # every leaf is delayed up to the latest leaf's mean
 set clock_leaf_percentile 100
 # an sram's own clock buffer adds about 20 ps, and the wire to it about 0.3 ps a micron
