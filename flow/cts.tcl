@@ -178,8 +178,15 @@ estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
 
-# setup in functional mode
+# setup in functional mode, at the top with the bank ports held to their budgets
+if {[info exists bank_view_dir]} {
+  source flow/bank_budgets.tcl
+  set budget_exceptions [bank_budget_exceptions $bank_view_dir]
+}
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+if {[info exists bank_view_dir]} {
+  bank_budget_clear $budget_exceptions
+}
 
 # hold with scan_en free, so that the shift paths between neighbouring flops are repaired too. a
 # level with a shift margin of its own repairs the functional mode first with its full margin: at

@@ -60,9 +60,9 @@ $(BANK_DIR)/placed.odb: $(BANK_DIR)/pdn.odb $(call stamps,flow/place.tcl flow/sc
 
 # clock tree, routing and the final database, the same scripts at both levels
 STAGE_SETTINGS = flow/asap7.tcl flow/open.tcl flow/$(if $(filter $(BANK_DIR)/%,$@),rtm_bank,rtm).tcl
-$(BANK_DIR)/cts.odb $(TOP_DIR)/cts.odb: %/cts.odb: %/placed.odb $(call stamps,flow/cts.tcl flow/bank_facing.tcl flow/clock_balance.tcl flow/clock_arrivals.tcl flow/clock_gates.tcl flow/clock_leaves.tcl flow/clock_clear.tcl)
+$(BANK_DIR)/cts.odb $(TOP_DIR)/cts.odb: %/cts.odb: %/placed.odb $(call stamps,flow/cts.tcl flow/bank_facing.tcl flow/clock_balance.tcl flow/clock_arrivals.tcl flow/clock_gates.tcl flow/clock_leaves.tcl flow/clock_clear.tcl flow/bank_budgets.tcl)
 $(TOP_DIR)/cts.odb: $(call stamps,flow/clock_top.tcl) $(BANK_VIEWS)
-$(BANK_DIR)/grt.odb $(TOP_DIR)/grt.odb: %/grt.odb: %/cts.odb $(call stamps,flow/grt.tcl)
+$(BANK_DIR)/grt.odb $(TOP_DIR)/grt.odb: %/grt.odb: %/cts.odb $(call stamps,flow/grt.tcl flow/bank_budgets.tcl)
 $(BANK_DIR)/routed.odb $(TOP_DIR)/routed.odb: %/routed.odb: %/grt.odb $(call stamps,flow/drt.tcl)
 # the ECO stage changes only threshold voltages, so it needs no routing
 $(BANK_DIR)/eco.odb $(TOP_DIR)/eco.odb: %/eco.odb: %/routed.odb $(call stamps,flow/eco.tcl)

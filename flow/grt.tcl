@@ -51,7 +51,14 @@ global_route -start_incremental
 # extracted wires load a long net more than the routing estimate does (up to 9% over the slew
 # limit in run 23), so the electrical repair keeps a margin
 repair_design -slew_margin 15 -cap_margin 10
+if {[info exists bank_view_dir]} {
+  source flow/bank_budgets.tcl
+  set budget_exceptions [bank_budget_exceptions $bank_view_dir]
+}
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+if {[info exists bank_view_dir]} {
+  bank_budget_clear $budget_exceptions
+}
 # hold with scan_en free, so that the shift paths between neighbouring flops are repaired too. a
 # level with a shift margin of its own repairs the functional mode first with its full margin: at
 # the top's 25 ps, 10,190 of run 48's 15,931 hold buffers sat on shift paths with under 4 ps of skew
