@@ -9,11 +9,12 @@ the budgets in the specification (Paaliaq-RTM specification, Budgets). The views
 below are written by ``make handoff`` into ``build/handoff`` from the final databases of both
 levels.
 
-The block is not signed off. The bank passes its sign-off (run 50, the first clean-checkout
-``make signoff``). The top's state is in the README and ``runs/rtm_eighth_pass.rst``, and flat
-timing across both levels misses the skew target at SS and TT, setup at SS by 3.1 ps on one top
-path, and the budgets of two bank ports. The clock figures below are from run 50; every other
-figure names its run (runs 45 and 48 where the newer run has not been measured again).
+The block is not signed off. Run 52, a clean-checkout ``make signoff`` of b231ed2, gives SIGNOFF
+PASS on the bank TOPSTATE The state of every target is in the README and in
+``runs/rtm_ninth_pass.rst``. Flat timing across both levels meets setup and hold at every corner
+and every bank port budget, and misses skew at SS and the insertion target at SS by 3.8 ps on
+three top registers. The clock figures below are from run 52; every other figure names its run
+(runs 45 and 48 where the newer run has not been measured again).
 
 Outline and pins
 ----------------
@@ -61,24 +62,25 @@ Clock
 ``clk`` is meant to share one tap of the chip's clock with the texture unit and the L1, whose
 registers are clocked at 595 ps at SS. The block's own tree runs from its clock port through a
 trunk in the spine to the four bank clock pins and the spine's registers. Flat timing across
-both levels (run 50) gives these arrivals at the 29,979 flop and SRAM clock pins on ``clk``, with the
+both levels (run 52) gives these arrivals at the 29,963 flop and SRAM clock pins on ``clk``, with the
 derates of the constraints and a BUFx2 driving the clock port (7.1 ps of every figure at SS):
 
 ======  ===============  ==============  ===============  ==========================
 corner  earliest (ps)    mean (ps)       latest (ps)      skew after credit (ps)
 ======  ===============  ==============  ===============  ==========================
-SS      423.2            499.6           581.6            129.9
-TT      322.0            380.0           442.4            101.6
-FF      264.5            311.5           364.5            85.0
+SS      440.7            506.2           598.8            130.3
+TT      337.8            383.8           454.1            95.8
+FF      275.7            313.6           369.9            78.0
 ======  ===============  ==============  ===============  ==========================
 
 The mean is that of each sink's midway arrival between early and late. The specification's
-targets are 595 ps insertion and 100 ps skew at SS. The latest arrival (a fill-buffer register
-of ``u_bank2``) meets the insertion target with 13.4 ps to spare, and the skew misses by 29.9 ps
-at SS and 1.6 ps at TT; at FF it passes. Every sink with its early arrival, insertion and skew
-is in ``reports/clock_sinks_<corner>.tsv``, and the flat summary in ``reports/flat_<corner>.txt``.
+targets are 595 ps insertion and 100 ps skew at SS. The latest arrival (three spine registers of
+bank 1 on one leaf, ``bank_req_tag[35]`` among them) misses the insertion target by 3.8 ps, and
+the skew misses by 30.3 ps at SS; at TT and FF it passes. Every sink with its early arrival,
+insertion and skew is in ``reports/clock_sinks_<corner>.tsv``, and the flat summary in
+``reports/flat_<corner>.txt``.
 
-``pclk`` has its own small tree, with 62 sinks between 70.8 and 89.5 ps at SS, and no insertion
+``pclk`` has its own small tree, with 62 sinks between 67.7 and 86.5 ps at SS, and no insertion
 target. It is asynchronous to ``clk``. In shift mode both clocks run at 10 ns.
 
 The top's Liberty states a minimum and a maximum clock tree path. They are taken from the
@@ -133,10 +135,12 @@ The spine gives each bank input 40% of the period outside the bank and each outp
 ``fill_data`` at 45% and ``req_tag`` and ``rst_n`` at 42% after the rebudget from flat timing
 (Paaliaq-RTM specification, Budgets). ``reports/partition_budgets_<corner>.tsv`` gives every bank
 port with its budget, the spine time used in each of the four placed copies (two of them
-mirrored), the spare of the worst copy and the flat setup slack in each copy. At SS in run 50
-two ports are over: ``fill_entry[2]`` uses 425.9 ps of its 377.2 ps in ``u_bank0`` and
-``miss_valid`` 596.0 ps of its 565.8 ps in ``u_bank1``, where the whole paths keep 270.3 and
-140.4 ps of slack. Every other port keeps at least 21 ps.
+mirrored), the spare of the worst copy and the flat setup slack in each copy. At SS in run 52
+every port meets its budget in all four copies. The nearest are ``miss_valid`` of ``u_bank1``
+(516.6 of 565.8 ps) and ``rst_n`` (324.6 of 396.1 ps). The top's setup repair holds every port
+that comes within 25 ps of its budget to that budget, since the bank's timing view shows the
+top only the real timing (run 50: ``miss_valid`` used 596.0 ps while its whole path kept 140 ps
+of slack).
 
 Reset
 -----
@@ -239,10 +243,11 @@ feed points a net             429 (33 x 13), generated from the grid by
                               ``flow/power_sources.tcl``
 SRAM power                    6 mW per 256 x 128, 2 mW per 128 x 64, 4 mW for the
                               64 x 256 (108 mW, 171 mA at 0.63 V in the block)
-bank power                    44.7 mW (run 45), about 71 mA at 0.63 V
+bank power                    46.6 mW (run 52), about 74 mA at 0.63 V
 block power                   205.8 mW with each bank copy at its own figure (run 48),
                               about 327 mA at 0.63 V
-drop in a bank                0.70% VDD, 0.64% VSS (run 45)
+drop in a bank                0.97% (run 52, against a share of 1.0%; 0.70% in run 51,
+                              with the former bank clock; the rise is not traced)
 drop at the top               1.12% VDD at the west edge of the spine, 0.99% VSS
                               (run 48)
 ============================  ====================================================

@@ -648,19 +648,23 @@ width on M6 and M7 only, because M4's width rules (M4.W.3, M4.AUX.3) forbid a do
 spill SRAM's clock comes from a leaf buffer of its own beside the SRAM, fed from the input of the
 nearest leaf of its core tree.
 
-Below every tap and inside the bank the tree builder makes the trees, with two rules that keep
-gated and ungated registers at one depth. A clock gate whose group holds more than 32 registers,
-or spreads wider than 40 um, is cloned, one clone for each near-equal patch cut by location, and
-each clone stands at its patch's centre, so that a gated group starts beside its registers
-instead of across the whole fill strip. Every clone shares the gate's clock, enable and scan
-enable nets, and the equivalence check proves clock gates as enables. The builder then balances
-the number of levels between gated and ungated sinks. At the top the builder adds no dummy loads,
-since the leaf balance below levels the leaves and a dummy load held its leaf driver at the
-branch point, away from the registers. In the bank, the remaining offsets are
-taken up by delay cells ahead of every leaf driver, gate clone and SRAM clock buffer, which
-bring each leaf's mean to that of the latest leaf. At the top, delay cells ahead of each tap
-bring its tree to the bank sinks, and the leaves of each tap's tree are brought to within 20 ps
-of its late end.
+Below every tap and inside the bank the tree builder makes the trees, and clock gates are leaf
+drivers at both levels. A clock gate whose group holds more than 16 registers, or spreads wider
+than 20 um, is cloned, one clone for each near-equal patch cut by location, and each clone is an
+ICGx5 at its patch's centre that drives its patch with no tree below it. In the bank a patch
+never spans a data SRAM. The SRAMs block M1 to M4, so a horizontal clock wire across one must
+climb to M6 or go round it, and in run 50 the gated patches that straddled a data SRAM routed up
+to 40 ps later than their estimate. Every clone shares the gate's clock, enable and scan enable
+nets, and the equivalence check proves clock gates as enables. The builder makes its tree on the
+clock net alone (the tap nets at the top), with the gate clones among its sinks. A tree below
+each gate, as built up to run 50 in the bank, let the builder's level balance put up to four
+delay buffers on single branches, which spread the bank's leaves over 80 ps at the tree stage.
+The builder adds no dummy loads, since a dummy load held its leaf driver at the branch point,
+away from the registers. In the bank, the upper levels of the tree are moved where each of their
+wires, and the one that feeds them, runs clear of the SRAMs, and the remaining offsets are taken
+up by delay cells ahead of every leaf driver, gate clone and SRAM clock buffer, which bring each
+leaf's mean to that of the latest leaf. At the top, delay cells ahead of each tap bring its tree
+to the bank sinks, and the leaves of each tap's tree are brought to within 20 ps of its late end.
 
 Every clock net should stay, at the tree stage, within a span of 30 um between its driver and
 its loads and within 40 ps of slew at SS on the estimate, which leaves room for a routed RC of
@@ -672,7 +676,10 @@ registers (88 um in all) and upper levels that crossed up to 158 um of the spine
 Most were already over 60 ps at the tree stage (Implementation runs, Seventh full pass).
 
 Spine registers that exchange data with a bank are clocked from the tap beside that bank's pin
-driver and balanced to the bank's port registers within 15 ps at SS. Their paths divide from the
+driver and balanced to the bank's port registers within 15 ps at SS. A register placed beyond
+the bank's rows, or in the far half of the spine, is clocked from the core tree of its half
+instead, since the tap's tree would reach it only with a long leaf (run 50 clocked bank 0's fill
+registers, placed beside bank 1, 80 um from their tap, and they were the die's latest sinks). Their paths divide from the
 bank's at the end of the leg, with about 290 ps below that point on each side, so OCV takes
 0.05 x (290 + 290) = 29 ps at SS and about 22 ps at FF from the hold window, on top of the
 balance and the 8 ps uncertainty. FF binds: against a clock-to-output of about 28 ps there, each
@@ -1147,6 +1154,15 @@ them must close in what is left:
      - 40% (377 ps)
    * - outputs
      - 60% (566 ps)
+
+The top sees the bank through its timing view, which gives each port its real timing rather
+than its budget. A spine path can therefore meet timing at the top and still use more than its
+budget: in run 50, ``miss_valid`` of ``u_bank1`` had 149 ps of slack at the top and used 596 of
+its 566 ps in flat timing. The top's setup repair at the clock-tree stage and at global route
+therefore holds every bank port that comes within 25 ps of its budget to that budget, by a
+maximum delay on its paths that exists for the repair only and is never part of the sign-off
+constraints (``flow/bank_budgets.tcl``). Flat timing reports every port against its budget in
+all four copies.
 
 The minimum delays at the bank ports allow for the 15 ps balance between a bank's port registers
 and its spine registers, the 8 ps hold uncertainty and the OCV of both clock paths below the end

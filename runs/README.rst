@@ -15,7 +15,10 @@ From run 49 on, a stage reruns when the content of one of its sources changes (s
 ``build/stamps``), and the thread counts are fixed: every OpenROAD stage 8 threads
 (``stage_threads`` in ``flow/rtm_bank.tcl`` and ``flow/rtm.tcl``), detailed routing 8 in the bank
 and 14 at the top (``route_threads``), synthesis 1, flat timing 4 a corner, and the sign-off
-command ``-j 8`` in ``make signoff``. A stage gives the same result at the same thread count.
+command ``-j 8`` in ``make signoff``. A stage gives nearly the same result at the same thread
+count, but not exactly: runs 50 and 51 built the bank from the same scripts and the same placed
+netlist, and their clock-tree stages differ by 0.1 ps of total negative hold slack in one repair
+iteration, after which the repaired netlists, and every later stage, differ slightly.
 
 .. list-table::
    :header-rows: 1
@@ -620,3 +623,53 @@ command ``-j 8`` in ``make signoff``. A stage gives the same result at the same 
      - 0; sign-off: SIGNOFF FAIL (slack, electrical: 1 pin 0.1 ps over)
      - 67,642 cells routed, filler and taps aside; 81.0%; flat insertion 581.6 ps, skew 129.9 ps at SS
      - rtm_eighth_pass.rst
+   * - 51
+     - rtm_bank
+     - clean checkout at 34050d5, ``make -k -j2 signoff``; full sign-off, scan shift
+     - +18.4 (sign-off, SS)
+     - 0
+     - +4.5 (sign-off, FF)
+     - 0
+     - 0; sign-off: SIGNOFF FAIL (electrical: 24 pins up to 334.2 ps on one 68-load net)
+     - 3,365.1 cells and 5,979 SRAM, 21,289 cells; 55.6%; clock 215.7 to 289.3 ps routed
+     - rtm_ninth_pass.rst
+   * - 51
+     - rtm
+     - the same checkout on run 51's bank; full sign-off, flat timing, scan shift
+     - +8.8 (sign-off, SS); flat +8.8 at SS
+     - 0
+     - +0.8 (sign-off, FF); flat +12.5 at SS, +0.8 at FF
+     - 0
+     - 2 drc markers (M6.W.3 on the trunk); sign-off: SIGNOFF FAIL (drc, levels; slack and electrical only as stale pending rows)
+     - 67,515 cells routed, filler and taps aside; 81.0%; flat insertion 578.2 ps, skew 138.5 ps at SS
+     - rtm_ninth_pass.rst
+   * - 52
+     - rtm_bank
+     - clean checkout at b231ed2 (bank clock gates as leaf drivers, root clear of the SRAMs), ``make -k -j2 signoff``; full sign-off, scan shift
+     - +10.7 (sign-off, SS)
+     - 0
+     - +0.3 (sign-off, FF)
+     - 0
+     - 0; sign-off: SIGNOFF PASS
+     - 3,342.4 cells and 5,979 SRAM, 21,558 cells; 55.5%; clock 211.8 to 236.8 ps at the tree stage, 205.3 to 258.3 ps routed
+     - rtm_ninth_pass.rst
+   * - 52
+     - rtm
+     - the same checkout on run 52's bank (bank ports held to their budgets in setup repair, far-half registers on the core tree); routing rebuilt by ``make handoff`` after the first attempt was ended out of memory; full sign-off, flat timing, scan shift, hand-off views
+     - +1.0 (sign-off, SS); flat +1.0 at SS
+     - 0
+     - +3.9 (sign-off, FF); flat +16.5 at SS, +0.2 at FF
+     - 0
+     - 0; sign-off: SIGNOFF PASS
+     - 67,729 cells routed, filler and taps aside; 81.0%; flat insertion 598.8 ps, skew 130.3 ps at SS (95.8 TT, 78.0 FF)
+     - rtm_ninth_pass.rst
+   * - 52a
+     - rtm_bank
+     - trial from run 52's placement (separate checkout, 4 threads, not kept): the kit's HB hold buffers freed for hold repair
+     - +99.4 (final stage, SS)
+     - 0
+     - -
+     - 0
+     - 0 (router)
+     - 1,882 HB4xp67 (192.1 um2) for run 52's 2,733 BUFx2 (199.2 um2); 55.5%
+     - rtm_ninth_pass.rst
