@@ -643,8 +643,11 @@ centre line to the die centre. There it divides into a north and a south leg, ea
 mid-height of its bank pair. At the end of each leg, at the same depth, stand the drivers of the
 two bank clock pins (BUFx24), a tap for each bank's spine registers and a tap for the top's own
 registers of that half. Stem, legs and bank pin nets are placed by script and carry a non-default
-rule of twice the spacing, so that their routed delay follows the estimate. The rule doubles the
-width on M6 and M7 only, because M4's width rules (M4.W.3, M4.AUX.3) forbid a doubled wire. The
+rule of twice the spacing, so that their routed delay follows the estimate. The rule widens the
+wire on M6 and M7 only, because M4's width rules (M4.W.3, M4.AUX.3) forbid a doubled wire, and
+to five times the minimum width (160 nm), the first wider width in the layers' width table,
+because M6.W.3 and M7.W.3 forbid an even multiple where a wire ends (a short stub of double
+width broke M6.W.3 in run 51). The
 spill SRAM's clock comes from a leaf buffer of its own beside the SRAM, fed from the input of the
 nearest leaf of its core tree.
 

@@ -239,10 +239,13 @@ foreach row {north south} {
 }
 set trunk_insts [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] clk_*]
 
-# the trunk's nets at twice the spacing, so that the routed delay follows the estimate, and at
-# twice the width only on M6 and M7: M4's width rules (M4.W.3, M4.AUX.3) forbid a doubled wire,
-# which left 21 shapes that the router could not fix in run 49
-create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M6:M7 *2}
+# the trunk's nets at twice the spacing, so that the routed delay follows the estimate, and wider
+# only on M6 and M7: M4's width rules (M4.W.3, M4.AUX.3) forbid a doubled wire, which left 21
+# shapes that the router could not fix in run 49. the width is five times the minimum (160 nm),
+# the first wider entry of the layers' width table and an odd multiple, since M6.W.3 and M7.W.3
+# forbid an even multiple at a wire's end: run 51 left a 0.33 um M6 stub of double width with
+# both ends bare
+create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M6:M7 *5}
 set trunk_nets 0
 foreach name $trunk_insts {
   set net [[[$block findInst $name] findITerm Y] getNet]

@@ -67,6 +67,9 @@ set hold_margin 10
 # that need hold buffers at FF
 set hold_buffer_percent 40
 set clock_slew 60
+# the global-route stage's electrical repair splits nets of more than 40 loads (flow/grt.tcl), as
+# at the top: run 51's bank left a placement buffer with 68 loads at 334 ps of slew at SS
+set repair_max_fanout 40
 # the tree builder's non-default rules come off at global route (flow/grt.tcl)
 set clock_ndr 0
 set clock_min_layer M4

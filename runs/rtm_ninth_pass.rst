@@ -109,8 +109,8 @@ late spread at SS, no credit               97.5 ps                 84.8 ps
 Run 51's two drc markers lie at the north leg's end (x = 179.76 and 180.09 um, y = 209.2 um):
 a 0.33 um stub of the trunk's M6 at twice the width, whose two bare ends are 64 nm edges, which
 the deck reads as an even multiple of M6's 32 nm width (M6.W.3). Runs 50 and 52 passed the deck,
-which ran on a sample of the top's windows (202 of 1,008 in run 52). Three times the width is an
-odd multiple and passes the rule on M6 and M7 alike.
+which ran on a sample of the top's windows (202 of 1,008 in run 52). Five times the width
+(160 nm) is an odd multiple and the first wider entry of the layers' width table.
 
 With the budgets held in the top's repair, every bank port meets its budget in all four copies
 at SS in run 52 (the nearest: ``miss_valid`` with 49.2 ps to spare). Skew now passes at TT and
@@ -207,5 +207,5 @@ bank utilization (54%)                  clock rebuilt without the trees below th
 Next: lift the late split leaf and the early fill patches of bank 3 at the top's tree stage (a
 leaf later than its tap's target takes its driver from higher in the tree; the upper nets of the
 tap trees estimated with the resistance of the layers that they route on), cap the bank's repair
-fanout at 40 and widen the trunk rule to three times on M6 and M7 (both after this run, in the
+fanout at 40 and widen the trunk rule to five times on M6 and M7 (both after this run, in the
 flow, untested by a clean run), and order the bank's scan chains so that neighbours share a leaf.

@@ -73,7 +73,7 @@ at the tree stage (also the insertion miss) and bank 3's fill patches, whose tap
 fill data inputs and on the line registers' scan paths. Run 51 (34050d5, before these changes)
 showed two weaknesses that run 52 did not hit: a 68-load net in the bank over the slew limit, and
 a short M6 stub of the trunk at twice the width that breaks M6.W.3. The flow after run 52 caps
-the bank's repair fanout at 40 and draws the trunk at three times the width; no clean run has
+the bank's repair fanout at 40 and draws the trunk at five times the width; no clean run has
 tested either yet.
 
 Two mutants survive the sign-off's mutant check, and both are proved invisible at the ports of
