@@ -14,8 +14,8 @@ Causes
 *Bank clock.* Every gate clone drove its patch through a tree of its own below it (a root
 buffer and up to four leaf buffers), and the tree builder balanced the number of levels between
 gated and ungated sinks. On the bank trial with patches cut at the SRAM columns (run 50c), the
-latest leaves came through four of the builder's level-balancing delay buffers, 95 ps more than
-the earliest, on a branch that fed both gated and ungated loads. The leaf balance then delayed
+latest leaves came through four of the builder's level-balancing delay buffers that the
+earliest leaves did not pass, on a branch that fed both gated and ungated loads. The leaf balance then delayed
 every other leaf to them (1,213 delay cells) and the tree came out 45 ps later. Cutting the
 patches at the SRAM columns had already shown that the routed tree then follows its estimate
 (run 50c: +3.6 ps a sink, against +16.8 in run 50).
@@ -24,16 +24,16 @@ patches at the SRAM columns had already shown that the routed tree then follows 
 in run 50) and used 425.9 ps of its 377.2 ps budget into ``u_bank0``. The placer put bank 0's
 fill registers beside bank 1 (x = 213 um, bank 0's edge at 129.7 um), next to bank 1's copies,
 which share their data input. They exchange data with bank 0 alone and lie within its rows, so
-the top's clock script hung them on bank 0's tap, 80 um away, through a gate clone at the end
-of a 72 ps leaf. Their output then crossed the spine on one INVx2 (251 ps of slew at the pin).
+the top's clock script hung them on bank 0's tap, 80 um away, through a gate clone whose own
+output came 72 ps after its input. Their output then crossed the spine on one INVx2 (251 ps of
+slew at the pin).
 
 *Budgets at the top.* The top sees each bank through its timing view, which carries the bank's
 real timing. ``miss_valid`` of ``u_bank1`` had 149 ps of slack at the top and used 596 of its
 565.8 ps in flat timing: the L1 miss queue's load enable behind it runs through a BUFx3 with 40
 loads (110 ps) and a BUFx2 with 22 loads behind that (134 ps), which the top's repair had no
-reason to strengthen. On run
-50's top database, with the budgets applied as maximum delays, the two ports read -31.3 ps
-(``miss_valid``) and -26.3 ps (``fill_entry[2]``) in the top's own timing.
+reason to strengthen. On run 50's top database, with the budgets applied as maximum delays, the
+two ports read -31.3 ps (``miss_valid``) and -26.3 ps (``fill_entry[2]``) in the top's own timing.
 
 Changes
 -------
@@ -122,7 +122,8 @@ FF and misses at SS. Two groups of the top's own sinks set it:
   (568.1 ps nominal), and the leaf balance only delays early leaves, so it stayed.
 - The earliest, 489.5 ps nominal, are bank 3's fill registers. Their gate clones hang from a tap
   tree whose upper nets run 65 and 87 um across the spine, and they routed 40 ps earlier than
-  the placement estimate, which takes every clock wire at M5's resistance.
+  the placement estimate, which takes every clock wire at M5's resistance. The layers that those
+  nets were routed on were not read.
 
 Without these two groups the top's sinks lie within the banks' spread. The bank's own spread
 (517.7 to 578.6 ps at SS across the four copies) is the rest.
@@ -181,6 +182,10 @@ What did not run or went wrong
   rule the deck applies can be broken where the sample does not look.
 - Runs 50, 51 and 52 show that a stage repeats only nearly at a fixed thread count; the run table
   now says so.
+- The top meets setup by 1.0 ps. Its worst path is the one that missed by 3.1 ps in run 50,
+  ``u_front.resolve_slot[4]`` to ``u_front.g_lane[1].u_lane.staged_lookup[14]``, about 20 levels
+  of logic that are already SLVT, at -7.9 ps on the global route's estimate. It has no margin
+  left for a change of the top's clock.
 
 Misses and attempts
 -------------------
