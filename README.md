@@ -17,9 +17,9 @@ same clean-checkout `make signoff` (run 52, commit b231ed2, ninth pass, see
 bank port budget in all four copies, and meets skew at TT (95.8 ps) and FF (78.0 ps), but misses
 skew at SS (130.3 ps against 100) and, by 3.8 ps on three top registers of one clock leaf, the
 595 ps insertion target at SS. The bank's routed utilization is 55.5% against the floorplan
-check's 54%. Release 1.0 is not made: the insertion miss has had no attempt in its present form,
-and the utilization two.
-
+check's 54%. Release 1.0 is not made: a release with listed misses needs three attempts at
+each, and the insertion miss has had none in its present form and the utilization two. The
+current commit adds two flow changes after run 52 that no clean run has tested yet (see Status).
 ## Targets and results
 
 | target | specification | measured | run |
