@@ -10,7 +10,7 @@ below are written by ``make handoff`` into ``build/handoff`` from the final data
 levels.
 
 The block is not signed off. Run 52, a clean-checkout ``make signoff`` of b231ed2, gives SIGNOFF
-PASS on the bank TOPSTATE The state of every target is in the README and in
+PASS on the bank and on the top. The state of every target is in the README and in
 ``runs/rtm_ninth_pass.rst``. Flat timing across both levels meets setup and hold at every corner
 and every bank port budget, and misses skew at SS and the insertion target at SS by 3.8 ps on
 three top registers. The clock figures below are from run 52; every other figure names its run
