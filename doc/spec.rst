@@ -660,8 +660,10 @@ climb to M6 or go round it, and in run 50 the gated patches that straddled a dat
 to 40 ps later than their estimate. Every clone shares the gate's clock, enable and scan enable
 nets, and the equivalence check proves clock gates as enables. The builder makes its tree on the
 clock net alone (the tap nets at the top), with the gate clones among its sinks. A tree below
-each gate, as built up to run 50 in the bank, let the builder's level balance put up to four
-delay buffers on single branches, which spread the bank's leaves over 80 ps at the tree stage.
+each gate, as built up to run 51 in the bank, let the builder's level balance put up to four
+delay buffers on single branches. With the patches cut at the SRAM columns (trial 50c) the
+bank's leaves then spread over 78 ps at the tree stage, against 54 ps without trees below the
+gates (run 52).
 The builder adds no dummy loads, since a dummy load held its leaf driver at the branch point,
 away from the registers. In the bank, the upper levels of the tree are moved where each of their
 wires, and the one that feeds them, runs clear of the SRAMs, and the remaining offsets are taken

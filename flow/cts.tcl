@@ -47,8 +47,9 @@ if {$::env(DESIGN) eq "rtm"} {
   detailed_placement
 
   # the tree is built on the clock net alone, so every gate clone is one of its sinks and drives
-  # its patch itself. with a tree below each gate (run 50), the builder's level balance put up to
-  # four delay buffers on some branches, and the leaves' means spread over 80 ps at the tree stage
+  # its patch itself. with a tree below each gate and the patches cut at the srams (trial 50c), the
+  # builder's level balance put up to four delay buffers on some branches, and the leaves' means
+  # spread over 78 ps at the tree stage
   set tree_options {}
   if {[info exists clock_buffer_distance]} {
     lappend tree_options -distance_between_buffers $clock_buffer_distance
