@@ -155,11 +155,15 @@ hand-off views (``make handoff``)           every view and report written
 Excerpts of the hand-off reports are in ``runs/rtm_handoff_run52_excerpts.txt``, and the routed
 block (GDS drawn by ``flow/layout_png.py`` on M2 to M4) in ``runs/rtm_block_run52.png``.
 
-``signoff run --release`` on run 52's bank:
+``signoff run --release`` on run 52's databases, from the same checkout:
 
 ::
 
   SIGNOFF PASS rtm_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS rtm: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The release bars of the sign-off command thus pass at both levels; the project's own checks
+above are what keeps run 52 from being signed off.
 
 The bank trial 52a (run 52's placement, the rest of the flow in a separate checkout) freed the
 kit's HB hold buffers for hold repair, which give 1.75 times a BUFx2's delay per area at FF. The

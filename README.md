@@ -12,7 +12,7 @@ partition `rtm_bank`, 21 SRAM macros in all.
 
 The design is not signed off, though both levels end the sign-off command in SIGNOFF PASS in the
 same clean-checkout `make signoff` (run 52, commit b231ed2, ninth pass, see
-`runs/rtm_ninth_pass.rst`). Two of the project's own checks still fail and are listed in
+`runs/rtm_ninth_pass.rst`), and also with `--release`. Two of the project's own checks still fail and are listed in
 `signoff/pending`. Flat timing across both levels meets setup and hold at every corner and every
 bank port budget in all four copies, and meets skew at TT (95.8 ps) and FF (78.0 ps), but misses
 skew at SS (130.3 ps against 100) and, by 3.8 ps on three top registers of one clock leaf, the
