@@ -670,6 +670,11 @@ wires, and the one that feeds them, runs clear of the SRAMs, and the remaining o
 up by delay cells ahead of every leaf driver, gate clone and SRAM clock buffer, which bring each
 leaf's mean to that of the latest leaf. At the top, delay cells ahead of each tap bring its tree
 to the bank sinks, and the leaves of each tap's tree are brought to within 20 ps of its late end.
+The leaf balance inserts the delay cells of all leaves at once, and a step that it measured low
+can leave a leaf one cell late. A leaf that ends more than half a step after its target gives
+its last delay cells back, and a leaf that is still that late with none to give back hangs from
+its driver's input, one buffer higher, and is balanced again. In run 52 such a leaf of bank 1's
+tap, one cell late, carried the die's latest sinks (568.1 ps at the tree stage, 598.8 ps flat).
 
 Every clock net should stay, at the tree stage, within a span of 30 um between its driver and
 its loads and within 40 ps of slew at SS on the estimate, which leaves room for a routed RC of
@@ -792,7 +797,9 @@ it through a lockup latch (``DLLx1``) in the top, transparent while ``clk`` is l
 its scan output. Chains of different clocks are kept apart, so no other lockup latch is needed, and
 no chain ends on the first stage of a synchronizer. The scan ports of each chain are timed against
 that chain's clock, so ``scan_in[20]`` and ``scan_out[20]`` against ``pclk``. ``scan_en`` drives the
-test enable of every clock gate. The functional constraints leave ``scan_in`` and ``scan_out``
+test enable of every clock gate. Its buffer tree is built from buffers no larger than BUFx6f,
+because each mode holds it constant. With every buffer free, the electrical repair put 315
+buffers on it in run 52's bank, mostly BUFx16f, in 96.8 um2 (0.57 points of utilization). The functional constraints leave ``scan_in`` and ``scan_out``
 untimed, because with ``scan_en`` low no flop takes its scan input. Clock gates are instantiated in
 the RTL through ``rtm_clock_gate`` on the wide register groups: fill-buffer lines, translation
 entries, queue entries, frozen-ray entries, and the output, spine and return registers.

@@ -102,3 +102,103 @@ proc leaf_roots {prefix pins root percentile} {
     [lindex $means 0] [lindex $means end] $target]
   return $roots
 }
+
+# delay buffers taken back from leaves that a balance left late. in run 52 one leaf of bank 1's
+# tap got four buffers in the second round where its sibling got three (the step that the first
+# round measured was low, since every first buffer also lightened the shared net), and its three
+# registers stayed 28 ps after the tap's mean, the latest sinks of the die. the buffer next to
+# the load is the last one that the balance put in
+proc trim_delay_buffers {roots rounds} {
+  global delay_step_guess
+  set block [ord::get_db_block]
+  set removed 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set over {}
+    foreach {name load pins target measure} $roots {
+      set excess [expr {[$measure $pins] - $target}]
+      if {$excess > $delay_step_guess / 2} {
+        lappend over $name $load [expr {max(1, int(round($excess / $delay_step_guess)))}]
+      }
+    }
+    if {![llength $over]} {
+      break
+    }
+    foreach {name load count} $over {
+      for {set index 0} {$index < $count} {incr index} {
+        set net [$load getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq "" || ![string match ${name}_delay* [$driver getName]] ||
+            [llength [$net getITerms]] != 2} {
+          break
+        }
+        set input [$driver findITerm A]
+        set upstream [$input getNet]
+        $load disconnect
+        $input disconnect
+        [$driver findITerm Y] disconnect
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        $load connect $upstream
+        incr removed
+      }
+    }
+    sta::levelize
+  }
+  estimate_parasitics -placement
+  set residuals {}
+  foreach {name load pins target measure} $roots {
+    lappend residuals [expr {[$measure $pins] - $target}]
+  }
+  puts [format "%s: -%d delay buffers taken back, %.1f to %.1f ps from targets" \
+    [regsub {[0-9]+$} [lindex $roots 0] ""] $removed \
+    [tcl::mathfunc::min {*}$residuals] [tcl::mathfunc::max {*}$residuals]]
+}
+
+# a leaf still later than its target by more than half a step, with no delay buffer to take back,
+# hangs from its driver's own input, one buffer higher, and the balance brings it back up to the
+# target. in trial 53a (run 52's placement) the gate clones of bank 1's held returns, which the
+# tree builder left latest in that tap's tree, stayed 22 ps after the tap's mean after the trim
+proc lift_late_leaves {roots} {
+  global delay_step_guess
+  estimate_parasitics -placement
+  set lifted {}
+  foreach {name load pins target measure} $roots {
+    if {[$measure $pins] - $target <= $delay_step_guess / 2} {
+      continue
+    }
+    set net [$load getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+      continue
+    }
+    set upstream [[$driver findITerm A] getNet]
+    if {$upstream eq "NULL"} {
+      continue
+    }
+    $load disconnect
+    $load connect $upstream
+    if {[llength [$net getITerms]] == 1} {
+      [$driver findITerm A] disconnect
+      [$driver findITerm Y] disconnect
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+    lappend lifted $name $load $pins $target $measure
+  }
+  sta::levelize
+  puts "clock leaves lifted one buffer higher: [expr {[llength $lifted] / 5}]"
+  if {[llength $lifted] > 0} {
+    balance_at_once $lifted 2
+  }
+}

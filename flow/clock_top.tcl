@@ -517,6 +517,8 @@ foreach {tree root} $tap_nets {
 }
 sta::levelize
 balance_at_once $leaves 3
+trim_delay_buffers $leaves 2
+lift_late_leaves $leaves
 
 # taps to their targets, the delay that they share ahead of the whole trunk
 lassign $insertion_window earliest latest

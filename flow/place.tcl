@@ -45,10 +45,18 @@ read_sdc $sdc_func
 
 # electrical repair and setup repair on estimated wires
 estimate_parasitics -placement
-# repair skips a net held by case analysis, so scan_en is released while it is buffered
+repair_design
+
+# scan enable tree from small buffers. repair skips a net held by case analysis, so scan_en is
+# released while it is buffered. with every buffer free, run 52's bank got 315 buffers on it,
+# mostly BUFx16f, 96.8 um2 or 0.57 points of utilization, for a net that each mode holds constant
+set large_buffers [get_lib_cells {*/BUFx8_* */BUFx10_* */BUFx12_* */BUFx12f_* */BUFx16f_* */BUFx24_*}]
+set_dont_use $large_buffers
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+unset_dont_use $large_buffers
+set_dont_use $dont_use
 repair_timing -setup -setup_margin 10 -skip_pin_swap
 
 # legal placement, then a second setup repair on the legal wires
