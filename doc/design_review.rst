@@ -105,15 +105,17 @@ checking, Counterexamples). A flow run or script marked pending has not been mad
      - flat timing script with insertion and skew at every flop and SRAM clock pin of both
        levels; the top's tree estimate put every sink at 511.6 to 592.5 ps in run 31. The window
        was derived again (R21 to R28). Run 49 (seventh full pass): insertion 607.4 ps at SS,
-       skew 146.5 ps at SS, 108.8 at TT and 87.8 at FF; open (signoff/pending)
+       skew 146.5 ps at SS, 108.8 at TT and 87.8 at FF. Run 53 (tenth pass): insertion 583.0 ps
+       at SS, met; skew 114.8 ps at SS, 92.3 at TT and 79.9 at FF; skew at SS open
+       (signoff/pending)
    * - R10
      - With a 100 ps skew window, a bank output straight from a register needs 113 ps of minimum
        delay against 28 ps of clock-to-output at FF, about 7,000 hold cells a bank.
      - medium
      - Spine registers facing a bank are clocked from its branch and balanced to its port
        registers within 15 ps. About one hold cell a bit remains and is counted in the bank.
-     - flat hold at FF across both levels: +1.6 ps in run 49 (seventh full pass), met at SS
-       and TT as well; hold cells per bank counted in the first full pass: 7,091, most of them
+     - flat hold at FF across both levels: +1.6 ps in run 49 (seventh full pass) and +0.0 ps
+       with no endpoint below zero in run 53 (tenth pass), met at SS and TT as well; hold cells per bank counted in the first full pass: 7,091, most of them
        on shift paths and SRAM inputs inside the bank; 964 after global routing with scan
        chains kept together behind each clock gate (run 33); run 45's bank held 2,708, of which
        932 stand behind its input ports for its own minimum input delays and are not needed

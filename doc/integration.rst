@@ -9,12 +9,13 @@ the budgets in the specification (Paaliaq-RTM specification, Budgets). The views
 below are written by ``make handoff`` into ``build/handoff`` from the final databases of both
 levels.
 
-The block is not signed off. Run 52, a clean-checkout ``make signoff`` of b231ed2, gives SIGNOFF
-PASS on the bank and on the top. The state of every target is in the README and in
-``runs/rtm_ninth_pass.rst``. Flat timing across both levels meets setup and hold at every corner
-and every bank port budget, and misses skew at SS and the insertion target at SS by 3.8 ps on
-three top registers. The clock figures below are from run 52; every other figure names its run
-(runs 45 and 48 where the newer run has not been measured again).
+This is release 1.0, commit f1f3b97, and the block is not signed off. Run 53, a clean-checkout
+``make signoff`` of that commit, gives SIGNOFF PASS on the bank and on the top, also with
+``--release``. The state of every target is in the README and in ``runs/rtm_tenth_pass.rst``.
+Flat timing across both levels meets setup, hold and the insertion target at every corner and
+every bank port budget, and misses skew at SS (114.8 ps against 100). The clock figures below are
+from run 53; every other figure names its run (runs 45 and 48 where the newer run has not been
+measured again).
 
 Outline and pins
 ----------------
@@ -62,21 +63,21 @@ Clock
 ``clk`` is meant to share one tap of the chip's clock with the texture unit and the L1, whose
 registers are clocked at 595 ps at SS. The block's own tree runs from its clock port through a
 trunk in the spine to the four bank clock pins and the spine's registers. Flat timing across
-both levels (run 52) gives these arrivals at the 29,963 flop and SRAM clock pins on ``clk``, with the
+both levels (run 53) gives these arrivals at the 29,963 flop and SRAM clock pins on ``clk``, with the
 derates of the constraints and a BUFx2 driving the clock port (7.1 ps of every figure at SS):
 
 ======  ===============  ==============  ===============  ==========================
 corner  earliest (ps)    mean (ps)       latest (ps)      skew after credit (ps)
 ======  ===============  ==============  ===============  ==========================
-SS      440.7            506.2           598.8            130.3
-TT      337.8            383.8           454.1            95.8
-FF      275.7            313.6           369.9            78.0
+SS      440.2            509.2           583.0            114.8
+TT      337.3            385.9           450.1            92.3
+FF      277.6            315.4           373.8            79.9
 ======  ===============  ==============  ===============  ==========================
 
 The mean is that of each sink's midway arrival between early and late. The specification's
-targets are 595 ps insertion and 100 ps skew at SS. The latest arrival (three spine registers of
-bank 1 on one leaf, ``bank_req_tag[35]`` among them) misses the insertion target by 3.8 ps, and
-the skew misses by 30.3 ps at SS; at TT and FF it passes. Every sink with its early arrival,
+targets are 595 ps insertion and 100 ps skew at SS. The latest arrival (bank 1's return registers
+in the spine, ``u_return.g_bank[1].data[395]`` among them) meets the insertion target with 12.0 ps
+to spare, and the skew misses by 14.8 ps at SS; at TT and FF it passes. Every sink with its early arrival,
 insertion and skew is in ``reports/clock_sinks_<corner>.tsv``, and the flat summary in
 ``reports/flat_<corner>.txt``.
 
@@ -120,13 +121,13 @@ The budgets assume these of each neighbour:
 * The block's outputs are held only to its own reference: a minimum output delay of 0 checks that
   an output changes no earlier than 8 ps after the mean arrival, plus the hold slack. A neighbour
   that captures 80 ps later needs that slack to exceed 72 ps and its own hold time. The worst
-  output hold slack is 76.7 ps at SS (returns) and 32.1 ps at FF (L1), so hold at these ports must
-  be closed at the chip with the neighbours' real clock arrival. The neighbours' arrival at TT
+  output hold slack in run 53 is 89.8 ps at SS and 37.2 ps at FF (both returns), so hold at these
+  ports must be closed at the chip with the neighbours' real clock arrival. The neighbours' arrival at TT
   and FF is not given in the requirements.
 
 The setup and hold slack of every port at each corner and mode is in
-``reports/ports_rtm_<mode>_<corner>.tsv``. At SS one pipe request path is 5.3 ps short
-(``pipe0_req_valid``, the sign-off miss).
+``reports/ports_rtm_<mode>_<corner>.tsv``. In run 53 every port meets its budget; the nearest at
+SS is ``pipe0_req_line[38]`` with 16.3 ps to spare.
 
 Bank partition budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -135,9 +136,9 @@ The spine gives each bank input 40% of the period outside the bank and each outp
 ``fill_data`` at 45% and ``req_tag`` and ``rst_n`` at 42% after the rebudget from flat timing
 (Paaliaq-RTM specification, Budgets). ``reports/partition_budgets_<corner>.tsv`` gives every bank
 port with its budget, the spine time used in each of the four placed copies (two of them
-mirrored), the spare of the worst copy and the flat setup slack in each copy. At SS in run 52
+mirrored), the spare of the worst copy and the flat setup slack in each copy. At SS in run 53
 every port meets its budget in all four copies. The nearest are ``miss_valid`` of ``u_bank1``
-(516.6 of 565.8 ps) and ``rst_n`` (324.6 of 396.1 ps). The top's setup repair holds every port
+(554.2 of 565.8 ps) and ``rst_n`` (328.6 of 396.1 ps). The top's setup repair holds every port
 that comes within 25 ps of its budget to that budget, since the bank's timing view shows the
 top only the real timing (run 50: ``miss_valid`` used 596.0 ps while its whole path kept 140 ps
 of slack).
@@ -243,13 +244,13 @@ feed points a net             429 (33 x 13), generated from the grid by
                               ``flow/power_sources.tcl``
 SRAM power                    6 mW per 256 x 128, 2 mW per 128 x 64, 4 mW for the
                               64 x 256 (108 mW, 171 mA at 0.63 V in the block)
-bank power                    46.6 mW (run 52), about 74 mA at 0.63 V
+bank power                    46.7 mW (run 53), about 74 mA at 0.63 V
 block power                   205.8 mW with each bank copy at its own figure (run 48),
                               about 327 mA at 0.63 V
-drop in a bank                0.97% (run 52, against a share of 1.0%; 0.70% in run 51,
-                              with the former bank clock; the rise is not traced)
-drop at the top               1.12% VDD at the west edge of the spine, 0.99% VSS
-                              (run 48)
+drop in a bank                0.94% VSS and 0.70% VDD (run 53, against a share of
+                              1.0%; 0.70% in run 51, with the former bank clock;
+                              the rise is not traced)
+drop at the top               1.05% VDD at bank 0's spine tap, 0.91% VSS (run 53)
 ============================  ====================================================
 
 The M8 pitch must be confirmed by the chip's own IR analysis, because a wider pitch lengthens

@@ -675,6 +675,7 @@ can leave a leaf one cell late. A leaf that ends more than half a step after its
 its last delay cells back, and a leaf that is still that late with none to give back hangs from
 its driver's input, one buffer higher, and is balanced again. In run 52 such a leaf of bank 1's
 tap, one cell late, carried the die's latest sinks (568.1 ps at the tree stage, 598.8 ps flat).
+With both corrections the latest sink of run 53 is 583.0 ps flat.
 
 Every clock net should stay, at the tree stage, within a span of 30 um between its driver and
 its loads and within 40 ps of slew at SS on the estimate, which leaves room for a routed RC of
@@ -1066,22 +1067,24 @@ repair.
 
 The bank's 52% is the share of its core taken by every cell, tap and SRAM, filler aside, where the
 core is the outline less its 0.54 um margin (128.628 x 132.03 um, 16,982.8 um2). The outline was
-sized on its whole area (17,265.4 um2), on which the placed bank stands at 52.0%. The floorplan
+sized on its whole area (17,265.4 um2), on which the placed bank stands at 51.7%. The floorplan
 check holds the core figure to 50% to 54% after placement and again on the final database,
-where run 45's bank is over it (54.7%).
+where run 53's bank is over it (55.4%). The figures of run 53 by stage:
 
 =============================  =======  ===========  =======  ==========
 stage                          cells    used (um2)   core     outline
 =============================  =======  ===========  =======  ==========
-floorplan (synthesized)        15,002   8,367.0      49.3%    48.5%
-placement                      17,369   8,977.7      52.9%    52.0%
-clock tree                     19,676   9,211.1      54.2%    53.3%
-global route                   20,750   9,296.4      54.7%    53.8%
-detailed route, ECO, final     20,750   9,296.4      54.7%    53.8%
+floorplan (synthesized)        15,002   8,367.1      49.3%    48.5%
+placement                      17,351   8,924.2      52.5%    51.7%
+clock tree                     21,284   9,344.3      55.0%    54.1%
+global route                   22,049   9,416.2      55.4%    54.5%
+detailed route, ECO, final     22,049   9,416.2      55.4%    54.5%
 =============================  =======  ===========  =======  ==========
 
-The bank passes 54% at the clock tree. Its hold buffers alone take 197.4 um2, 1.2 points of the
-core.
+The bank passes 54% after placement and leaves it at the clock tree. Of the 4,698 cells added
+after placement, 3,073 are hold buffers (224.0 um2, 1.3 points of the core), and 422 gate clones,
+715 leaf delay cells and 177 tree buffers belong to the clock. The scan enable tree takes 43.3 um2
+since the tenth pass, against 96.8 um2 when its repair could use every buffer.
 
 Arrangement
 ~~~~~~~~~~~

@@ -673,3 +673,83 @@ iteration, after which the repaired netlists, and every later stage, differ slig
      - 0 (router)
      - 1,882 HB4xp67 (192.1 um2) for run 52's 2,733 BUFx2 (199.2 um2); 55.5%
      - rtm_ninth_pass.rst
+   * - 53a
+     - rtm
+     - trial of the clock-tree stage on run 52's placement and bank views (not kept): the top's late leaves give back delay cells
+     - +1.1 (tree stage, SS)
+     - 0
+     - +10.9 (tree stage)
+     - -
+     - -
+     - 115 delay cells taken back, leaf residuals -13.4 to +27.0 ps (from -8.9 to +32.2); latest top sinks 560.9 ps nominal at the tree stage (568.1 in run 52)
+     - rtm_tenth_pass.rst
+   * - 53b
+     - rtm_bank
+     - trial from run 52's power grid through global route (not kept): the scan enable tree from buffers up to BUFx6f
+     - +17.5 (global route, SS)
+     - 0
+     - +4.4 (global route)
+     - -
+     - -
+     - scan enable tree 297 buffers in 43.3 um2 (315 in 96.8 um2 in run 52); 9,388 um2 at global route (9,422 in run 52), 55.3%; 2,694 hold buffers
+     - rtm_tenth_pass.rst
+   * - 53c
+     - rtm_bank
+     - trial from 53b's placement through global route (not kept): gate patches as runs along the scan chains
+     - +24.7 (global route, SS)
+     - 0
+     - +6.2 (global route)
+     - -
+     - -
+     - 562 gate clones (422), 1,754 leaf delay cells (715), 2,379 hold buffers (2,694); 9,498 um2 at global route, 55.9%
+     - rtm_tenth_pass.rst
+   * - 53d
+     - rtm
+     - as 53a, and a leaf over its target by more than a delay step hangs one buffer higher (not kept)
+     - +1.1 (tree stage, SS)
+     - 0
+     - +10.9 (tree stage)
+     - -
+     - -
+     - 3 leaves lifted; latest top sinks 551.4 ps nominal at the tree stage
+     - rtm_tenth_pass.rst
+   * - 53e
+     - rtm
+     - as 53d with half a delay step as the threshold (kept in f1f3b97)
+     - +1.1 (tree stage, SS)
+     - 0
+     - +10.9 (tree stage)
+     - -
+     - -
+     - 8 leaves lifted; latest top sinks 551.7 ps nominal (bank 1's tap), bank 2's tap 538.5 ps (547.9 in run 52)
+     - rtm_tenth_pass.rst
+   * - 53f
+     - rtm
+     - trial of the placement stage from run 52's power grid (not kept): the scan enable tree from buffers up to BUFx6f
+     - +10.8 (placement, SS)
+     - 0
+     - -
+     - -
+     - -
+     - 78,496 um2 placed (78,624 in run 52), 79%
+     - rtm_tenth_pass.rst
+   * - 53
+     - rtm_bank
+     - clean checkout at f1f3b97 (release 1.0: scan enable tree from small buffers, bank repair fanout capped at 40), ``make -k -j2 signoff``; full sign-off, scan shift, ``--release`` sign-off
+     - +12.9 (sign-off, SS)
+     - 0
+     - +0.04 (sign-off, FF)
+     - 0
+     - 0; sign-off: SIGNOFF PASS
+     - 3,336.9 cells and 5,979 SRAM, 22,049 cells; 55.4%; 3,073 hold buffers; clock 208.1 to 255.9 ps routed
+     - rtm_tenth_pass.rst
+   * - 53
+     - rtm
+     - the same checkout on run 53's bank (late leaf delay cells taken back and late leaves lifted, trunk rule five times the width); full sign-off, flat timing, scan shift, hand-off views, ``--release`` sign-off
+     - +4.1 (sign-off, SS); flat +4.1 at SS
+     - 0
+     - +4.4 (sign-off, FF); flat +23.0 at SS, +0.0 at FF
+     - 0
+     - 0; sign-off: SIGNOFF PASS
+     - 68,091 cells routed, filler and taps aside; 80.9%; flat insertion 583.0 ps, skew 114.8 ps at SS (92.3 TT, 79.9 FF)
+     - rtm_tenth_pass.rst
