@@ -1,5 +1,5 @@
 Tenth pass: late clock leaves at the top, and the scan enable tree
-=================================================================
+==================================================================
 
 Run 52 left three misses of the project's own checks: flat insertion at SS (598.8 ps against
 595), flat skew at SS (130.3 ps against 100) and the bank's routed utilization (55.5% against
@@ -22,8 +22,9 @@ path carries five delay cells where the sibling leaf beside it carries four::
   clkbuf_2_2__f_clk_u_bank1_spine_net_regs         in 529.5 out 550.3 (sibling, 4 cells)
 
 The leaf balance measures every leaf, inserts all their delay cells at once, and takes each
-leaf's step from its first cell. A first cell also lightens the shared net above it, so the step
-read low on some leaves and their second round put one cell too many. The balance never takes a
+leaf's step from its first cell, and on some leaves its second round put one cell too many. The
+likely reason, not traced cell by cell, is that a first cell also lightens the shared net above
+it, so that the step read low. The balance never takes a
 cell back, and its residuals after run 52's three rounds spread from -8.9 to +32.2 ps around the
 targets, the late ones being leaves one cell over.
 
@@ -103,12 +104,13 @@ utilization placed, routed (check 54%)     52.9%, 55.5%            52.5%, 55.4%
 =========================================  ======================  ======================
 
 The smaller scan enable tree took 0.3 points off the placed bank, and the routed bank kept only
-0.1 of them. Its tree stage matched trial 53b's (2,519 hold buffers, 9,344.3 um2), but the hold
-repair at global route found 440 endpoints under its 10 ps margin where the trial found 175, and
-the routed bank ended with 3,073 hold buffers against the trial's 2,694. The two global-route
-stages started from tree-stage databases of equal size and slack but were not compared line by
-line, so the cause of the difference is not traced. Run 52's stages from the same scripts
-differed in the same way, by 0.1 ps of hold TNS at the tree stage.
+0.1 of them. Run 53's placed bank is the same file as trial 53b's. Its tree stage came out with
+the same area and the same 2,519 hold buffers, but not the same netlist (the two netlists first
+differ at line 18,128). The hold repair at global route then found 440 endpoints under its 10 ps
+margin where the trial found 175, and the routed bank ended with 3,073 hold buffers against the
+trial's 2,694. The tree stage thus does not repeat at a fixed thread count, as seen between runs
+50 and 51, and the bank's hold-buffer count follows from it by some hundreds. Which difference
+at the tree stage moves the hold repair was not traced.
 
 =========================================  ======================  ======================
 top and flat timing                        run 52                  run 53
@@ -198,8 +200,8 @@ What did not run or went wrong
 - The trials ran single stages on run 52's databases, beside one another on the machine; their
   thread counts were the flow's own, but they are not runs of the flow and are not kept.
 - The bank's routed utilization moved only from 55.5% to 55.4%, because run 53's hold repair at
-  global route added 379 more hold buffers than trial 53b did from an equal tree stage. Why the
-  two repairs differ was not traced.
+  global route added 379 more hold buffers than trial 53b did from the same placement. The two
+  tree stages differ, and which difference moves the hold repair was not traced.
 - The drc check of the top samples windows, as in run 52; the trunk's M6 and M7 at five times the
   width, first drawn in run 53, passed it, but the windows that it did not read were not checked.
 - Flat hold at FF has no margin left (0.0 ps inside ``u_bank1``), and the bank's own hold at FF is

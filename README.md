@@ -72,7 +72,8 @@ clones and leaf delay cells. The tenth pass took back the top's surplus leaf del
 closed the insertion miss (598.8 to 583.0 ps), and built the scan enable trees from small
 buffers (53.5 um2 less in each bank, 128 um2 less at the top). In the bank the hold repair at
 global route took that gain up again in run 53, with 340 more hold buffers than run 52, while
-trial 53b, from an equal tree stage, ended with 379 fewer than run 53.
+trial 53b, from the same placed database, ended with 379 fewer than run 53 (the tree stage does
+not repeat exactly).
 
 Two mutants survive the sign-off's mutant check, and both are proved invisible at the ports of
 their level (`make proof`, in CI). Top mutant 10 loads the APB side's request index on every
