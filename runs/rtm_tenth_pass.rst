@@ -105,8 +105,9 @@ utilization placed, routed (check 54%)     52.9%, 55.5%            52.5%, 55.4%
 
 The smaller scan enable tree took 0.3 points off the placed bank, and the routed bank kept only
 0.1 of them. Run 53's placed bank is the same file as trial 53b's. Its tree stage came out with
-the same area and the same 2,519 hold buffers, but not the same netlist (the two netlists first
-differ at line 18,128). The hold repair at global route then found 440 endpoints under its 10 ps
+the same area and the same 2,519 hold buffers, but not the same netlist: the first difference is
+the set of leaves that the bank's leaf balance gave a first delay cell, a choice taken at a 9 ps
+threshold on each leaf's measured arrival. The hold repair at global route then found 440 endpoints under its 10 ps
 margin where the trial found 175, and the routed bank ended with 3,073 hold buffers against the
 trial's 2,694. The tree stage thus does not repeat at a fixed thread count, as seen between runs
 50 and 51, and the bank's hold-buffer count follows from it by some hundreds. Which difference
