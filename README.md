@@ -65,9 +65,9 @@ changes need a reason from a report, a review or a failing test.
 Open: the two misses in `signoff/pending`, each with its attempts and best figure. Flat skew at
 SS is set by bank 1's return registers in the spine (583.0 ps late) against bank 3's fill
 registers in the spine (440.2 ps early), but the banks alone already span 447.3 ps early to
-577.7 ps late, about 102 ps after the common-path credit at the trunk: the bank's own routed
-spread (47.8 ps nominal) and the 5% derates on the delay below the credit point leave no room
-within 100 ps at SS. The bank's utilization excess is its hold buffers (3,073 in run 53), gate
+577.7 ps late, about 102 ps after the common-path credit at the trunk. The bank's own routed
+spread (47.8 ps nominal) and the 5% derates on the delay below the credit point thus leave no
+room within 100 ps at SS. The bank's utilization excess is its hold buffers (3,073 in run 53), gate
 clones and leaf delay cells. The tenth pass took back the top's surplus leaf delay cells, which
 closed the insertion miss (598.8 to 583.0 ps), and built the scan enable trees from small
 buffers (53.5 um2 less in each bank, 128 um2 less at the top). In the bank the hold repair at
