@@ -625,6 +625,11 @@ binding quantity is the latency below the divide, here at most 350 ps, which add
 on each side. Delay that the window needs beyond the natural trunk goes into the stem, where the
 credit cancels its derate at every corner; it still counts in full towards insertion.
 
+As built in run 53, the sinks lie at 517.3 to 567.7 ps at the tree stage, and the routed bank tree
+spreads 47.8 ps against its share of 30 ps. The four banks alone then reach about 102 ps of skew
+at SS after the credit at the stem, and the whole block 114.8 ps, while insertion (583.0 ps) and
+skew at TT and FF meet their limits (Implementation runs, Tenth pass).
+
 At TT and FF every cell delay is shorter (1.89 times at SS against FF) while the wires are the
 same, so two sinks balanced at SS drift apart at FF when their paths hold different shares of
 cell and wire delay: 16 ps for a difference of 0.1 in the cell share. Taps and gate branches are
