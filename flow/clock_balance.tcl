@@ -113,6 +113,13 @@ proc balance {roots rounds} {
     [tcl::mathfunc::min {*}$residuals] [tcl::mathfunc::max {*}$residuals]]
 }
 
+# load pins in the order of their names. a handle's text holds its address, which moves from
+# run to run, so an order taken from the handles gave two runs of one database different trees
+proc by_name {iterms} {
+  set named [lmap iterm $iterms {list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm}]
+  return [lmap pair [lsort -index 0 $named] {lindex $pair 1}]
+}
+
 # roots that bring the middle, or the given measure, of every group of a tap's sinks, keyed by the
 # given proc, to that of its latest group, which leaves the tree spread by its widest group
 proc spread_roots {prefix tap_nets key {measure middle_arrival}} {
@@ -128,10 +135,10 @@ proc spread_roots {prefix tap_nets key {measure middle_arrival}} {
       }
     }
     set slowest 0.0
-    foreach load [lsort [array names grouped]] {
+    foreach load [by_name [array names grouped]] {
       set slowest [expr {max($slowest, [$measure $grouped($load)])}]
     }
-    foreach load [lsort [array names grouped]] {
+    foreach load [by_name [array names grouped]] {
       lappend roots $prefix[incr count] $load $grouped($load) $slowest $measure
     }
   }
@@ -160,7 +167,7 @@ proc leaf_sinks {pins root} {
     lappend grouped([clock_branch $pin $root]) [sta::sta_to_db_pin $pin]
   }
   set moved 0
-  foreach load [array names grouped] {
+  foreach load [by_name [array names grouped]] {
     set leaves {}
     set early {}
     foreach iterm $grouped($load) {

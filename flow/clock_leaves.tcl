@@ -95,7 +95,7 @@ proc leaf_roots {prefix pins root percentile} {
   set target [lindex $means [expr {int(floor($percentile / 100.0 * ([llength $means] - 1)))}]]
   set roots {}
   set count 0
-  foreach load [lsort [array names leaf_pins]] {
+  foreach load [by_name [array names leaf_pins]] {
     lappend roots $prefix[incr count] $load $leaf_pins($load) $target mean_arrival
   }
   puts [format "%s: %d leaves, means %.1f to %.1f ps, target %.1f ps" $prefix [array size leaf_pins] \

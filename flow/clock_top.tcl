@@ -572,7 +572,7 @@ foreach {tree root} $tap_nets {
       lappend grouped($load) $pin
     }
   }
-  foreach load [lsort [array names grouped]] {
+  foreach load [by_name [array names grouped]] {
     if {[early_arrival $grouped($load)] < $earliest} {
       lappend leaves clk_leaf[incr count] $load $grouped($load) [expr {$earliest + $delay_step_guess / 2}] \
         early_arrival

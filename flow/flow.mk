@@ -152,3 +152,15 @@ check-floorplan-test: $(BANK_DIR)/placed.odb $(call stamps,tests/cases/rtm_bank_
 $(BANK_DIR)/placed.png $(TOP_DIR)/placed.png: %/placed.png: %/placed.odb $(call stamps,flow/picture.tcl flow/picture.py)
 	ODB=$< BOXES=$*/boxes.txt openroad -exit -no_init flow/picture.tcl
 	python3 flow/picture.py $*/boxes.txt $@ 3
+
+# checksums of every stage's database and netlist of both levels, to compare two builds of one
+# commit at the same thread counts; the spef's date line is left out. a missing stage fails
+STAGE_FILES := synth.v floorplan.odb scan.odb pdn.odb placed.odb placed.v cts.odb cts.v grt.odb routed.odb \
+  eco.odb final.odb final.v final.gds
+.PHONY: stage-sums
+stage-sums:
+	set -o pipefail; cd build && for level in rtm_bank rtm; do \
+	  md5sum $(addprefix $$level/,$(STAGE_FILES)) && \
+	  grep -v '^\*DATE' $$level/final.spef | md5sum | sed "s|-\$$|$$level/final.spef|" || exit 1; \
+	done > stage_sums.txt
+	cat build/stage_sums.txt

@@ -38,5 +38,8 @@ for name in orphans:
 if empty or orphans:
     sys.exit(1)
 
-result.write(out)
+# no time stamps, so that two builds of one commit write the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(out, save_options)
 print("wrote", out)
