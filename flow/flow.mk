@@ -153,6 +153,11 @@ $(BANK_DIR)/placed.png $(TOP_DIR)/placed.png: %/placed.png: %/placed.odb $(call 
 	ODB=$< BOXES=$*/boxes.txt openroad -exit -no_init flow/picture.tcl
 	python3 flow/picture.py $*/boxes.txt $@ 3
 
+# floorplan picture of the top: bank copies with their srams, the spine and the clock trunk
+$(TOP_DIR)/floorplan.png: $(TOP_DIR)/final.odb $(BANK_DIR)/final.odb $(call stamps,flow/floorplan_png.tcl flow/floorplan_png.py)
+	ODB=$< BANK_ODB=$(BANK_DIR)/final.odb BOXES=$(@D)/floorplan.txt openroad -exit -no_init flow/floorplan_png.tcl
+	klayout -zz -r flow/floorplan_png.py -rd boxes=$(@D)/floorplan.txt -rd out=$@ -rd width=900
+
 # checksums of every stage's database and netlist of both levels, to compare two builds of one
 # commit at the same thread counts; the spef's date line is left out. a missing stage fails
 STAGE_FILES := synth.v floorplan.odb scan.odb pdn.odb placed.odb placed.v cts.odb cts.v grt.odb routed.odb \

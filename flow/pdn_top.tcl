@@ -63,6 +63,28 @@ foreach net_name {VDD VSS} {
 }
 puts "pdn: $clipped strap ends cut at the die edge"
 
+# the supply pins are drawn from the straps before the cut and keep their full length. run 53
+# wrote them 9 nm beyond the outline into the abstract and the gds, so they are cut the same way
+set clipped 0
+foreach net_name {VDD VSS} {
+  foreach bterm [[$block findNet $net_name] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin] && [$box xMax] <= [$die xMax]
+            && [$box yMax] <= [$die yMax]} {
+          continue
+        }
+        odb::dbBox_create $bpin [$box getTechLayer] [expr {max([$box xMin], [$die xMin])}] \
+          [expr {max([$box yMin], [$die yMin])}] [expr {min([$box xMax], [$die xMax])}] \
+          [expr {min([$box yMax], [$die yMax])}]
+        odb::dbBox_destroy $box
+        incr clipped
+      }
+    }
+  }
+}
+puts "pdn: $clipped supply pin shapes cut at the die edge"
+
 # every M7 strap over a bank lands on each of that bank's M6 supply straps with one via array,
 # whatever segments the abstract gives those straps
 foreach inst [$block getInsts] {
