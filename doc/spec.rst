@@ -593,15 +593,24 @@ both       10 ns       ``shift``               every scan chain
 Insertion delay is the late arrival at SS with the sign-off derate, measured at every flop and
 SRAM clock pin through both levels. Skew is measured between every pair of sinks a and b as the
 late arrival at a less the early arrival at b, less the common-path credit at the pin where their
-paths divide. With 5% derate on each side, a latest sink at L\ :sub:`a`, an earliest at
-L\ :sub:`b` and a common path of C (all nominal) give
+paths divide. The late arrival is 1.05 times the nominal one. The early arrival lies further
+below nominal than the 0.95 derate, because the early analysis loads every driver with the low
+end of each input pin's capacitance range in the kit's Liberty (1.72 against 2.26 fF on a
+BUFx12f), so every early delay and slew is smaller, and the smaller slews shorten the next stage
+again. Below the divide the early and late arrivals therefore differ by a fraction g of the
+nominal latency, not by 0.10. A latest sink at L\ :sub:`a`, an earliest at L\ :sub:`b` and a
+common path of C (all nominal) give
 
-   skew = (L\ :sub:`a` - L\ :sub:`b`) + 0.05 (L\ :sub:`a` + L\ :sub:`b`) - 0.1 C
+   skew = (L\ :sub:`a` - L\ :sub:`b`) + g (L\ :sub:`a` + L\ :sub:`b` - 2 C) / 2
 
-so the skew is the nominal spread plus about 10% of the latency below the last common point. The
-first plan set a window of 510 to 565 ps for the insertion limit alone, with the paths dividing
-at the port: 565 ps late against 510 ps early gives 108 ps before any credit. The clock is
-therefore built as one structure through both levels to the budget below.
+so the skew is the nominal spread plus g times the mean latency below the last common point.
+Flat timing of run 53 gives g = 0.146 at SS, 0.142 at TT and 0.139 at FF for the block's worst
+pair, and 0.135 to 0.152 at SS for the pairs that divide in the stem or at the end of a leg. Of
+the 0.146 at SS, 0.100 is the derate and 0.046 the early loads, about a third of which is carried
+through the slews. The first plan set a window of 510 to 565 ps for the insertion limit alone,
+with the paths dividing at the port: 565 ps late against 510 ps early gives about 133 ps at SS
+before any credit. The clock is therefore built as one structure through both levels to the
+budget below.
 
 Budget
 ~~~~~~
@@ -620,15 +629,24 @@ The window is set on the clock-tree stage's estimate. The latest sink at 550 ps 
 1.05 x 550 = 577.5 ps of insertion, which leaves 17.5 ps under the 595 ps limit for what routing
 adds (the routed bank tree of run 45 read up to 25 ps later than its estimate on single branches,
 and the trunk about 10 ps earlier). The worst pair, 550 ps against 510 ps with paths dividing
-below a 200 ps stem, gives 40 + 53 - 20 = 73 ps of skew, 27 ps inside the 100 ps limit. The
-binding quantity is the latency below the divide, here at most 350 ps, which adds 5% of itself
-on each side. Delay that the window needs beyond the natural trunk goes into the stem, where the
-credit cancels its derate at every corner; it still counts in full towards insertion.
+below a 200 ps stem, gives 40 + 0.146 x 330 = 88 ps of skew at SS, 12 ps inside the 100 ps limit.
+The binding quantity is the latency below the divide, here at most 350 ps, which costs g of
+itself in skew. For a nominal spread S the latency below the divide may be at most
+(100 - S) / g at SS, which is 411 ps for the window's 40 ps and 357 ps for the bank's own routed
+spread of 47.8 ps (run 53). Delay that the window needs beyond the natural trunk goes into the
+stem, where the credit cancels its early and late difference at every corner; it still counts in
+full towards insertion.
 
 As built in run 53, the sinks lie at 517.3 to 567.7 ps at the tree stage, and the routed bank tree
-spreads 47.8 ps against its share of 30 ps. The four banks alone then reach about 102 ps of skew
-at SS after the credit at the stem, and the whole block 114.8 ps, while insertion (583.0 ps) and
-skew at TT and FF meet their limits (Implementation runs, Tenth pass).
+spreads 47.8 ps against its share of 30 ps. In flat timing at SS the bank sinks of the four copies
+lie 307 to 362 ps (nominal) below ``clk_trunk_3``, where their paths divide, and spread 55.1 ps
+among them. The four banks alone then reach 102.4 ps of skew at SS (55.1 + 0.141 x 335), and the
+whole block 114.8 ps (66.1 ps of spread and a mean of 334 ps below the divide), while insertion
+(583.0 ps) and skew at TT and FF meet their limits (Implementation runs, Tenth pass). With the
+derates alone the same sinks would give 88.5 and 99.5 ps. At the measured g the banks meet
+100 ps at SS only with at most (100 - 55.1) / 0.141 = 318 ps below the divide, 16 ps less than
+now, or with their spread cut to 100 - 0.141 x 335 = 53 ps, and the whole block only with its
+spread cut from 66.1 to 100 - 0.146 x 334 = 51 ps.
 
 At TT and FF every cell delay is shorter (1.89 times at SS against FF) while the wires are the
 same, so two sinks balanced at SS drift apart at FF when their paths hold different shares of
@@ -696,11 +714,12 @@ driver and balanced to the bank's port registers within 15 ps at SS. A register 
 the bank's rows, or in the far half of the spine, is clocked from the core tree of its half
 instead, since the tap's tree would reach it only with a long leaf (run 50 clocked bank 0's fill
 registers, placed beside bank 1, 80 um from their tap, and they were the die's latest sinks). Their paths divide from the
-bank's at the end of the leg, with about 290 ps below that point on each side, so OCV takes
-0.05 x (290 + 290) = 29 ps at SS and about 22 ps at FF from the hold window, on top of the
-balance and the 8 ps uncertainty. FF binds: against a clock-to-output of about 28 ps there, each
-bit needs about 16 to 20 ps of added delay while the balance holds at FF as well, and more where
-a tap's offset is made of delay cells, whose share of the delay falls at FF (Budgets).
+bank's at the end of the leg, with about 290 ps below that point on each side, so the early and
+late difference of the two clock paths takes g x 290 = about 43 ps at SS and about 26 ps at FF
+from the hold window (run 53), on top of the balance and the 8 ps uncertainty. FF binds: against
+a clock-to-output of about 28 ps there, each bit needs about 20 to 24 ps of added delay while the
+balance holds at FF as well, and more where a tap's offset is made of delay cells, whose share of
+the delay falls at FF (Budgets).
 In the ``shift`` mode both clocks run at 10 ns and a chain changes clock only through a lockup
 latch (Scan).
 ``pclk`` has its own small tree and no insertion target.
@@ -1186,8 +1205,8 @@ all four copies.
 
 The minimum delays at the bank ports allow for the 15 ps balance between a bank's port registers
 and its spine registers, the 8 ps hold uncertainty and the OCV of both clock paths below the end
-of the leg (Clocks): about 15 + 8 + 22 = 45 ps at FF against a clock-to-output of about 28 ps,
-so about 16 to 20 ps must be added on each of the 873 signal bits at the boundary, more where the
+of the leg (Clocks): about 15 + 8 + 26 = 49 ps at FF against a clock-to-output of about 28 ps,
+so about 20 to 24 ps must be added on each of the 873 signal bits at the boundary, more where the
 balance drifts at FF. These cells are counted in the bank's size.
 
 Paths to watch are the tag SRAM read (about 240 ps with derate, an estimate) through parity,
