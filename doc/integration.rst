@@ -11,11 +11,11 @@ levels.
 
 This is release 1.0, commit f1f3b97, and the block is not signed off. Run 53, a clean-checkout
 ``make signoff`` of that commit, gives SIGNOFF PASS on the bank and on the top, also with
-``--release``. The state of every target is in the README and in ``runs/rtm_tenth_pass.rst``.
+``--release``. The state of every target is in the README and in the run records (Implementation runs, Tenth pass).
 Flat timing across both levels meets setup, hold and the insertion target at every corner and
-every bank port budget, and misses skew at SS (114.8 ps against 100). The clock figures below are
-from run 53; every other figure names its run (runs 45 and 48 where the newer run has not been
-measured again).
+every bank port budget, and misses skew at SS (114.8 ps against 100). The figures below are from
+run 53 unless they name another run. Two checks of the hand-off views were not repeated on run 53
+and rest on run 48, as the table of views says.
 
 Outline and pins
 ----------------
@@ -81,7 +81,7 @@ to spare, and the skew misses by 14.8 ps at SS; at TT and FF it passes. Every si
 insertion and skew is in ``reports/clock_sinks_<corner>.tsv``, and the flat summary in
 ``reports/flat_<corner>.txt``.
 
-``pclk`` has its own small tree, with 62 sinks between 67.7 and 86.5 ps at SS, and no insertion
+``pclk`` has its own small tree, with 62 sinks between 69.3 and 87.5 ps at SS, and no insertion
 target. It is asynchronous to ``clk``. In shift mode both clocks run at 10 ns.
 
 The top's Liberty states a minimum and a maximum clock tree path. They are taken from the
@@ -208,7 +208,8 @@ transparent while ``clk`` is low, so that the bank's later clock cannot let a bi
 latch adds no shift cycle. Every scan flop has only an inverted output, so a bit is inverted once
 for each flop that it passes. The order of each chain is written by the flow to
 ``build/rtm/scan/chains.txt`` and ``build/rtm_bank/scan/chains.txt``. A shift simulation through
-all 21 chains passes on the netlists of runs 45 and 48.
+all 21 chains passes on run 53's netlists, and so does one through the four chains of the bank's
+netlist alone.
 
 The scan ports are constrained in shift mode, each against the clock of its own chain, with the
 budgets of the pipe ports. ``scan_out`` follows the last register of each chain in functional
@@ -218,9 +219,9 @@ Shift-mode timing covers less than the chains. With ``scan_en`` held at 1 the ti
 carry ``clk`` through the clock gates, so every register behind a clock gate is unclocked in
 shift mode at both levels, and the shift paths into, out of and between those registers are not
 timed. The bank's Liberty, written in the functional mode, has no arcs on its scan inputs. On
-run 48's database only ``scan_in[17]``, ``scan_in[20]``, ``scan_out[0]`` to ``scan_out[16]``
-and ``scan_out[20]`` have timed paths in shift mode. The shift simulation passes every chain,
-but checks function only.
+run 53's databases only ``scan_in[17]``, ``scan_in[20]``, ``scan_out[0]`` to ``scan_out[16]``
+and ``scan_out[20]`` have timed paths in shift mode, at SS, TT and FF alike. The shift
+simulation passes every chain, but checks function only.
 
 Power
 -----
@@ -245,8 +246,8 @@ feed points a net             429 (33 x 13), generated from the grid by
 SRAM power                    6 mW per 256 x 128, 2 mW per 128 x 64, 4 mW for the
                               64 x 256 (108 mW, 171 mA at 0.63 V in the block)
 bank power                    46.7 mW (run 53), about 74 mA at 0.63 V
-block power                   205.8 mW with each bank copy at its own figure (run 48),
-                              about 327 mA at 0.63 V
+block power                   215.9 mW with each bank copy at its own figure (run 53),
+                              about 343 mA at 0.63 V
 drop in a bank                0.94% VSS and 0.70% VDD (run 53, against a share of
                               1.0%; 0.70% in run 51, with the former bank clock;
                               the rise is not traced)
@@ -267,14 +268,16 @@ Hand-off views
      - how it was checked
    * - ``rtm.gds``
      - the top, with the bank's layout merged in from the bank's GDS
-     - DRC and LVS in the top's sign-off (run 48); the bank cell inside it matches the bank's own
-       GDS on every layer by XOR. The standard cells that the bank uses carry each shape twice
-       (the same geometry), because the kit's GDS and the bank's are both read into the top
+     - DRC and LVS in the top's sign-off (run 53; the DRC deck ran on a sample of 202 of the
+       top's 1,008 windows). The bank cell inside it matched the bank's own GDS on every layer by XOR
+       in run 48, and this was not repeated on run 53. The standard cells that the bank uses
+       carry each shape twice (the same geometry), because the kit's GDS and the bank's are both
+       read into the top
    * - ``rtm_bank.gds``, ``rtm_bank.lef``
      - the bank's layout and the abstract that the top was built with: obstructions over the
        whole outline on each layer that the bank uses, M6 supply pins in segments between the
        top's M7 straps
-     - the bank's sign-off (run 45) and the top's macro and LVS checks (run 48)
+     - the bank's sign-off and the top's macro and LVS checks, on these same files (run 53)
    * - ``rtm.lef``
      - the top's abstract from its final database: obstructions over the whole outline on M1 to
        M7, pins on M5 and M7, the M7 supply straps
@@ -283,23 +286,47 @@ Hand-off views
      - timing models at SS, TT and FF in the functional mode, each written in a session with only
        its own corner loaded, from the functional constraints without a driving cell on the
        clock ports
-     - the bank's models equal those that the top was signed off with (run 48); the top's
-       clock-to-output arcs at SS lie within 5 ps of the top's own timing on three outputs, and
-       have not been compared with flat timing
+     - the bank's models equal those that the top was signed off with, apart from the library
+       name (run 53). The top's clock-to-output arcs at SS lay within 5 ps of the top's own
+       timing on three outputs in run 48, which was not repeated on run 53, and they have not
+       been compared with flat timing
    * - ``rtm.v``, ``rtm_bank.v``
      - the final netlists of both levels, with scan
-     - LVS and the scan shift simulation (runs 45 and 48)
+     - LVS and the scan shift simulation (run 53). Each equals the netlist that the sign-off
+       wrote from the same database, apart from the filler and tap cells, which only the
+       hand-off netlist lists
    * - ``rtm_<corner>.spef``, ``rtm_bank_<corner>.spef``
      - extracted parasitics of each level, read with the bank's under each bank instance
-     - flat timing reads every net of both levels (runs 45 and 48)
+     - flat timing finds parasitics on every loaded net of both levels at SS, TT and FF, and
+       no SPEF line that it cannot read (run 53)
+   * - ``rtm_func_written.sdc``, ``rtm_shift_written.sdc``, ``rtm_bank_func_written.sdc``,
+       ``rtm_bank_shift_written.sdc``
+     - the constraints of each level and mode as the timer holds them on the final database,
+       written by ``write_sdc``. Every port delay names its reference register, and the file
+       sources nothing. Chip integration reads these
+     - written from run 53's databases after release 1.0. Each loads without a warning in a
+       fresh OpenSTA session with the hand-off netlist, SPEF and Liberty at SS and gives the
+       worst setup and hold slack of the timing reports at SS. In the functional mode they equal
+       the constraints as the sign-off read them at SS
    * - ``rtm_func.sdc``, ``rtm_shift.sdc``, ``rtm_bank_func.sdc``, ``rtm_bank_shift.sdc``
-     - the constraints of each level and mode as signed off
-     - the sign-off of each level
+     - the project's own constraints of each level and mode, as signed off
+     - the sign-off of each level (run 53)
 
 ASAP7 has one set of extraction rules, so the three SPEF files of a level hold the same
-parasitics under the name of each corner, and corners differ only in their Liberty. The
-constraints source the sign-off's ``sdc.tcl`` for ``at_mean_arrival``, which an integration
-flow must provide or replace with its own reference register.
+parasitics under the name of each corner, and corners differ only in their Liberty.
+
+Chip integration reads the written constraints. They hold the clocks, case analysis,
+exceptions, derates, driving cells, loads and port delays of the project's own files, and each
+port delay counts from the clock arrival at a named register of the block, the one nearest the
+mean arrival of its clock at SS. The sign-off and the timing reports choose that register at
+each corner. With the register chosen at SS, the worst setup slack in the functional mode is at
+most 2.2 ps lower at TT and FF and hold slack is unchanged (run 53). Times are in ps and
+capacitances in fF, the units of the kit's Liberty, and the files set no units.
+
+The project's own constraint files are those that the flow, the sign-off and the timing reports
+read. They find the reference register with ``at_mean_arrival`` from the sign-off's ``sdc.tcl``,
+which they source, so an integration flow cannot read them as they stand. They are handed over
+for their comments, which give the reason for every exception.
 
 The reports are in ``reports/``: the pin order of both levels, the timing of each level in
 each mode at SS, TT and FF (worst paths of each path group and a table of every port against its

@@ -628,3 +628,9 @@ cycle in which ``req_valid`` is high.
      - 1, 1, 2
      - events for the counters, 3 cycles after ``req_valid`` of a lookup; parity counts the
        ways with an error in that lookup
+
+A bank gives back at most one waiter credit a cycle, since its stage 4 holds either one lookup
+or one waiter bubble. ``credit_waiter`` carries the number of waiter credits given back as an
+unsigned count, which the scheduler adds to its waiter credit for that bank, and is two bits
+wide like ``credit_entry``. Only 0 and 1 occur, so bit 1 is always 0. In the synthesized netlist
+of each bank copy bit 1 is driven by a tie cell, and it has no timed path.

@@ -9,7 +9,7 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 
 HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_DIR)/$(level),.gds .lef .v \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)))
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc _$(mode)_written.sdc)))
 HANDOFF_TIMING := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
   $(HANDOFF_REPORTS)/timing_$(level)_$(mode)_$(corner).rpt $(HANDOFF_REPORTS)/ports_$(level)_$(mode)_$(corner).tsv)))
 HANDOFF_FLAT := $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_REPORTS)/, \
@@ -64,6 +64,16 @@ HANDOFF_SDC := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES)
 $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDC)): $(HANDOFF_DIR)/%: $(call stamps,$(addprefix sdc/,$(HANDOFF_SDC)))
 	mkdir -p $(@D)
 	cp sdc/$* $@
+
+# constraints as the timer holds them on the final database, self-contained for chip integration
+define handoff_written_sdc
+$(HANDOFF_DIR)/$(1)_$(2)_written.sdc: build/$(1)/final.odb $(call stamps,sdc/$(1)_$(2).sdc flow/handoff_sdc.tcl) \
+  $(if $(filter rtm,$(1)),$(BANK_VIEWS))
+	mkdir -p $(HANDOFF_LOGS)
+	DESIGN=$(1) OUT=build/$(1) MODE=$(2) HANDOFF=$(HANDOFF_DIR) openroad -exit -no_init \
+	  -log $(HANDOFF_LOGS)/sdc_$(1)_$(2).log flow/handoff_sdc.tcl
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_written_sdc,$(level),$(mode)))))
 
 # pin order of each level
 $(HANDOFF_REPORTS)/pin_order_%.tsv: build/%/final.odb $(call stamps,flow/pin_order.tcl)
