@@ -6,7 +6,10 @@ the requirements and the plan. Each finding below was shown with a concrete fail
 R12 were found in that first review. R13 to R17 were found when the translation, freeze and bank
 rules were reviewed again, and R18 by the model checking. R19 to R29 were found when the clock
 was planned again as one structure through both levels (Specification, Clocks), by a reviewer
-who had only the requirements and the clock plan. Their fixes are part of the
+who had only the requirements and the clock plan. R30 to R35 were found when the clock budget was
+restated on the measured early and late difference below the divide (Specification, Clocks), by a
+reviewer with no part in that change, who worked the arrivals of run 53 through both levels at
+SS, TT and FF. Their fixes are part of the
 specification. Testbench runs are named by their argument in ``tb/runs.txt`` (for example
 ``test=misses``, run by ``tests/bench/run.sh``). The unit tests are run by
 ``tests/bank/run.sh``, ``tests/front/run.sh`` and ``tests/spine/run.sh``, and the freeze and
@@ -280,3 +283,58 @@ checking, Counterexamples). A flow run or script marked pending has not been mad
      - low
      - One set of figures in Clocks and Budgets.
      - the specification
+   * - R30
+     - The window is set on the tree stage's estimate and keeps 8 ps of skew at SS, while routing
+       adds up to 25 ps on a bank branch: 510 and 550 ps with the late sink 25 ps later give
+       65 + 0.152 x 342.5 = 117 ps. Run 53 went from 517.3 to 567.7 ps at the tree stage to
+       114.8 ps flat.
+     - high
+     - Skew is judged on routed, extracted arrivals, and the whole block's routed spread may be
+       at most 100 - 0.152 L, 48 ps at 340 ps below the divide (Clocks, Budget). The clock is to
+       be balanced on extracted arrivals after routing; that stage is not yet in the flow.
+     - flat skew at SS on the routed databases; open
+   * - R31
+     - The allowed latency below the divide, (100 - S) / g, used one pair's g (0.146) where the
+       pairs of that class reach 0.152, and one bank's spread (47.8 ps) where the four copies
+       spread 55.1 ps; 0.141 was used without being defined.
+     - medium
+     - The bounds use the largest g of the class (0.152) and the whole block's spread, and 0.141
+       is named as the g of the banks' worst pair.
+     - the specification (Clocks, Budget)
+   * - R32
+     - The budget table left out the bank pin driver: its rows gave 490 ps against a window of
+       510 to 550 ps, and the 74.9 and 68.2 ps from the leg end to the pins of banks 1 and 3
+       differ by 6.7 ps, which no share covered.
+     - medium
+     - A row for the pin driver (about 70 ps, 5 ps between the copies), the stem at 190 ps and
+       the bank tree at 230 ps, so that the rows add to the window and the shares to its 40 ps.
+     - the specification (Clocks, Budget); flat arrivals at the four bank clock pins
+   * - R33
+     - The 15 ps balance between a bank's port registers and its spine registers is not held:
+       in run 53, 478 of 3,492 boundary bits differ by more than 15 ps at SS (39.7 ps at
+       ``bank_fill_data[774]`` into ``u_bank3``) and 260 at FF (35.3 ps at ``ret_data[112]`` of
+       ``u_bank1``), so a bank that meets its own minimum delays can miss flat hold by about
+       29 ps. Flat hold at the boundary kept 3.1 ps at FF.
+     - high
+     - None yet. The late leaf of bank 1's spine tap (45.6 ps of wire, 139 ps of input slew at
+       SS) is to be split and each tap's tree held within its 20 ps, with the balance reported
+       by bit at SS and FF.
+     - flat hold at FF (met in run 53, +0.0 ps); open
+   * - R34
+     - The hold allowance at the bank ports took g x 290 ps at FF, where the clock paths below
+       the leg end are 163 to 206 ps long, left out the library hold time (4.5 to 6.4 ps) and
+       used a clock-to-output of 28 ps against 31 to 32 ps, and it was given in two places.
+     - low
+     - Stated once (Budgets, Banks): 15 + 25 + 8 + 6 - 31 = 23 ps a bit at FF. The comment in
+       the bank's constraints still derives its minimum delay from 5% of 290 ps; it changes with
+       the next change to the bank's constraints, which are an input of its placement.
+     - the specification (Budgets, Banks)
+   * - R35
+     - Delay that every branch shares sits below the divide: each bank pin driver has one BUFx2
+       (27.9 ps at SS) and each tap three to six delay cells below ``clk_trunk_3``. One cell
+       moved from every branch into the stem leaves insertion as it is and brings the banks alone
+       from 102.4 to 98.5 ps at SS.
+     - medium
+     - None yet. The top's tree stage is to move the delay that every branch shares into the
+       stem after the tap and pin balance, and to report what stays below the divide.
+     - the top's tree stage and flat skew at SS; open

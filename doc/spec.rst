@@ -618,9 +618,10 @@ Budget
 =============================================  ======================  ===========================
 part                                            nominal at SS           spread it may use
 =============================================  ======================  ===========================
-stem: ``clk`` to the die centre, buffered       about 200 ps            none, shared by every sink
+stem: ``clk`` to the die centre, buffered       about 190 ps            none, shared by every sink
 leg: die centre to the end of each leg          about 40 ps             5 ps between the legs
-bank tree: bank clock pin to every bank sink    about 250 ps            30 ps
+pin driver: end of leg to the bank clock pin    about 70 ps             5 ps between the copies
+bank tree: bank clock pin to every bank sink    about 230 ps            30 ps
 top trees: end of leg to every top sink         to the bank sinks       30 ps
 every sink                                      510 to 550 ps           40 ps
 =============================================  ======================  ===========================
@@ -629,24 +630,33 @@ The window is set on the clock-tree stage's estimate. The latest sink at 550 ps 
 1.05 x 550 = 577.5 ps of insertion, which leaves 17.5 ps under the 595 ps limit for what routing
 adds (the routed bank tree of run 45 read up to 25 ps later than its estimate on single branches,
 and the trunk about 10 ps earlier). The worst pair, 550 ps against 510 ps with paths dividing
-below a 200 ps stem, gives 40 + 0.146 x 330 = 88 ps of skew at SS, 12 ps inside the 100 ps limit.
-The binding quantity is the latency below the divide, here at most 350 ps, which costs g of
-itself in skew. For a nominal spread S the latency below the divide may be at most
-(100 - S) / g at SS, which is 411 ps for the window's 40 ps and 357 ps for the bank's own routed
-spread of 47.8 ps (run 53). Delay that the window needs beyond the natural trunk goes into the
+below a 190 ps stem, gives 40 + 0.152 x 340 = 92 ps of skew at SS, 8 ps inside the 100 ps limit,
+where 0.152 is the largest g of the pairs that divide in the stem or at the end of a leg. The
+binding quantity is the latency below the divide, here at most 360 ps, which costs g of itself in
+skew. For a nominal spread S of the whole block the latency below the divide may be at most
+(100 - S) / 0.152 at SS, which is 395 ps for the window's 40 ps and 343 ps for a spread of
+47.8 ps, the bank's own routed spread in run 53. The 8 ps left at the tree stage do not cover
+what routing adds to the spread (run 53's bank tree spread 26 ps on the estimate and 47.8 ps
+routed), so skew is judged on routed, extracted arrivals: at the window's 340 ps below the divide
+the routed spread of the whole block may be at most 100 - 0.152 x 340 = 48 ps. Delay that the
+window needs beyond the natural trunk goes into the
 stem, where the credit cancels its early and late difference at every corner; it still counts in
 full towards insertion.
 
 As built in run 53, the sinks lie at 517.3 to 567.7 ps at the tree stage, and the routed bank tree
 spreads 47.8 ps against its share of 30 ps. In flat timing at SS the bank sinks of the four copies
 lie 307 to 362 ps (nominal) below ``clk_trunk_3``, where their paths divide, and spread 55.1 ps
-among them. The four banks alone then reach 102.4 ps of skew at SS (55.1 + 0.141 x 335), and the
-whole block 114.8 ps (66.1 ps of spread and a mean of 334 ps below the divide), while insertion
+among them. Their worst pair (latest in ``u_bank1``, earliest in ``u_bank3``) has g = 0.141, so
+the four banks alone reach 102.4 ps of skew at SS (55.1 + 0.141 x 335), and the whole block
+114.8 ps (66.1 ps of spread and a mean of 334 ps below the divide, g = 0.146), while insertion
 (583.0 ps) and skew at TT and FF meet their limits (Implementation runs, Tenth pass). With the
-derates alone the same sinks would give 88.5 and 99.5 ps. At the measured g the banks meet
-100 ps at SS only with at most (100 - 55.1) / 0.141 = 318 ps below the divide, 16 ps less than
-now, or with their spread cut to 100 - 0.141 x 335 = 53 ps, and the whole block only with its
-spread cut from 66.1 to 100 - 0.146 x 334 = 51 ps.
+derates alone the same sinks would give 88.5 and 99.5 ps. At the largest g the banks meet 100 ps
+at SS only with at most (100 - 55.1) / 0.152 = 295 ps below the divide, 40 ps less than now, or
+with their spread cut to 100 - 0.152 x 335 = 49 ps, and the whole block only with its spread cut
+from 66.1 to 100 - 0.152 x 334 = 49 ps. Every bank pin driver carries one BUFx2 (27.9 ps nominal
+at SS) and every tap three to six delay cells below ``clk_trunk_3``. Delay that every branch
+shares belongs in the stem by the rule above, and one cell moved there from each branch would
+bring the banks alone to 55.1 + 0.141 x 308 = 98.5 ps with insertion unchanged.
 
 At TT and FF every cell delay is shorter (1.89 times at SS against FF) while the wires are the
 same, so two sinks balanced at SS drift apart at FF when their paths hold different shares of
@@ -714,12 +724,11 @@ driver and balanced to the bank's port registers within 15 ps at SS. A register 
 the bank's rows, or in the far half of the spine, is clocked from the core tree of its half
 instead, since the tap's tree would reach it only with a long leaf (run 50 clocked bank 0's fill
 registers, placed beside bank 1, 80 um from their tap, and they were the die's latest sinks). Their paths divide from the
-bank's at the end of the leg, with about 290 ps below that point on each side, so the early and
-late difference of the two clock paths takes g x 290 = about 43 ps at SS and about 26 ps at FF
-from the hold window (run 53), on top of the balance and the 8 ps uncertainty. FF binds: against
-a clock-to-output of about 28 ps there, each bit needs about 20 to 24 ps of added delay while the
-balance holds at FF as well, and more where a tap's offset is made of delay cells, whose share of
-the delay falls at FF (Budgets).
+bank's at the end of the leg, so the early and late difference of both clock paths below that
+point takes from the hold window, on top of the balance and the 8 ps uncertainty, and FF binds
+(Budgets, Banks). In run 53 the balance was not held: timed flat, 478 of the 3,492 boundary bits
+of the four copies were more than 15 ps apart at SS (up to 39.7 ps) and 260 at FF (up to
+35.3 ps), and the boundary kept 3.1 ps of hold at FF.
 In the ``shift`` mode both clocks run at 10 ns and a chain changes clock only through a lockup
 latch (Scan).
 ``pclk`` has its own small tree and no insertion target.
@@ -1204,10 +1213,13 @@ constraints (``flow/bank_budgets.tcl``). Flat timing reports every port against 
 all four copies.
 
 The minimum delays at the bank ports allow for the 15 ps balance between a bank's port registers
-and its spine registers, the 8 ps hold uncertainty and the OCV of both clock paths below the end
-of the leg (Clocks): about 15 + 8 + 26 = 49 ps at FF against a clock-to-output of about 28 ps,
-so about 20 to 24 ps must be added on each of the 873 signal bits at the boundary, more where the
-balance drifts at FF. These cells are counted in the bank's size.
+and its spine registers, the 8 ps hold uncertainty, the library hold time and the early and late
+difference of both clock paths below the end of the leg (Clocks). That point lies about 290 ps
+above the sinks at SS and 163 to 206 ps at FF (median 176 ps, run 53), so the difference takes
+0.139 x 176 = about 25 ps at FF and 0.141 x 290 = about 41 ps at SS. FF binds: with a hold time of
+4.5 to 6.4 ps and a clock-to-output of 31 to 32 ps, each of the 873 signal bits at the boundary
+needs about 15 + 25 + 8 + 6 - 31 = 23 ps of added delay, more where the balance drifts at FF.
+These cells are counted in the bank's size.
 
 Paths to watch are the tag SRAM read (about 240 ps with derate, an estimate) through parity,
 compare and way select to the address pins of four data SRAMs, a far bank's spine register to the
