@@ -710,6 +710,20 @@ its driver's input, one buffer higher, and is balanced again. In run 52 such a l
 tap, one cell late, carried the die's latest sinks (568.1 ps at the tree stage, 598.8 ps flat).
 With both corrections the latest sink of run 53 is 583.0 ps flat.
 
+Routing moves the bank's leaves apart where the estimate misses the upper tree: in run 53 the root
+net and the branch into the pin channel between ``u_data0`` and ``u_data1`` routed 16 ps later
+than estimated on the latest leaves, while every leaf net routed within 1 ps of its estimate, and
+the bank's spread went from 25.0 ps at the tree stage to 47.9 ps routed. After detailed routing
+the bank's leaves are therefore balanced again on extracted arrivals at SS
+(``flow/clock_routed.tcl``). A leaf above a window of 16 ps, whose top is the latest leaf with its
+whole chain in SLVT, takes its cells to SLVT (about 5 ps faster each at SS), the cell above it
+first, and a leaf below the window takes its cells to RVT (6 to 10 ps slower) only where nothing
+else serves. Threshold-voltage swaps keep every wire, so no routing is repeated: an incremental
+route after extraction failed in trials, because extraction drops the router's patches. A swap
+that opens a new setup or hold miss at SS or FF, with ``scan_en`` free, is taken back. The swaps
+change cell delay, which scales with the corner, while the error that they correct is in the
+wires, so they gain less at FF than at SS.
+
 Every clock net should stay, at the tree stage, within a span of 30 um between its driver and
 its loads and within 40 ps of slew at SS on the estimate, which leaves room for a routed RC of
 1.5 times the estimate under the 60 ps that sign-off holds at TT. The tree scripts split leaves
@@ -1242,10 +1256,14 @@ bank cells            20,000 placed at ``FILL_DEPTH`` 6, hold cells at its ports
 top cells             18,000 in the plan, about 38,000 estimated (see below)
 whole block           98,000 cells and 21 SRAMs as placed in the plan
 utilization           52% of each bank's core, counting cells, taps and SRAMs
-Vt                    SLVT at most 32% of cells, flops and clock buffers in LVT
+Vt                    SLVT at most 32% of cells, flops and clock cells in LVT (see below)
 static IR drop        2.5% per rail, 1.0% inside a bank and 1.5% at the top
 SRAM power for IR     6 mW per 256 x 128, 2 mW per 128 x 64 and 4 mW for the 64 x 256
 ====================  ===================================================================
+
+The ECO stage may take a launching flop to RVT for hold, and the bank's balance after routing
+takes clock cells of late leaves to SLVT and of early leaves to RVT (Clocks, Structure). Both keep
+the cell's footprint and pins.
 
 The top will be far over the 18,000 cells of the plan. The estimate below comes from synthesis of
 each unit on its own, in ASAP7 cells for the front and in generic cells for the others, and is

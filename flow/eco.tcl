@@ -1,5 +1,9 @@
 source flow/open.tcl
-read_db $out/routed.odb
+# a level whose clock is balanced after routing (eco_input) starts from that database
+if {![info exists eco_input]} {
+  set eco_input routed
+}
+read_db $out/$eco_input.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -138,7 +142,7 @@ foreach inst [$block getInsts] {
   }
 }
 set copy [odb::dbDatabase_create]
-odb::read_db $copy $out/routed.odb
+odb::read_db $copy $out/$eco_input.odb
 set copy_block [[$copy getChip] getBlock]
 foreach {name master} $swaps {
   [$copy_block findInst $name] swapMaster [$copy findMaster $master]

@@ -12,7 +12,7 @@ EARLY_VIEWS := $(BANK_DIR)/early/rtm_bank.lef $(foreach corner,SS TT FF,$(BANK_D
 BANK_CHECK := $(call stamps,scripts/check_floorplan.tcl flow/rtm_bank.tcl signoff/rtm_bank.limits.toml)
 TOP_CHECK := $(call stamps,scripts/check_floorplan.tcl flow/rtm.tcl signoff/rtm.limits.toml)
 
-.PHONY: bank-synth bank-floorplan bank-scan bank-pdn bank-place bank-cts bank-grt bank-route bank-eco bank-final bank-gds
+.PHONY: bank-synth bank-floorplan bank-scan bank-pdn bank-place bank-cts bank-grt bank-route bank-clocked bank-eco bank-final bank-gds
 .PHONY: bank-abstract bank-check bank-check-final top-check-final power-sources check-floorplan-test
 .PHONY: top-synth top-floorplan top-scan top-pdn top-place top-cts top-grt top-route top-eco top-final top-gds top-check
 
@@ -24,6 +24,7 @@ bank-place: $(BANK_DIR)/placed.odb
 bank-cts: $(BANK_DIR)/cts.odb
 bank-grt: $(BANK_DIR)/grt.odb
 bank-route: $(BANK_DIR)/routed.odb
+bank-clocked: $(BANK_DIR)/clocked.odb
 bank-eco: $(BANK_DIR)/eco.odb
 bank-final: $(BANK_DIR)/final.odb
 bank-gds: $(BANK_DIR)/final.gds
@@ -64,8 +65,13 @@ $(BANK_DIR)/cts.odb $(TOP_DIR)/cts.odb: %/cts.odb: %/placed.odb $(call stamps,fl
 $(TOP_DIR)/cts.odb: $(call stamps,flow/clock_top.tcl) $(BANK_VIEWS)
 $(BANK_DIR)/grt.odb $(TOP_DIR)/grt.odb: %/grt.odb: %/cts.odb $(call stamps,flow/grt.tcl flow/bank_budgets.tcl)
 $(BANK_DIR)/routed.odb $(TOP_DIR)/routed.odb: %/routed.odb: %/grt.odb $(call stamps,flow/drt.tcl)
-# the ECO stage changes only threshold voltages, so it needs no routing
+# the ECO stage changes only threshold voltages, so it needs no routing. in the bank it starts from
+# the clock balanced on extracted arrivals, which also swaps threshold voltages only
 $(BANK_DIR)/eco.odb $(TOP_DIR)/eco.odb: %/eco.odb: %/routed.odb $(call stamps,flow/eco.tcl)
+$(BANK_DIR)/eco.odb: $(BANK_DIR)/clocked.odb
+
+$(BANK_DIR)/clocked.odb: $(BANK_DIR)/routed.odb $(call stamps,flow/clock_routed.tcl flow/clock_arrivals.tcl flow/rtm_bank.tcl $(KIT))
+	DESIGN=rtm_bank OUT=$(@D) REPAIR_CORNERS="SS FF" openroad -exit -no_init -log $(@D)/clocked.log flow/clock_routed.tcl
 $(BANK_DIR)/final.odb $(TOP_DIR)/final.odb: %/final.odb: %/eco.odb $(call stamps,flow/final.tcl)
 
 $(BANK_DIR)/cts.odb $(BANK_DIR)/grt.odb $(BANK_DIR)/routed.odb $(BANK_DIR)/eco.odb $(BANK_DIR)/final.odb: $(call stamps,flow/rtm_bank.tcl $(KIT))
@@ -165,7 +171,7 @@ STAGE_FILES := synth.v floorplan.odb scan.odb pdn.odb placed.odb placed.v cts.od
 .PHONY: stage-sums
 stage-sums:
 	set -o pipefail; cd build && for level in rtm_bank rtm; do \
-	  md5sum $(addprefix $$level/,$(STAGE_FILES)) && \
+	  md5sum $(addprefix $$level/,$(STAGE_FILES)) $$([ $$level = rtm_bank ] && echo $$level/clocked.odb) && \
 	  grep -v '^\*DATE' $$level/final.spef | md5sum | sed "s|-\$$|$$level/final.spef|" || exit 1; \
 	done > stage_sums.txt
 	cat build/stage_sums.txt
