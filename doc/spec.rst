@@ -916,15 +916,77 @@ are the largest share at both levels, 15,931 at the top and 2,708 in each bank. 
 buffering and electrical and setup repair follow with 6,976 and 1,581 cells, then the clock trees
 with 4,954 and 578 cells and the port buffers with 1,359 and 873.
 
-Most of the top's hold buffers do not come from the clock tree. Timed flat through both levels on
-the routed databases, 10,190 of them lie on scan shift paths between neighbouring flops of one
-tree, with a median skew of 4 ps at FF. Without them, 80% of these paths would keep 3 to 20 ps of
-hold slack at FF, and they are there because the top's hold repair keeps a margin of 25 ps. A
-further 3,887 lie behind the top's input ports, whose minimum delays count from a register clocked
-near the mean arrival, while the port registers are clocked later (44 ps at FF in the median). In
-each bank, 932 hold buffers stand behind the input ports for the bank's own minimum input delays.
-Timed flat with the top and held to the bank's 10 ps repair margin, 12 of the 3,728 in the four
-copies are needed.
+The hold buffers of run 53 are counted below by the path that each one sits on, traced in the
+routed netlists: a scan link from a flop to the next flop's ``SI``, a path from an input port, an
+SRAM input, a path between registers (bank outputs and SRAM outputs included) or a path to an
+output port. Each buffer of a chain counts once.
+
+.. list-table:: Hold buffers by cause, run 53
+   :header-rows: 1
+
+   * - cause
+     - top, tree stage
+     - top, global route
+     - bank, tree stage
+     - bank, global route
+   * - scan links, flop to next flop
+     - 10,772
+     - 263
+     - 759
+     - 208
+   * - ``scan_in`` to the first flop
+     - 5
+     - 1
+     - 6
+     - 0
+   * - behind input ports
+     - 3,390
+     - 352
+     - 1,073
+     - 0
+   * - SRAM inputs
+     - 256
+     - 33
+     - 653
+     - 203
+   * - register to register
+     - 242
+     - 86
+     - 14
+     - 2
+   * - register to output port
+     - 0
+     - 0
+     - 14
+     - 141
+   * - total
+     - 14,665
+     - 735
+     - 2,519
+     - 554
+
+At the top, 11,035 of the 15,400 lie on scan links, and every one of the tree stage's came from
+its functional pass at 25 ps, not from the shift pass at 10 ps: the scan flops check hold on
+``SI`` whatever ``scan_en`` is, so the functional pass repaired every shift path to the functional
+margin. 5,108 of them sit between two flops of one leaf, whose skew is 0.0 ps in the median at
+FF. Behind the ``l1`` and ``spill`` inputs stand 3,538, because their minimum input delay of 0 ps
+credits no clock-to-output of the sending unit. Timed at sign-off with the buffers' delay taken
+off, about 2,900 of the top's and about 1,020 of the bank's are needed (the bank timed alone).
+
+The flow's hold estimate at FF against sign-off, for the endpoints that the estimate puts under
+40 ps, sets each stage's margin: the 90th percentile at the tree stage, since global route
+repairs again, and the 99th at global route, the last repair that adds buffers. At the top the
+bank outputs into the spine's return registers read up to 20.4 ps optimistic at the tree stage
+(90th percentile), the input ports up to 14.9 ps at global route (99th), and scan links between
+two leaves 2.7 and 8.6 ps. Run 44's error at the return-port registers, a capture clock routed
+29 ps later than its estimate, is gone: their capture clock now reads at most 4.1 ps earlier in
+the estimate than at sign-off. The flow still repairs every path at the top to 25 ps in the functional
+pass and the shift paths to 10 ps, and every path in the bank to 10 ps in one pass. Trials from
+run 54's placed databases (Implementation runs, Eleventh pass) took the top's functional pass to
+21 ps at the tree stage and 15 ps at global route with ``SI`` left out, and its shift pass to 3
+and 9 ps: 9,858 fewer hold buffers at the tree stage and 709 um2 less at global route, with one
+scan link left at -6.5 ps there. In the bank the same reading (6 and 15 ps, set by the SRAM
+inputs) gave 50 um2 more at global route, since one pass takes one margin for every path.
 
 Synthesis flattens each level, so a register is counted to the unit that names it and a logic cell
 to the unit of the registers that it feeds. The tables give every cell of the routed databases by
