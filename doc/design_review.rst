@@ -9,7 +9,9 @@ was planned again as one structure through both levels (Specification, Clocks), 
 who had only the requirements and the clock plan. R30 to R35 were found when the clock budget was
 restated on the measured early and late difference below the divide (Specification, Clocks), by a
 reviewer with no part in that change, who worked the arrivals of run 53 through both levels at
-SS, TT and FF. Their fixes are part of the
+SS, TT and FF. R36 to R39 were found by a reviewer with no part in it when the
+bank's clock came to be balanced after routing by threshold-voltage swaps of its clock cells,
+against the plan's clock cells in LVT (Specification, Clocks, Structure). Their fixes are part of the
 specification. Testbench runs are named by their argument in ``tb/runs.txt`` (for example
 ``test=misses``, run by ``tests/bench/run.sh``). The unit tests are run by
 ``tests/bank/run.sh``, ``tests/front/run.sh`` and ``tests/spine/run.sh``, and the freeze and
@@ -338,3 +340,40 @@ checking, Counterexamples). A flow run or script marked pending has not been mad
      - None yet. The top's tree stage is to move the delay that every branch shares into the
        stem after the tap and pin balance, and to report what stays below the divide.
      - the top's tree stage and flat skew at SS; open
+   * - R36
+     - The routed balance makes the leaves of the bank's return registers earlier at FF by up to
+       3.1 ps, and its guard, timing the bank alone against an output minimum delay of -30 ps,
+       sees about 18.7 ps there. Timed flat on run 53, hold from ``u_bank1/ret_data[212]`` into
+       the spine fell from 3.06 to 1.11 ps at FF, the die's worst.
+     - medium
+     - None yet. A leaf that clocks a port register is to move no earlier at FF than 0.5 ps, and
+       flat hold at FF at the boundary is to be compared before and after the stage.
+     - flat hold at FF (run 55); open
+   * - R37
+     - Timed with the shift-mode constraints in a session of FF alone, as sign-off does, the scan
+       input path from ``scan_in[0]`` to ``u_waiters.order[0].u_order.storage[6][2]`` went from
+       +0.55 to -0.10 ps: an RVT swap of ``clkbuf_2_0__f_clk_regs`` moves the capture clock
+       3.42 ps later and the input delay's reference register 2.77 ps later. The guard times one
+       session of SS and FF with the functional constraints, where the reference is another
+       register, accepts any slack from 0 ps and lets a miss that was there worsen by 0.5 ps.
+     - medium
+     - None yet. The guard is to time each mode with its own constraints at SS and at FF alone,
+       keep every endpoint at the smaller of its slack before and 2 ps, and leave the leaves of
+       the reference registers alone.
+     - the bank's sign-off hold in the ``shift`` mode at FF (run 55); open
+   * - R38
+     - A swap moves a leaf by cell delay, which at FF is 2.8 times smaller than at SS while the
+       routing error is wire: run 53's bank went from 40.3 to 32.3 ps at FF against 47.9 to
+       22.6 ps at SS, over the bank tree's 30 ps share, and the budget did not say at which
+       corner the share holds.
+     - low
+     - None yet in the budget. The spread is reported at SS, TT and FF in the run records, and
+       flat skew at each corner is checked against its limit.
+     - flat skew at SS, TT and FF (run 55)
+   * - R39
+     - The stage writes its database whatever the guard leaves: a new miss after three rounds is
+       only printed, and a variant of the stage that took back most of its swaps still wrote a
+       spread of 46.4 ps.
+     - low
+     - None yet. The stage is to stop with an error on a new miss or a spread over 30 ps at SS.
+     - a run of the stage on a case where it must stop; open
