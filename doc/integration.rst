@@ -9,13 +9,15 @@ the budgets in the specification (Paaliaq-RTM specification, Budgets). The views
 below are written by ``make handoff`` into ``build/handoff`` from the final databases of both
 levels.
 
-This is release 1.0, commit f1f3b97, and the block is not signed off. Run 53, a clean-checkout
-``make signoff`` of that commit, gives SIGNOFF PASS on the bank and on the top, also with
-``--release``. The state of every target is in the README and in the run records (Implementation runs, Tenth pass).
-Flat timing across both levels meets setup, hold and the insertion target at every corner and
-every bank port budget, and misses skew at SS (114.8 ps against 100). The figures below are from
-run 53 unless they name another run. Two checks of the hand-off views were not repeated on run 53
-and rest on run 48, as the table of views says.
+This is release 1.1, commit 9a91263, and the block is not signed off. Run 55, a clean-checkout
+``make signoff`` and ``make handoff`` of that commit, gives SIGNOFF PASS on the bank and on the
+top. Flat timing across both levels meets setup, hold and the insertion target at every corner
+and every bank port budget, and misses skew at SS (111.1 ps against 100). The state of every
+target is in the README and in the run records (Implementation runs, Eleventh pass). The figures
+below were established on release 1.0 (run 53) unless they name another run, and were not
+established again on run 55, whose bank clock is balanced after routing and whose top tree
+differs from run 53's; two checks of the hand-off views rest on run 48, as the table of views
+says. The views of release 1.1 are those that ``make handoff`` writes from run 55's databases.
 
 Outline and pins
 ----------------
@@ -28,7 +30,8 @@ Outline and pins
    * - outline
      - 359.424 x 276.21 um, the die and core of the block (1,023 rows of 0.27 um)
    * - layout extent
-     - the M7 supply straps end 9 nm beyond the south and north edges (y = -0.009 to 276.219 um)
+     - the outline: the GDS of run 54 spans 0 to 359.424 by 0 to 276.21 um and no shape of its LEF
+       lies outside (in run 53 the M7 supply pins ran 9 nm beyond the south and north edges)
    * - routing
      - M1 to M7 inside the block, M8 and above free for the chip
    * - signal pins

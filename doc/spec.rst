@@ -656,7 +656,11 @@ with their spread cut to 100 - 0.152 x 335 = 49 ps, and the whole block only wit
 from 66.1 to 100 - 0.152 x 334 = 49 ps. Every bank pin driver carries one BUFx2 (27.9 ps nominal
 at SS) and every tap three to six delay cells below ``clk_trunk_3``. Delay that every branch
 shares belongs in the stem by the rule above, and one cell moved there from each branch would
-bring the banks alone to 55.1 + 0.141 x 308 = 98.5 ps with insertion unchanged.
+bring the banks alone to 55.1 + 0.141 x 308 = 98.5 ps with insertion unchanged. In run 55 the bank's
+leaves are balanced again on extracted arrivals after routing (Structure), the bank sinks of the
+four copies lie within 30.3 ps of each other (530.4 to 560.7 ps late at SS), and the block's
+skew at SS is 111.1 ps, set by the top's spine registers of bank 3 (578.2 ps late) against its
+fill registers (512.7 ps), with insertion at 578.2 ps (Implementation runs, Eleventh pass).
 
 At TT and FF every cell delay is shorter (1.89 times at SS against FF) while the wires are the
 same, so two sinks balanced at SS drift apart at FF when their paths hold different shares of

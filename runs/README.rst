@@ -15,10 +15,13 @@ From run 49 on, a stage reruns when the content of one of its sources changes (s
 ``build/stamps``), and the thread counts are fixed: every OpenROAD stage 8 threads
 (``stage_threads`` in ``flow/rtm_bank.tcl`` and ``flow/rtm.tcl``), detailed routing 8 in the bank
 and 14 at the top (``route_threads``), synthesis 1, flat timing 4 a corner, and the sign-off
-command ``-j 8`` in ``make signoff``. A stage gives nearly the same result at the same thread
-count, but not exactly: runs 50 and 51 built the bank from the same scripts and the same placed
-netlist, and their clock-tree stages differ by 0.1 ps of total negative hold slack in one repair
-iteration, after which the repaired netlists, and every later stage, differ slightly.
+command ``-j 8`` in ``make signoff``. Up to run 53 a stage did not repeat exactly at the same
+thread count: the clock scripts ordered the leaves by their handles, whose text holds an address,
+so runs 50 and 51, and run 53 and trial 53b, built different trees from one placed bank. From run
+54 on the leaves are ordered by name, and runs 54 and 54b, two builds of one commit, wrote the
+same database and netlist at every stage of both levels but the top's placement, where the
+mirroring step flipped 8 of 51,000 cells differently and the tree stage's legalization then set
+them alike (Eleventh pass). ``make stage-sums`` lists the checksums.
 
 .. list-table::
    :header-rows: 1
@@ -753,3 +756,103 @@ iteration, after which the repaired netlists, and every later stage, differ slig
      - 0; sign-off: SIGNOFF PASS
      - 68,091 cells routed, filler and taps aside; 80.9%; flat insertion 583.0 ps, skew 114.8 ps at SS (92.3 TT, 79.9 FF)
      - rtm_tenth_pass.rst
+   * - 54a
+     - rtm_bank
+     - trial of the tree stage and global route from run 54's placed bank (not kept): two hold passes, functional with ``SI`` left out at 6 and 15 ps, shift at 2 and 12 ps; 8 threads
+     - -2.2 (global route, SS)
+     - -3.7
+     - +4.4 (global route)
+     - -
+     - -
+     - 9,420 um2 at global route (9,388 in run 54); 1,535 hold buffers at the tree stage (2,519)
+     - rtm_eleventh_pass.rst
+   * - 54c
+     - rtm_bank
+     - as 54a with both passes at 10 ps (not kept); 8 threads
+     - +39.7 (global route, SS)
+     - 0
+     - -5.0 (global route)
+     - -
+     - -
+     - 9,394 um2 at global route; 2,594 hold buffers at the tree stage
+     - rtm_eleventh_pass.rst
+   * - 54d
+     - rtm_bank
+     - one hold pass at 6 ps at the tree stage and 15 ps at global route (not kept); 8 threads
+     - +19.9 (global route, SS)
+     - 0
+     - +6.6 (global route)
+     - -
+     - -
+     - 9,438 um2 at global route; 1,743 hold buffers at the tree stage
+     - rtm_eleventh_pass.rst
+   * - 54b
+     - rtm
+     - trial of the tree stage and global route from run 54's placed top (not kept): functional hold pass with ``SI`` left out at 21 and 15 ps, shift pass at 3 and 9 ps; 8 threads
+     - +16.0 (global route, SS)
+     - 0
+     - -6.5 (global route, one scan link)
+     - -
+     - -
+     - 79,640 um2 at global route (80,349 in run 54); 4,838 hold buffers at the tree stage (14,696)
+     - rtm_eleventh_pass.rst
+   * - 54e
+     - rtm_bank
+     - the routed clock balance on run 54's routed bank, then the ECO and final stages (kept in 9a91263); 8 threads
+     - +107.6 (final stage, SS, bank alone)
+     - 0
+     - -
+     - 0
+     - -
+     - clock spread 47.2 to 20.7 ps nominal at SS, 119 clock cells swapped, no cell added
+     - rtm_eleventh_pass.rst
+   * - 54
+     - rtm_bank
+     - clean checkout at 864bcca (leaves ordered by name, stage checksums, top supply pins cut at the outline, hand-off constraints written by the timer), ``make -k -j2 signoff`` and ``make handoff``; 8 threads a stage, detailed routing on 8
+     - +19.6 (sign-off, SS)
+     - 0
+     - +1.2 (sign-off, FF)
+     - 0
+     - 0; sign-off: SIGNOFF PASS
+     - 3,309.0 cells and 5,979 SRAM, 21,689 cells; 55.3%; 2,733 hold buffers; clock skew 45.1 ps (sign-off)
+     - rtm_eleventh_pass.rst
+   * - 54
+     - rtm
+     - the same checkout; full sign-off, flat timing, scan shift, hand-off views; 8 threads a stage, detailed routing on 14
+     - -2.5 (sign-off, SS); flat -2.5 at SS
+     - -2.5
+     - +0.5 (sign-off, FF); flat +16.7 at SS, +0.5 at FF
+     - 0
+     - 0; sign-off: SIGNOFF FAIL (slack)
+     - 68,221 cells; 80.9%; flat insertion 583.2 ps, skew 114.5 ps at SS (93.7 TT, 82.0 FF); bank pins 20 ps apart at the tree stage
+     - rtm_eleventh_pass.rst
+   * - 54b
+     - both
+     - a second clean build of 864bcca after run 54, ``make -k -j2 all``, the same thread counts
+     - as run 54
+     - as run 54
+     - as run 54
+     - as run 54
+     - as run 54
+     - every stage's checksum equal to run 54's but the top's placed.odb (8 cells mirrored differently)
+     - rtm_eleventh_pass.rst
+   * - 55
+     - rtm_bank
+     - clean checkout at 9a91263 (release 1.1: the bank's clock balanced on extracted arrivals after routing), ``make -k -j2 signoff`` and ``make handoff``; 8 threads a stage, detailed routing on 8
+     - +15.6 (sign-off, SS)
+     - 0
+     - +1.2 (sign-off, FF)
+     - 0
+     - 0; sign-off: SIGNOFF PASS
+     - 3,309.0 cells and 5,979 SRAM, 21,689 cells; 55.3%; clock skew 27.1 ps, port skew 10.4 ps (sign-off); 119 clock cells swapped
+     - rtm_eleventh_pass.rst
+   * - 55
+     - rtm
+     - the same checkout on run 55's bank; full sign-off, flat timing, scan shift, hand-off views; 8 threads a stage, detailed routing on 14
+     - +9.1 (sign-off, SS); flat +9.1 at SS
+     - 0
+     - +4.9 (sign-off, FF); flat +11.7 at SS, +1.2 at FF
+     - 0
+     - 0; sign-off: SIGNOFF PASS
+     - 68,146 cells; 80.9%; flat insertion 578.2 ps, skew 111.1 ps at SS (86.4 TT, 75.5 FF); bank sinks within 30.3 ps
+     - rtm_eleventh_pass.rst

@@ -3,33 +3,33 @@ rtm,bench_cycles,10068
 rtm,bench_hit_latency_max,8
 rtm,bench_hit_latency_min,8
 rtm,bench_hit_nodes_per_cycle,1
-rtm,cell_area_um2,9626.59
+rtm,cell_area_um2,9630.16
 rtm,core_area_um2,99276.5
 rtm,die_area_um2,99276.5
 rtm,excepted_endpoints,362
 rtm,exceptions,20
 rtm,hit_latency_spread,0
-rtm,hold_slack_ns,0.004407
+rtm,hold_slack_ns,0.004881
 rtm,max_delays_ns,15.943
 rtm,period_ns,0.943
-rtm,power_mw,215.885
-rtm,setup_slack_ns,0.00408
+rtm,power_mw,216.1
+rtm,setup_slack_ns,0.009131
 rtm,synth_cells,40235
 rtm,timed_endpoints,50486
-rtm,wire_length_um,887211
+rtm,wire_length_um,887426
 rtm_bank,bench_cycles,10068
 rtm_bank,bench_hit_latency_max,8
 rtm_bank,bench_hit_latency_min,8
 rtm_bank,bench_hit_nodes_per_cycle,1
-rtm_bank,cell_area_um2,3336.91
+rtm_bank,cell_area_um2,3308.97
 rtm_bank,core_area_um2,16982.8
 rtm_bank,die_area_um2,17265.4
 rtm_bank,excepted_endpoints,4
 rtm_bank,exceptions,3
-rtm_bank,hold_slack_ns,3.9e-05
+rtm_bank,hold_slack_ns,0.001167
 rtm_bank,period_ns,0.943
-rtm_bank,power_mw,46.6538
-rtm_bank,setup_slack_ns,0.012878
+rtm_bank,power_mw,46.7086
+rtm_bank,setup_slack_ns,0.015649
 rtm_bank,synth_cells,15002
 rtm_bank,timed_endpoints,22134
-rtm_bank,wire_length_um,237650
+rtm_bank,wire_length_um,236339
