@@ -236,6 +236,10 @@ bank sinks of all four copies now lie within 30.3 ps of each other (late arrival
 remaining skew is the top's tap trees around them, which the next step is to balance on extracted
 arrivals as the bank now is.
 
+The routed layouts of run 55 are ``rtm_bank_routed_run55.png`` and ``rtm_block_run55.png`` in
+this folder (``make build/rtm_bank/final.png build/rtm/final.png``), and its floorplan is
+``rtm_floorplan_run55.png``.
+
 Failed or not checked
 ---------------------
 
