@@ -294,7 +294,7 @@ checking, Counterexamples). A flow run or script marked pending has not been mad
      - Skew is judged on routed, extracted arrivals, and the whole block's routed spread may be
        at most 100 - 0.152 L, 48 ps at 340 ps below the divide (Clocks, Budget). The clock is to
        be balanced on extracted arrivals after routing; that stage is not yet in the flow.
-     - flat skew at SS on the routed databases; open
+     - flat skew at SS on the routed databases: 111.1 ps in run 55; open
    * - R31
      - The allowed latency below the divide, (100 - S) / g, used one pair's g (0.146) where the
        pairs of that class reach 0.152, and one bank's spread (47.8 ps) where the four copies
@@ -348,7 +348,7 @@ checking, Counterexamples). A flow run or script marked pending has not been mad
      - medium
      - None yet. A leaf that clocks a port register is to move no earlier at FF than 0.5 ps, and
        flat hold at FF at the boundary is to be compared before and after the stage.
-     - flat hold at FF (run 55); open
+     - flat hold at FF: +1.2 ps in run 55; open
    * - R37
      - Timed with the shift-mode constraints in a session of FF alone, as sign-off does, the scan
        input path from ``scan_in[0]`` to ``u_waiters.order[0].u_order.storage[6][2]`` went from
@@ -360,7 +360,7 @@ checking, Counterexamples). A flow run or script marked pending has not been mad
      - None yet. The guard is to time each mode with its own constraints at SS and at FF alone,
        keep every endpoint at the smaller of its slack before and 2 ps, and leave the leaves of
        the reference registers alone.
-     - the bank's sign-off hold in the ``shift`` mode at FF (run 55); open
+     - the bank's sign-off hold in the ``shift`` mode at FF: +1.2 ps in run 55; open
    * - R38
      - A swap moves a leaf by cell delay, which at FF is 2.8 times smaller than at SS while the
        routing error is wire: run 53's bank went from 40.3 to 32.3 ps at FF against 47.9 to
@@ -369,7 +369,7 @@ checking, Counterexamples). A flow run or script marked pending has not been mad
      - low
      - None yet in the budget. The spread is reported at SS, TT and FF in the run records, and
        flat skew at each corner is checked against its limit.
-     - flat skew at SS, TT and FF (run 55)
+     - flat skew at SS, TT and FF: 111.1, 86.4 and 75.5 ps in run 55
    * - R39
      - The stage writes its database whatever the guard leaves: a new miss after three rounds is
        only printed, and a variant of the stage that took back most of its swaps still wrote a
