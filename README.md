@@ -47,9 +47,9 @@ Every figure that involves an SRAM rests on its typical-only Liberty and is an e
 The top is far larger than the plan's 18,000 cells. Most of it is planned function: the 32
 frozen-ray entries with their spill path (the front alone synthesizes to about 19,000 cells) and
 the four 520-bit stage-6 registers beside the banks with the return select. The specification
-(Sizes) gives the breakdown. Hold buffers are the other large share at both levels, and the run
-records of the full passes (`runs/rtm_first_full_pass.rst`, `runs/rtm_second_full_pass.rst`,
-`runs/rtm_third_full_pass.rst`) give their causes.
+(Sizes) gives the breakdown. Hold buffers are the other large share at both levels: the specification
+(Sizes) gives run 53's by cause, and most of the top's sit on scan links, because the scan flops
+check hold on `SI` in the functional mode too and the functional repair keeps 25 ps.
 
 ## Status
 
