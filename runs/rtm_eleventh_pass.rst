@@ -257,5 +257,8 @@ Failed or not checked
   corner on run 55 (+1.2 ps at FF).
 - The hold margins set from the measured estimate error (trials 54a to 54d) are not in the flow,
   and the scan chains were not reordered to keep links inside clock patches.
-- Run 55's hand-off views were written after its sign-off; the integration notes' figures rest on
-  run 53 where they do not name run 55.
+- Run 55's hand-off views were written after its sign-off (``rtm_handoff_run55_excerpts.txt``);
+  the integration notes' figures rest on run 53 where they do not name run 55. The hand-off GDS
+  spans exactly the outline and no shape of the top's LEF lies outside it (0 of 1,593).
+- ``--release`` sign-off of run 55: the bank ended in SIGNOFF PASS (28 passed); the top's run had
+  not finished when this record was written.
