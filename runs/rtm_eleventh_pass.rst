@@ -260,5 +260,5 @@ Failed or not checked
 - Run 55's hand-off views were written after its sign-off (``rtm_handoff_run55_excerpts.txt``);
   the integration notes' figures rest on run 53 where they do not name run 55. The hand-off GDS
   spans exactly the outline and no shape of the top's LEF lies outside it (0 of 1,593).
-- ``--release`` sign-off of run 55: the bank ended in SIGNOFF PASS (28 passed); the top's run had
-  not finished when this record was written.
+- ``--release`` sign-off of run 55: both levels ended in SIGNOFF PASS (bank 28 passed, top 29
+  passed).

@@ -12,7 +12,7 @@ partition `rtm_bank`, 21 SRAM macros in all.
 
 Release 1.1 is commit 9a91263, whose clean-checkout `make signoff` is run 55 (Implementation
 runs, Eleventh pass). The design is not signed off. Both levels end the sign-off command in
-SIGNOFF PASS, and flat timing across both levels meets setup, hold and the 595 ps insertion
+SIGNOFF PASS, also with `--release`, and flat timing across both levels meets setup, hold and the 595 ps insertion
 target at every corner and every bank port budget in all four copies. Two of the project's own
 checks still fail and are listed in `signoff/pending`: flat skew at SS (111.1 ps against 100; TT
 and FF pass) and the bank's routed utilization (55.3% against the floorplan check's 54%). Release
