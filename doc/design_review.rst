@@ -327,10 +327,9 @@ checking, Counterexamples). A flow run or script marked pending has not been mad
        the leg end are 163 to 206 ps long, left out the library hold time (4.5 to 6.4 ps) and
        used a clock-to-output of 28 ps against 31 to 32 ps, and it was given in two places.
      - low
-     - Stated once (Budgets, Banks): 15 + 25 + 8 + 6 - 31 = 23 ps a bit at FF. The comment in
-       the bank's constraints still derives its minimum delay from 5% of 290 ps; it changes with
-       the next change to the bank's constraints, which are an input of its placement.
-     - the specification (Budgets, Banks)
+     - Stated once (Budgets, Banks): 15 + 25 + 8 + 6 - 31 = 23 ps a bit at FF. The bank's
+       constraints give the minimum delays with their terms and point to that derivation.
+     - the specification (Budgets, Banks); ``sdc/rtm_bank_func.sdc``
    * - R35
      - Delay that every branch shares sits below the divide: each bank pin driver has one BUFx2
        (27.9 ps at SS) and each tap three to six delay cells below ``clk_trunk_3``. One cell

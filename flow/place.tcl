@@ -65,7 +65,6 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -skip_pin_swap
 detailed_placement
 check_placement -verbose
-optimize_mirroring
 estimate_parasitics -placement
 
 # reports

@@ -36,8 +36,9 @@ set_output_delay {*}$outside -max [expr {0.60 * 943}] [all_outputs]
 set_input_delay {*}$outside -max [expr {0.45 * 943}] [get_ports fill_data*]
 set_input_delay {*}$outside -max [expr {0.42 * 943}] [get_ports {req_tag* rst_n}]
 
-# the spine registers are clocked from this bank's branch within 15 ps, and OCV on the
-# 290 ps of bank tree adds about 15 ps more; the 28 ps of clock-to-output at FF is credited
+# minimum delays: a spine register's clock-to-output at FF (28 ps) less 30 ps for its clock's
+# balance to this bank's port registers and the early and late difference below the leg end.
+# the hold delay that each boundary bit needs at FF is derived in the specification (Budgets)
 set_input_delay {*}$outside -min [expr {28 - 15 - 15}] $inputs
 set_output_delay {*}$outside -min [expr {-15 - 15}] [all_outputs]
 
