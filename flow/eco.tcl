@@ -1,9 +1,6 @@
 source flow/open.tcl
-# a level whose clock is balanced after routing (eco_input) starts from that database
-if {![info exists eco_input]} {
-  set eco_input routed
-}
-read_db $out/$eco_input.odb
+# from the routed database with its clock balanced on extracted arrivals
+read_db $out/clocked.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -142,7 +139,7 @@ foreach inst [$block getInsts] {
   }
 }
 set copy [odb::dbDatabase_create]
-odb::read_db $copy $out/$eco_input.odb
+odb::read_db $copy $out/clocked.odb
 set copy_block [[$copy getChip] getBlock]
 foreach {name master} $swaps {
   [$copy_block findInst $name] swapMaster [$copy findMaster $master]

@@ -14,7 +14,7 @@ TOP_CHECK := $(call stamps,scripts/check_floorplan.tcl flow/rtm.tcl signoff/rtm.
 
 .PHONY: bank-synth bank-floorplan bank-scan bank-pdn bank-place bank-cts bank-grt bank-route bank-clocked bank-eco bank-final bank-gds
 .PHONY: bank-abstract bank-check bank-check-final top-check-final power-sources check-floorplan-test
-.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-cts top-grt top-route top-eco top-final top-gds top-check
+.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-cts top-grt top-route top-clocked top-eco top-final top-gds top-check
 
 bank-synth: $(BANK_DIR)/synth.v
 bank-floorplan: $(BANK_DIR)/floorplan.odb
@@ -38,6 +38,7 @@ top-place: $(TOP_DIR)/placed.odb
 top-cts: $(TOP_DIR)/cts.odb
 top-grt: $(TOP_DIR)/grt.odb
 top-route: $(TOP_DIR)/routed.odb
+top-clocked: $(TOP_DIR)/clocked.odb
 top-eco: $(TOP_DIR)/eco.odb
 top-final: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds
@@ -65,13 +66,16 @@ $(BANK_DIR)/cts.odb $(TOP_DIR)/cts.odb: %/cts.odb: %/placed.odb $(call stamps,fl
 $(TOP_DIR)/cts.odb: $(call stamps,flow/clock_top.tcl) $(BANK_VIEWS)
 $(BANK_DIR)/grt.odb $(TOP_DIR)/grt.odb: %/grt.odb: %/cts.odb $(call stamps,flow/grt.tcl flow/bank_budgets.tcl)
 $(BANK_DIR)/routed.odb $(TOP_DIR)/routed.odb: %/routed.odb: %/grt.odb $(call stamps,flow/drt.tcl)
-# the ECO stage changes only threshold voltages, so it needs no routing. in the bank it starts from
-# the clock balanced on extracted arrivals, which also swaps threshold voltages only
-$(BANK_DIR)/eco.odb $(TOP_DIR)/eco.odb: %/eco.odb: %/routed.odb $(call stamps,flow/eco.tcl)
-$(BANK_DIR)/eco.odb: $(BANK_DIR)/clocked.odb
+# the ECO stage changes only threshold voltages, so it needs no routing. it starts from the clock
+# balanced on extracted arrivals, which also swaps threshold voltages only; the top's against the
+# routed bank's views
+$(BANK_DIR)/eco.odb $(TOP_DIR)/eco.odb: %/eco.odb: %/clocked.odb $(call stamps,flow/eco.tcl)
 
 $(BANK_DIR)/clocked.odb: $(BANK_DIR)/routed.odb $(call stamps,flow/clock_routed.tcl flow/clock_arrivals.tcl flow/rtm_bank.tcl $(KIT))
 	DESIGN=rtm_bank OUT=$(@D) REPAIR_CORNERS="SS FF" openroad -exit -no_init -log $(@D)/clocked.log flow/clock_routed.tcl
+
+$(TOP_DIR)/clocked.odb: $(TOP_DIR)/routed.odb $(BANK_VIEWS) $(call stamps,flow/clock_routed.tcl flow/clock_arrivals.tcl flow/rtm.tcl $(KIT))
+	DESIGN=rtm OUT=$(@D) REPAIR_CORNERS="SS FF" openroad -exit -no_init -log $(@D)/clocked.log flow/clock_routed.tcl
 $(BANK_DIR)/final.odb $(TOP_DIR)/final.odb: %/final.odb: %/eco.odb $(call stamps,flow/final.tcl)
 
 $(BANK_DIR)/cts.odb $(BANK_DIR)/grt.odb $(BANK_DIR)/routed.odb $(BANK_DIR)/eco.odb $(BANK_DIR)/final.odb: $(call stamps,flow/rtm_bank.tcl $(KIT))
@@ -167,11 +171,11 @@ $(TOP_DIR)/floorplan.png: $(TOP_DIR)/final.odb $(BANK_DIR)/final.odb $(call stam
 # checksums of every stage's database and netlist of both levels, to compare two builds of one
 # commit at the same thread counts; the spef's date line is left out. a missing stage fails
 STAGE_FILES := synth.v floorplan.odb scan.odb pdn.odb placed.odb placed.v cts.odb cts.v grt.odb routed.odb \
-  eco.odb final.odb final.v final.gds
+  clocked.odb eco.odb final.odb final.v final.gds
 .PHONY: stage-sums
 stage-sums:
 	set -o pipefail; cd build && for level in rtm_bank rtm; do \
-	  md5sum $(addprefix $$level/,$(STAGE_FILES)) $$([ $$level = rtm_bank ] && echo $$level/clocked.odb) && \
+	  md5sum $(addprefix $$level/,$(STAGE_FILES)) && \
 	  grep -v '^\*DATE' $$level/final.spef | md5sum | sed "s|-\$$|$$level/final.spef|" || exit 1; \
 	done > stage_sums.txt
 	cat build/stage_sums.txt

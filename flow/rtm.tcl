@@ -121,6 +121,10 @@ set route_threads 14
 # first two iterations left 37,000 to 41,000 and 10,000 to 12,000 violations, and each later one
 # took up to 53 min; with the current global-route stage they left 23,999 and 4,779 (run 44)
 set route_iterations 20
+# the leaves are balanced again on extracted arrivals after routing, the bank pins to each other
+# and the top's leaves into the banks' sinks (flow/clock_routed.tcl). the stage stops where every
+# sink, the banks' included, spreads wider than the clock budget's 40 ps at SS, nominal
+set clock_routed_spread 40.0
 
 # floorplan targets held by scripts/check_floorplan.tcl
 set aspect {1.30 0.02}
