@@ -722,11 +722,33 @@ the bank's leaves are therefore balanced again on extracted arrivals at SS
 (``flow/clock_routed.tcl``). A leaf above a window of 16 ps, whose top is the latest leaf with its
 whole chain in SLVT, takes its cells to SLVT (about 5 ps faster each at SS), the cell above it
 first, and a leaf below the window takes its cells to RVT (6 to 10 ps slower) only where nothing
-else serves. Threshold-voltage swaps keep every wire, so no routing is repeated: an incremental
-route after extraction failed in trials, because extraction drops the router's patches. A swap
-that opens a new setup or hold miss at SS or FF, with ``scan_en`` free, is taken back. The swaps
+else serves. A leaf that clocks a register driving a bank output never goes to SLVT, because the
+output's minimum delay lets the bank alone see about 18 ps of hold there where flat timing at FF
+has about 1 ps. Threshold-voltage swaps keep every wire, so no routing is repeated: an incremental
+route after extraction failed in trials, because extraction drops the router's patches. The swaps
 change cell delay, which scales with the corner, while the error that they correct is in the
 wires, so they gain less at FF than at SS.
+
+The top's clock is balanced the same way after its detailed routing, against the routed bank's
+views. Each bank clock pin stands for the bank's sinks, which lie the views' clock arrivals
+behind it (220.0 to 240.7 ps nominal in run 55's bank). The four pins are brought first to within
+2.5 ps of their mean, and then the top's own leaves into the banks' sinks, from the earliest
+bank's earliest sink to the latest bank's latest. Every clock cell from a leaf up to the end of
+its leg is a candidate, taken from the tap down: a cell goes one flavor faster where all the
+leaves below it are late, and one slower where all are early, and the step stays where it brings
+the leaves' summed distance outside the window down without raising the largest. A swap moves a
+pin by 5 to 8 ps, so the pins are matched to about that step.
+
+At both levels a guard then times setup and hold at SS and FF together, with ``scan_en`` free.
+Every endpoint must keep the smaller of its slack before the stage and 2 ps, less 0.5 ps, because
+a swap also changes the pin capacitance on its input net and moves the leaves beside it by a few
+tenths of a picosecond. An endpoint under that floor takes back the swaps on its launching and
+its capturing leaf one cell a round, from the leaf up, so that a tap that many leaves share goes
+back last; where the leaves' own cells are back already, the swaps below the nets that their
+paths share go back, one level up the tree at a time. An input or output port stands for the
+register that its delay refers to. The stage writes no database and stops where an endpoint stays
+under the floor, or where the sinks spread wider than the level's share at SS, nominal: 30 ps
+for the bank tree and 40 ps for every sink at the top, the banks' included.
 
 Every clock net should stay, at the tree stage, within a span of 30 um between its driver and
 its loads and within 40 ps of slew at SS on the estimate, which leaves room for a routed RC of

@@ -122,8 +122,8 @@ set route_threads 14
 # took up to 53 min; with the current global-route stage they left 23,999 and 4,779 (run 44)
 set route_iterations 20
 # the leaves are balanced again on extracted arrivals after routing, the bank pins to each other
-# and the top's leaves into the banks' sinks (flow/clock_routed.tcl). the stage stops where every
-# sink, the banks' included, spreads wider than the clock budget's 40 ps at SS, nominal
+# and the top's leaves into the banks' sinks (flow/clock_routed.tcl), which warns where every sink,
+# the banks' included, spreads wider than the clock budget's 40 ps at SS, nominal
 set clock_routed_spread 40.0
 
 # floorplan targets held by scripts/check_floorplan.tcl

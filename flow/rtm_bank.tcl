@@ -77,8 +77,8 @@ set route_adjustment 0.25
 # the detailed route comes out the same on 8 and on 14 threads (runs 42 and 43)
 set route_threads 8
 set route_iterations 64
-# the leaves are balanced again on extracted arrivals after routing (flow/clock_routed.tcl). the
-# stage stops where they still spread wider than the bank tree's share of the skew at SS, nominal
+# the leaves are balanced again on extracted arrivals after routing (flow/clock_routed.tcl), which
+# warns where they still spread wider than the bank tree's share of the skew at SS, nominal
 set clock_routed_spread 30.0
 
 # floorplan targets held by scripts/check_floorplan.tcl
