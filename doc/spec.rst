@@ -744,11 +744,15 @@ Every endpoint must keep the smaller of its slack before the stage and 2 ps, les
 a swap also changes the pin capacitance on its input net and moves the leaves beside it by a few
 tenths of a picosecond. An endpoint under that floor takes back the swaps on its launching and
 its capturing leaf one cell a round, from the leaf up, so that a tap that many leaves share goes
-back last; where the leaves' own cells are back already, the swaps below the nets that their
-paths share go back, one level up the tree at a time. An input or output port stands for the
-register that its delay refers to. The stage writes no database and stops where an endpoint stays
-under the floor, or where the sinks spread wider than the level's share at SS, nominal: 30 ps
-for the bank tree and 40 ps for every sink at the top, the banks' included.
+back last. Only when every such endpoint's own leaves are back already do the swaps below the
+nets that their paths share go back, one level up the tree a round. An input or output port
+stands for the register that its delay refers to. The stage writes no database and stops where
+an endpoint stays under the floor. Where the sinks spread wider than the level's share at SS,
+nominal (30 ps for the bank tree, 40 ps for every sink at the top, the banks' included), it
+warns and goes on, because the share is a budget and flat timing judges the skew. In run 57's
+bank the first form of the guard took back the neighbours' swaps in the round that also took
+back one cell of a leaf driving ``init_done``, so 68 cells went back and 41.9 ps were left, and
+the stage stopped the build; the present form takes back 2 cells there and leaves 24.7 ps.
 
 Every clock net should stay, at the tree stage, within a span of 30 um between its driver and
 its loads and within 40 ps of slew at SS on the estimate, which leaves room for a routed RC of

@@ -591,9 +591,7 @@ close $file
 tee -quiet -file $reports/cells.rpt {report_cell_usage -verbose}
 
 # no database where the guard left an endpoint under its floor. a spread over the level's share is
-# reported and the flow goes on, because flat timing judges the skew: in run 57's bank a leaf
-# that launches into init_done and the return data could not be clocked later without a setup
-# miss, and held the bank at 34 ps
+# reported and the flow goes on, because the share is a budget and flat timing judges the skew
 if {[dict size $failures] > 0} {
   error "clock_routed: [dict size $failures] endpoints under the guard's floor"
 }
