@@ -732,21 +732,26 @@ wires, so they gain less at FF than at SS.
 The top's clock is balanced the same way after its detailed routing, against the routed bank's
 views. Each bank clock pin stands for the bank's sinks, which lie the views' clock arrivals
 behind it (220.0 to 240.7 ps nominal in run 55's bank). The four pins are brought first to within
-2.5 ps of their mean, and then the top's own leaves into the banks' sinks, from the earliest
-bank's earliest sink to the latest bank's latest. Every clock cell from a leaf up to the end of
+2.5 ps of their mean where one step allows it, and then the top's own leaves into the banks'
+sinks, from the earliest bank's earliest sink to the latest bank's latest. Every clock cell from a leaf up to the end of
 its leg is a candidate, taken from the tap down: a cell goes one flavor faster where all the
 leaves below it are late, and one slower where all are early, and the step stays where it brings
 the leaves' summed distance outside the window down without raising the largest. A swap moves a
 pin by 5 to 8 ps, so the pins are matched to about that step.
 
 At both levels a guard then times setup and hold at SS and FF together, with ``scan_en`` free.
-Every endpoint must keep the smaller of its slack before the stage and 2 ps, less 0.5 ps, because
-a swap also changes the pin capacitance on its input net and moves the leaves beside it by a few
-tenths of a picosecond. An endpoint under that floor takes back the swaps on its launching and
-its capturing leaf one cell a round, from the leaf up, so that a tap that many leaves share goes
-back last. Only when every such endpoint's own leaves are back already do the swaps below the
-nets that their paths share go back, one level up the tree a round. An input or output port
-stands for the register that its delay refers to. The stage writes no database and stops where
+Every endpoint must keep the smaller of its slack before the stage and a margin, less 0.5 ps,
+because a swap also changes the pin capacitance on its input net and moves the leaves beside it
+by a few tenths of a picosecond. The margin is 2 ps for hold and 10 ps for setup, the ECO stage's
+setup margin, because that stage cannot repair a path whose cells are SLVT already: in trial
+56a an RVT tree buffer above the launching leaf cost ``u_front.resolve_slot[4]`` into a lane's
+``staged_lookup`` 6.3 ps, from 9.1 to 2.8 ps at SS. An endpoint under its floor takes back the
+swaps that moved its launching or its capturing leaf the wrong way (a launch later or a capture
+earlier for setup, the other way round for hold), one cell a round from the leaf up, so that a
+tap that many leaves share goes back last. Only when no such swap is left on any failing
+endpoint's leaves do the swaps below the nets that their paths share go back, one level up the
+tree a round. An input or output port stands for the register that its delay refers to, which
+launches for an input and captures for an output. The stage writes no database and stops where
 an endpoint stays under the floor. Where the sinks spread wider than the level's share at SS,
 nominal (30 ps for the bank tree, 40 ps for every sink at the top, the banks' included), it
 warns and goes on, because the share is a budget and flat timing judges the skew. In run 57's

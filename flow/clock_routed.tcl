@@ -122,14 +122,16 @@ proc spread_report {title} {
 }
 
 # setup and hold slack under the guard's margin by endpoint, with the launching and the
-# capturing leaf. the margin covers the difference between this session, with both corners
-# loaded, and sign-off's sessions of one corner each
-set guard_margin 2.0
+# capturing leaf. hold keeps 2 ps for the difference between this session, with both corners
+# loaded, and sign-off's sessions of one corner each. setup keeps the eco stage's 10 ps, since
+# that stage cannot repair a path whose cells are all slvt already: trial 56a lost 6.3 ps on
+# u_front.resolve_slot into a lane's staged_lookup, the die's worst path, by an rvt tree buffer
+set guard_margin {min 2.0 max 10.0}
 proc timing_misses {} {
   global leaf_of guard_margin
   set misses {}
   foreach kind {min max} {
-    foreach path_end [find_timing_paths -path_delay $kind -slack_max $guard_margin -group_path_count 10000 -endpoint_path_count 1] {
+    foreach path_end [find_timing_paths -path_delay $kind -slack_max [dict get $guard_margin $kind] -group_path_count 10000 -endpoint_path_count 1] {
       set leaves {}
       foreach side {startpoint endpoint} {
         set pin [sta::sta_to_db_pin [get_property $path_end $side]]
@@ -440,7 +442,7 @@ proc guard_failures {} {
   global misses_before guard_margin guard_tolerance
   set failures {}
   dict for {key miss} [timing_misses] {
-    set floor $guard_margin
+    set floor [dict get $guard_margin [lindex $key 0]]
     if {[dict exists $misses_before $key]} {
       set floor [expr {min($floor, [lindex [dict get $misses_before $key] 0])}]
     }
@@ -451,18 +453,36 @@ proc guard_failures {} {
   return $failures
 }
 
-# a port's side stands for the register that its delay refers to
-proc guard_leaves {miss} {
+# each leaf of a failing path with the way its swaps hurt: a launch made later or a capture made
+# earlier costs setup, the other way round hold. a port's side stands for the register that its
+# delay refers to, which launches for an input and captures for an output
+proc guard_leaves {key miss} {
   global reference_leaves
-  set names {}
-  foreach name [lrange $miss 1 2] {
+  set leaves {}
+  foreach name [lrange $miss 1 2] side {launch capture} {
+    set hurt [expr {([lindex $key 0] eq "max") == ($side eq "launch") ? "slower" : "faster"}]
     if {$name eq ""} {
-      lappend names {*}$reference_leaves
+      foreach reference $reference_leaves {
+        lappend leaves $reference $hurt
+      }
     } else {
-      lappend names $name
+      lappend leaves $name $hurt
     }
   }
-  return $names
+  return $leaves
+}
+
+# threshold voltages from fast to slow
+proc vt_rank {master} {
+  regexp {_ASAP7_75t_(R|L|SL)$} $master -> vt
+  return [dict get {SL 0 L 1 R 2} $vt]
+}
+
+proc hurting {inst hurt} {
+  global masters
+  set now [vt_rank [[$inst getMaster] getName]]
+  set before [vt_rank [dict get $masters [$inst getName]]]
+  return [expr {$hurt eq "slower" ? $now > $before : $now < $before}]
 }
 
 # the cells that move a leaf
@@ -516,10 +536,10 @@ proc leaves_at {name level} {
   return [dict get $leaves_on_net [lindex $ancestors($name) [expr {$level - 1}]]]
 }
 
-# one cell a round on each leaf's path, from the leaf up, so that a tap that many leaves share goes
-# back last. only where every failing endpoint's own leaves are back already, the swaps below the
-# nets that their paths share go back, one level up the tree a round: those changed the pin
-# capacitance on the shared net
+# a swap that moved a failing path's leaf the wrong way goes back, one cell a round on each leaf's
+# path from the leaf up, so that a tap that many leaves share goes back last. only where no such
+# swap is left on any failing endpoint's leaves, the swaps below the nets that their paths share
+# go back, one level up the tree a round: those changed the pin capacitance on the shared net
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 set levels {}
@@ -528,9 +548,9 @@ for {set round 0} {$round < 16} {incr round} {
   set restored 0
   dict for {key miss} $failures {
     set count 0
-    foreach name [guard_leaves $miss] {
+    foreach {name hurt} [guard_leaves $key $miss] {
       foreach inst [leaf_cells $name] {
-        if {[restore_cell $inst]} {
+        if {[hurting $inst $hurt] && [restore_cell $inst]} {
           incr count
           break
         }
@@ -545,7 +565,7 @@ for {set round 0} {$round < 16} {incr round} {
     dict for {key miss} $failures {
       dict incr levels $key
       set count 0
-      foreach name [guard_leaves $miss] {
+      foreach {name hurt} [guard_leaves $key $miss] {
         foreach other [leaves_at $name [dict get $levels $key]] {
           foreach inst [leaf_cells $other] {
             incr count [restore_cell $inst]
