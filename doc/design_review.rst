@@ -11,8 +11,10 @@ restated on the measured early and late difference below the divide (Specificati
 reviewer with no part in that change, who worked the arrivals of run 53 through both levels at
 SS, TT and FF. R36 to R39 were found by a reviewer with no part in it when the
 bank's clock came to be balanced after routing by threshold-voltage swaps of its clock cells,
-against the plan's clock cells in LVT (Specification, Clocks, Structure). Their fixes are part of the
-specification. Testbench runs are named by their argument in ``tb/runs.txt`` (for example
+against the plan's clock cells in LVT (Specification, Clocks, Structure). R40 to R44 were found
+by a reviewer with no part in it when the top's clock came to be balanced after routing in the
+same way, who timed trial 56a and run 55 one corner and one mode a session, flat and level by
+level. Their fixes are part of the specification. Testbench runs are named by their argument in ``tb/runs.txt`` (for example
 ``test=misses``, run by ``tests/bench/run.sh``). The unit tests are run by
 ``tests/bank/run.sh``, ``tests/front/run.sh`` and ``tests/spine/run.sh``, and the freeze and
 bank models by ``make model``, with the counterexamples given in the model-checking notes (Model
@@ -337,7 +339,9 @@ checking, Counterexamples). A flow run or script marked pending has not been mad
        from 102.4 to 98.5 ps at SS.
      - medium
      - None yet. The top's tree stage is to move the delay that every branch shares into the
-       stem after the tap and pin balance, and to report what stays below the divide.
+       stem after the tap and pin balance, and to report what stays below the divide. After
+       routing only threshold-voltage swaps are possible, and a swap of one delay cell a branch
+       against one in the stem moves about 6 ps, worth about 1 ps of skew, so it was not made.
      - the top's tree stage and flat skew at SS; open
    * - R36
      - The routed balance makes the leaves of the bank's return registers earlier at FF by up to
@@ -345,9 +349,11 @@ checking, Counterexamples). A flow run or script marked pending has not been mad
        sees about 18.7 ps there. Timed flat on run 53, hold from ``u_bank1/ret_data[212]`` into
        the spine fell from 3.06 to 1.11 ps at FF, the die's worst.
      - medium
-     - None yet. A leaf that clocks a port register is to move no earlier at FF than 0.5 ps, and
-       flat hold at FF at the boundary is to be compared before and after the stage.
-     - flat hold at FF: +1.2 ps in run 55; open
+     - A leaf that clocks a register driving a bank output never goes to SLVT, so it never
+       moves earlier. Flat hold at FF at the boundary is compared before and after the stage in
+       the run record (Implementation runs, Twelfth pass).
+     - flat hold at FF: +1.2 ps in run 55; +0.6 ps in run 58, on a scan link in bank 1's spine
+       registers, with 3.6 ps at the bank boundary
    * - R37
      - Timed with the shift-mode constraints in a session of FF alone, as sign-off does, the scan
        input path from ``scan_in[0]`` to ``u_waiters.order[0].u_order.storage[6][2]`` went from
@@ -356,23 +362,82 @@ checking, Counterexamples). A flow run or script marked pending has not been mad
        session of SS and FF with the functional constraints, where the reference is another
        register, accepts any slack from 0 ps and lets a miss that was there worsen by 0.5 ps.
      - medium
-     - None yet. The guard is to time each mode with its own constraints at SS and at FF alone,
-       keep every endpoint at the smaller of its slack before and 2 ps, and leave the leaves of
-       the reference registers alone.
-     - the bank's sign-off hold in the ``shift`` mode at FF: +1.2 ps in run 55; open
+     - In part. Every endpoint keeps the smaller of its slack before and 2 ps, less 0.5 ps for
+       the load that a swap changes beside it, and a port path under that floor takes back the
+       swaps of its reference register's leaf. The reference is chosen again at every read of
+       the constraints (the register nearest the mean arrival), so holding one register's leaf
+       would not hold it. The guard still times SS and FF in one session with the functional
+       constraints and ``scan_en`` free, not each mode alone.
+     - the bank's and the top's sign-off hold in the ``shift`` mode at FF: +2.1 and +0.6 ps in
+       run 58; open
    * - R38
      - A swap moves a leaf by cell delay, which at FF is 2.8 times smaller than at SS while the
        routing error is wire: run 53's bank went from 40.3 to 32.3 ps at FF against 47.9 to
        22.6 ps at SS, over the bank tree's 30 ps share, and the budget did not say at which
        corner the share holds.
      - low
-     - None yet in the budget. The spread is reported at SS, TT and FF in the run records, and
-       flat skew at each corner is checked against its limit.
-     - flat skew at SS, TT and FF: 111.1, 86.4 and 75.5 ps in run 55
+     - The budget's shares hold at SS, nominal, where the clock is balanced. The spread is
+       reported at SS, TT and FF in the run records, and flat skew at each corner is checked
+       against its limit.
+     - flat skew at SS, TT and FF: 111.1, 86.4 and 75.5 ps in run 55; 105.0, 78.3 and
+       67.9 ps in run 58
    * - R39
      - The stage writes its database whatever the guard leaves: a new miss after three rounds is
        only printed, and a variant of the stage that took back most of its swaps still wrote a
        spread of 46.4 ps.
      - low
-     - None yet. The stage is to stop with an error on a new miss or a spread over 30 ps at SS.
-     - a run of the stage on a case where it must stop; open
+     - The stage writes no database and stops where an endpoint stays under the guard's floor.
+       A spread over the level's share (30 ps in the bank, 40 ps over every sink at the top) is
+       a warning, because the share is a budget and flat timing judges the skew: stopping on it
+       ended run 57 at the bank.
+     - trial 56b, where the stage stopped on an endpoint under the floor (1.76 against 1.98 ps)
+       and on a spread of 37.2 ps; run 57, stopped on 41.9 ps
+   * - R40
+     - The guard reads hold on the top's input ports at FF about 7.5 ps better than sign-off: with
+       SS and FF loaded the constraints refer the input delays to
+       ``u_front.u_xlate.entry_page[107]`` (288.95 ps early at FF), in a session of FF alone to
+       ``u_front.resolve_slot[2]`` (281.42 ps). On trial 56a ``pipe1_req_ray[4]`` into
+       ``s1_ray[11]`` went from 11.39 to 8.21 ps in the shift mode at FF while the guard read
+       15.74 ps, so an input path under about 9 ps could be pushed below zero unseen.
+     - medium
+     - None yet. The guard is to time in sign-off's sessions, one corner and one mode each, with
+       the constraints read again after the swaps (the open part of R37).
+     - the top's sign-off hold in both modes at FF: +0.6 ps in run 58; open
+   * - R41
+     - The stage cost 6.3 ps of setup on the die's worst path, ``u_front.resolve_slot[4]`` into
+       ``u_front.g_lane[1].u_lane.staged_lookup[14]``, from 9.1 to 2.8 ps at SS (trial 56a): an
+       RVT swap of ``clkbuf_4_0_0_clk_core_north_net_regs`` made the launch 6.8 ps later, the
+       guard accepted anything down to 1.5 ps, and the ECO stage cannot repair a path whose cells
+       are SLVT already.
+     - medium
+     - The guard keeps setup at the smaller of the slack before and the ECO stage's 10 ps, and
+       takes back only swaps that moved a failing path's leaf the wrong way. On run 55's routed
+       top (trial 56e) the path keeps its slack and flat skew at SS reads 87.9 ps against 81.0.
+     - trial 56e; flat setup at SS: +11.8 ps in run 58
+   * - R42
+     - The bank pins are not brought within 2.5 ps of their mean: on run 55's routed top they went
+       from 296.0, 294.8, 290.4 and 289.1 ps to 289.8, 294.8, 290.4 and 289.1 ps, a spread of
+       5.7 ps against the budget's 5 ps between the copies, and nothing reports it.
+     - low
+     - A swap moves a pin by 5 to 8 ps, so the pins are matched to within one step, and the stage
+       reports every pin. Pulling them to the earliest pin (trial 56c) matched them within 1.3 ps
+       but narrowed the top's window and raised flat skew at SS from 81.0 to 85.7 ps.
+     - the stage's report in each run: 267.1 to 272.8 ps in run 58, where no step brought them
+       closer
+   * - R43
+     - The banks' window counts the pin driver twice: the views' arrivals (``clock.txt``) are
+       measured with a BUFx24 driving the bank's clock port, and the top's arrival at the pin
+       already holds its own BUFx24. Timed flat on trial 56a the bank sinks lie 216.0 to 239.3 ps
+       behind the pin, where the views give 220.0 to 240.7 ps, so the top's leaves were aimed up
+       to 4 ps late.
+     - low
+     - None yet. The views are to give the arrivals from the clock port's own arrival, which
+       also changes the top's tree stage, which reads the same figures.
+     - flat bank sinks against the stage's window in the run record; open
+   * - R44
+     - The reviewed description of the stage was not in the commit that was reviewed, and its
+       sentence on stopping did not match the code.
+     - low
+     - The description is committed with the stage, and says that a spread over the share is a
+       warning.
+     - the specification (Clocks, Structure)

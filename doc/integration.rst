@@ -9,15 +9,15 @@ the budgets in the specification (Paaliaq-RTM specification, Budgets). The views
 below are written by ``make handoff`` into ``build/handoff`` from the final databases of both
 levels.
 
-This is release 1.1, commit 9a91263, and the block is not signed off. Run 55, a clean-checkout
+This is release 1.1, commit ee8d3d9, and the block is not signed off. Run 58, a clean-checkout
 ``make signoff`` and ``make handoff`` of that commit, gives SIGNOFF PASS on the bank and on the
 top. Flat timing across both levels meets setup, hold and the insertion target at every corner
-and every bank port budget, and misses skew at SS (111.1 ps against 100). The state of every
-target is in the README and in the run records (Implementation runs, Eleventh pass). The figures
-below were established on release 1.0 (run 53) unless they name another run, and were not
-established again on run 55, whose bank clock is balanced after routing and whose top tree
-differs from run 53's; two checks of the hand-off views rest on run 48, as the table of views
-says. The views of release 1.1 are those that ``make handoff`` writes from run 55's databases.
+and every bank port budget, and misses skew at SS (105.0 ps against 100). The state of every
+target is in the README and in the run records (Implementation runs, Twelfth pass). The clock
+arrivals below are run 58's. The other figures were established on release 1.0 (run 53) unless
+they name another run, and were not established again on run 58, whose clock is balanced after
+routing at both levels; two checks of the hand-off views rest on run 48, as the table of views
+says. The views of release 1.1 are those that ``make handoff`` writes from run 58's databases.
 
 Outline and pins
 ----------------
@@ -66,26 +66,25 @@ Clock
 ``clk`` is meant to share one tap of the chip's clock with the texture unit and the L1, whose
 registers are clocked at 595 ps at SS. The block's own tree runs from its clock port through a
 trunk in the spine to the four bank clock pins and the spine's registers. Flat timing across
-both levels (run 53) gives these arrivals at the 29,963 flop and SRAM clock pins on ``clk``, with the
+both levels (run 58) gives these arrivals at the 29,979 flop and SRAM clock pins on ``clk``, with the
 derates of the constraints and a BUFx2 driving the clock port (7.1 ps of every figure at SS):
 
 ======  ===============  ==============  ===============  ==========================
 corner  earliest (ps)    mean (ps)       latest (ps)      skew after credit (ps)
 ======  ===============  ==============  ===============  ==========================
-SS      440.2            509.2           583.0            114.8
-TT      337.3            385.9           450.1            92.3
-FF      277.6            315.4           373.8            79.9
+SS      440.7            497.8           573.5            105.0
+TT      334.8            378.8           433.6            78.3
+FF      271.5            311.1           355.7            67.9
 ======  ===============  ==============  ===============  ==========================
 
 The mean is that of each sink's midway arrival between early and late. The specification's
-targets are 595 ps insertion and 100 ps skew at SS. The latest arrival (bank 1's return registers
-in the spine, ``u_return.g_bank[1].data[395]`` among them) meets the insertion target with 12.0 ps
-to spare, and the skew misses by 14.8 ps at SS; at TT and FF it passes. Every sink with its early arrival,
-insertion and skew is in ``reports/clock_sinks_<corner>.tsv``, and the flat summary in
-``reports/flat_<corner>.txt``.
+targets are 595 ps insertion and 100 ps skew at SS. The latest arrival (the top's
+``side_ret_ray[6]``) meets the insertion target with 21.5 ps to spare, and the skew misses by
+5.0 ps at SS; at TT and FF it passes. Every sink with its early arrival, insertion and skew is in
+``reports/clock_sinks_<corner>.tsv``, and the flat summary in ``reports/flat_<corner>.txt``.
 
-``pclk`` has its own small tree, with 62 sinks between 69.3 and 87.5 ps at SS, and no insertion
-target. It is asynchronous to ``clk``. In shift mode both clocks run at 10 ns.
+``pclk`` has its own small tree, with 62 sinks between 80.3 and 85.5 ps late at SS (run 58), and
+no insertion target. It is asynchronous to ``clk``. In shift mode both clocks run at 10 ns.
 
 The top's Liberty states a minimum and a maximum clock tree path. They are taken from the
 top's own registers and, at SS, from the bank clock pins, not from the registers inside the banks.

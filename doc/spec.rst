@@ -660,7 +660,15 @@ bring the banks alone to 55.1 + 0.141 x 308 = 98.5 ps with insertion unchanged. 
 leaves are balanced again on extracted arrivals after routing (Structure), the bank sinks of the
 four copies lie within 30.3 ps of each other (530.4 to 560.7 ps late at SS), and the block's
 skew at SS is 111.1 ps, set by the top's spine registers of bank 3 (578.2 ps late) against its
-fill registers (512.7 ps), with insertion at 578.2 ps (Implementation runs, Eleventh pass).
+fill registers (512.7 ps), with insertion at 578.2 ps (Implementation runs, Eleventh pass). From
+run 58 on the top's leaves are balanced after routing too. Routing brings the bank pins about
+19 ps earlier than the tree stage's estimate and the top's leaves about 12 ps earlier on average,
+so the top's latest leaves come out above the banks' latest sinks (by 32 ps in run 58). On run
+55's routed top the balance left 87.9 ps of skew at SS (trial 56e); in run 58 the guard kept the
+south core tree late for setup paths from the north core tree, and the block's skew at SS is
+105.0 ps, between the top's ``side_ret_ray[6]`` (573.5 ps late) and a fill-buffer register of
+``u_bank3`` (514.9 ps), with 78.3 ps at TT and 67.9 ps at FF (Implementation runs, Twelfth
+pass).
 
 At TT and FF every cell delay is shorter (1.89 times at SS against FF) while the wires are the
 same, so two sinks balanced at SS drift apart at FF when their paths hold different shares of
@@ -731,7 +739,7 @@ wires, so they gain less at FF than at SS.
 
 The top's clock is balanced the same way after its detailed routing, against the routed bank's
 views. Each bank clock pin stands for the bank's sinks, which lie the views' clock arrivals
-behind it (220.0 to 240.7 ps nominal in run 55's bank). The four pins are brought first to within
+behind it (227.1 to 251.6 ps nominal in run 58's bank). The four pins are brought first to within
 2.5 ps of their mean where one step allows it, and then the top's own leaves into the banks'
 sinks, from the earliest bank's earliest sink to the latest bank's latest. Every clock cell from a leaf up to the end of
 its leg is a candidate, taken from the tap down: a cell goes one flavor faster where all the

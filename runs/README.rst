@@ -20,8 +20,10 @@ thread count: the clock scripts ordered the leaves by their handles, whose text 
 so runs 50 and 51, and run 53 and trial 53b, built different trees from one placed bank. From run
 54 on the leaves are ordered by name, and runs 54 and 54b, two builds of one commit, wrote the
 same database and netlist at every stage of both levels but the top's placement, where the
-mirroring step flipped 8 of 51,000 cells differently and the tree stage's legalization then set
-them alike (Eleventh pass). ``make stage-sums`` lists the checksums.
+mirroring step flipped 8 of 51,000 cells differently (Eleventh pass). The step is gone from run
+57 on. Runs 58 and 58b, two builds of the release commit, agree on every netlist, GDS and SPEF and
+on every database but the top's from global route on, which differ in 1,214 bytes with equal DEF
+(Twelfth pass). ``make stage-sums`` lists the checksums.
 
 .. list-table::
    :header-rows: 1
@@ -856,3 +858,93 @@ them alike (Eleventh pass). ``make stage-sums`` lists the checksums.
      - 0; sign-off: SIGNOFF PASS
      - 68,146 cells; 80.9%; flat insertion 578.2 ps, skew 111.1 ps at SS (86.4 TT, 75.5 FF); bank sinks within 30.3 ps
      - rtm_eleventh_pass.rst
+   * - 56a
+     - rtm
+     - trial of the top's routed clock balance on run 55's routed top and the routed bank's views (first form of the guard), then the ECO and final stages and flat timing; 8 threads
+     - flat +2.8 at SS
+     - 0
+     - flat +11.7 at SS, +1.2 at FF
+     - -
+     - -
+     - 39 clock cells swapped; top sinks 488.3 to 550.7 ps nominal before, 504.6 to 536.5 after; flat insertion 563.4 ps, skew 81.0 ps at SS (71.8 TT, 70.2 FF)
+     - rtm_twelfth_pass.rst
+   * - 56b
+     - rtm_bank
+     - trials of the guard on run 55's routed bank: a floor with no tolerance, then with the neighbours' swaps taken back, then the committed form; 8 threads
+     - -
+     - -
+     - -
+     - -
+     - -
+     - stopped on an endpoint at 1.76 ps (1.98 before); stopped on a spread of 37.2 ps after 48 cells went back; committed form 47.2 to 20.7 ps, 119 cells swapped, none taken back
+     - rtm_twelfth_pass.rst
+   * - 56c
+     - rtm
+     - trial as 56a with the bank pins pulled to the earliest pin (not kept); flat timing before the ECO stage; 8 threads
+     - flat +0.2 at SS (before the ECO stage)
+     - 0
+     - flat -3.4 at FF (before the ECO stage)
+     - -
+     - -
+     - bank pins within 1.3 ps; 66 cells swapped, 8 taken back; top sinks 504.6 to 541.0 ps; flat skew 85.7 ps at SS (68.0 TT, 68.1 FF)
+     - rtm_twelfth_pass.rst
+   * - 57
+     - rtm_bank
+     - clean checkouts at 964977f (two builds, 57 and 57b), stopped by the bank's routed clock stage; 8 threads a stage, detailed routing on 8
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - bank routed spread 49.4 ps, 24.7 ps balanced, 41.9 ps after the guard took back 68 cells: over the 30 ps share, on which that form of the stage stopped; both builds wrote the same databases and log up to there
+     - rtm_twelfth_pass.rst
+   * - 56e
+     - rtm
+     - trial as 56a with the committed guard (setup kept at 10 ps, only wrong-way swaps taken back), then the ECO and final stages and flat timing; 8 threads
+     - flat +7.9 at SS
+     - 0
+     - flat +11.7 at SS, +1.2 at FF
+     - -
+     - -
+     - 35 cells swapped; top sinks 504.6 to 543.1 ps nominal; flat insertion 570.2 ps, skew 87.9 ps at SS (71.9 TT, 70.2 FF)
+     - rtm_twelfth_pass.rst
+   * - 58
+     - rtm_bank
+     - clean checkout at ee8d3d9 (release 1.1: the clock of both levels balanced on extracted arrivals after routing), ``make -k -j2 signoff`` and ``make handoff``; 8 threads a stage, detailed routing on 8
+     - +13.0 (sign-off, SS)
+     - 0
+     - +2.1 (sign-off, FF)
+     - 0
+     - 0; sign-off: SIGNOFF PASS
+     - 3,326.3 cells and 5,979 SRAM, 21,927 cells; 55.4%; 2,734 hold buffers; clock skew 29.6 ps, port skew 13.9 ps (sign-off); routed spread 49.4 to 24.7 ps
+     - rtm_twelfth_pass.rst
+   * - 58
+     - rtm
+     - the same checkout on run 58's bank; full sign-off, flat timing, scan shift, hand-off views; 8 threads a stage, detailed routing on 14
+     - +11.8 (sign-off, SS); flat +11.8 at SS
+     - 0
+     - +0.6 (sign-off, FF); flat +17.0 at SS, +0.6 at FF
+     - 0
+     - 0; sign-off: SIGNOFF PASS
+     - 68,865 cells; 81.0%; top sinks 494.2 to 556.7 ps routed, 492.2 to 546.2 balanced; flat insertion 573.5 ps, skew 105.0 ps at SS (78.3 TT, 67.9 FF)
+     - rtm_twelfth_pass.rst
+   * - 58b
+     - both
+     - a second clean checkout at ee8d3d9, ``make -k -j2 all``, started beside run 58; its top detailed route was killed for memory and run again after run 58's sign-off; 8 threads a stage, detailed routing on 8 and 14
+     - -
+     - -
+     - -
+     - -
+     - -
+     - the same checksums as run 58 for 27 of 32 files (the bank's 16, the top's synthesis to tree stage and its final netlist, GDS and SPEF); the top's five databases from global route on differ in 1,214 bytes each, with equal DEF and guides
+     - rtm_twelfth_pass.rst
+   * - 58c
+     - rtm
+     - trial of the routed clock stage on run 58's routed top with a setup margin of 2 ps (not kept); 8 threads
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top sinks 492.2 to 546.3 ps, as run 58: the paths that held the south core tree missed before the stage
+     - rtm_twelfth_pass.rst

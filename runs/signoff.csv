@@ -3,33 +3,33 @@ rtm,bench_cycles,10068
 rtm,bench_hit_latency_max,8
 rtm,bench_hit_latency_min,8
 rtm,bench_hit_nodes_per_cycle,1
-rtm,cell_area_um2,9630.16
+rtm,cell_area_um2,9682.78
 rtm,core_area_um2,99276.5
 rtm,die_area_um2,99276.5
 rtm,excepted_endpoints,362
 rtm,exceptions,20
 rtm,hit_latency_spread,0
-rtm,hold_slack_ns,0.004881
+rtm,hold_slack_ns,0.000609
 rtm,max_delays_ns,15.943
 rtm,period_ns,0.943
-rtm,power_mw,216.1
-rtm,setup_slack_ns,0.009131
+rtm,power_mw,217.924
+rtm,setup_slack_ns,0.011758
 rtm,synth_cells,40235
 rtm,timed_endpoints,50486
-rtm,wire_length_um,887426
+rtm,wire_length_um,887867
 rtm_bank,bench_cycles,10068
 rtm_bank,bench_hit_latency_max,8
 rtm_bank,bench_hit_latency_min,8
 rtm_bank,bench_hit_nodes_per_cycle,1
-rtm_bank,cell_area_um2,3308.97
+rtm_bank,cell_area_um2,3326.34
 rtm_bank,core_area_um2,16982.8
 rtm_bank,die_area_um2,17265.4
 rtm_bank,excepted_endpoints,4
 rtm_bank,exceptions,3
-rtm_bank,hold_slack_ns,0.001167
+rtm_bank,hold_slack_ns,0.002138
 rtm_bank,period_ns,0.943
-rtm_bank,power_mw,46.7086
-rtm_bank,setup_slack_ns,0.015649
+rtm_bank,power_mw,46.9161
+rtm_bank,setup_slack_ns,0.012989
 rtm_bank,synth_cells,15002
-rtm_bank,timed_endpoints,22134
-rtm_bank,wire_length_um,236339
+rtm_bank,timed_endpoints,22132
+rtm_bank,wire_length_um,237100
