@@ -8,9 +8,9 @@ FLAT_INPUTS := build/rtm_bank/final.odb build/rtm/final.odb
 # flat timing across both levels, one sta session a corner
 flat: $(addprefix flat-,$(FLAT_CORNERS))
 
-$(addprefix flat-,$(FLAT_CORNERS)): flat-%: $(FLAT_INPUTS) $(call stamps,scripts/flat_timing.tcl scripts/flat_timing.sh sdc/rtm_func.sdc)
+$(addprefix flat-,$(FLAT_CORNERS)): flat-%: $(FLAT_INPUTS) $(call stamps,scripts/flat_timing.tcl scripts/flat_timing.sh sdc/rtm_func.sdc sdc/rtm_neighbour_clock.tcl)
 	scripts/flat_timing.sh --corner $*
 
 # the check must fail on a bank clock 200 ps late
-flat-test: $(FLAT_INPUTS) $(call stamps,tests/cases/flat_late_bank_clock.sdc scripts/flat_timing_fails.sh scripts/flat_timing.tcl scripts/flat_timing.sh sdc/rtm_func.sdc)
+flat-test: $(FLAT_INPUTS) $(call stamps,tests/cases/flat_late_bank_clock.sdc scripts/flat_timing_fails.sh scripts/flat_timing.tcl scripts/flat_timing.sh sdc/rtm_func.sdc sdc/rtm_neighbour_clock.tcl)
 	scripts/flat_timing_fails.sh

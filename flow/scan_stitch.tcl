@@ -123,13 +123,9 @@ proc serpentine {insts band} {
   return $ordered
 }
 
-# a chain must not end on a synchronizer's first stage, so such a flop trades places
-# with the nearest ordinary flop ahead of it. the data and the reset synchronizers both name
-# their first stage stage1: run 46's pclk chain ended on u_apb_reset.stage1, which the first
-# pattern (*sync.stage1*) missed, and sign-off's crossings check failed it
-proc sync_first_stage {name} {
-  return [regexp {(^|\.)stage1(\$|$)} $name]
-}
+# a chain must not end on a synchronizer's first stage (flow/scan_rules.tcl), so such a flop
+# trades places with the nearest ordinary flop ahead of it
+source flow/scan_rules.tcl
 proc settle_end {chain} {
   set last [expr {[llength $chain] - 1}]
   for {set index $last} {$index >= 0} {incr index -1} {

@@ -1,5 +1,10 @@
 source flow/asap7.tcl
 source $::env(SETTINGS)
+source flow/scan_rules.tcl
+
+# plain channels between partitions are at most 10 um wide (requirements, floorplan), whatever
+# the settings place the banks at
+set max_channel 10.0
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set failures 0
@@ -249,7 +254,7 @@ if {[info exists scan_groups]} {
     if {$end ne "" && $end ne "scan_out\[$index\]"} {
       fail "chain $index ends on $end"
     }
-    if {$last ne "" && [string match *sync.stage1* [$last getName]]} {
+    if {$last ne "" && [sync_first_stage [$last getName]]} {
       fail "chain $index ends on the synchronizer stage [$last getName]"
     }
     if {$index < $scan_first && $latches != 1} {

@@ -23,5 +23,6 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 4000 $inputs
 set_output_delay {*}$outside -max 6000 [all_outputs]
-set_input_delay {*}$outside -min [expr {28 - 15 - 15}] $inputs
-set_output_delay {*}$outside -min [expr {-15 - 15}] [all_outputs]
+# minimum delays as in functional mode (sdc/rtm_bank_func.sdc), since shift uses the same tree
+set_input_delay {*}$outside -min [expr {31 - 15 - 25}] $inputs
+set_output_delay {*}$outside -min [expr {-(15 + 25 + 6.4)}] [all_outputs]

@@ -27,37 +27,30 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
 
+# every budget on clk counts from the neighbours' clock, 595 ps at SS, which the reference
+# register of at_mean_arrival precedes; sdc/rtm_neighbour_clock.tcl gives the offsets. input
+# minimum delays stay 0, since the neighbours' early arrival lies after the reference's
+source sdc/rtm_neighbour_clock.tcl
+set neighbours [rtm_neighbour_offsets $core]
+
 # pipe requests, returns and spill
-set_input_delay {*}$core -max 330 [get_ports {pipe* spill_*} -filter "direction == input"]
-set_input_delay {*}$core -min 0 [get_ports {pipe* spill_*} -filter "direction == input"]
-set_output_delay {*}$core -max 330 [get_ports {pipe* spill_*} -filter "direction == output"]
-set_output_delay {*}$core -min 0 [get_ports {pipe* spill_*} -filter "direction == output"]
+rtm_port_budget $core $neighbours [get_ports {pipe* spill_*}] 330
 
 # l1
-set_input_delay {*}$core -max 420 [get_ports l1_* -filter "direction == input"]
-set_input_delay {*}$core -min 0 [get_ports l1_* -filter "direction == input"]
-set_output_delay {*}$core -max 420 [get_ports l1_* -filter "direction == output"]
-set_output_delay {*}$core -min 0 [get_ports l1_* -filter "direction == output"]
+rtm_port_budget $core $neighbours [get_ports l1_*] 420
 
 # mmu
-set_input_delay {*}$core -max 470 [get_ports mmu_* -filter "direction == input"]
-set_input_delay {*}$core -min 0 [get_ports mmu_* -filter "direction == input"]
-set_output_delay {*}$core -max 470 [get_ports mmu_* -filter "direction == output"]
-set_output_delay {*}$core -min 0 [get_ports mmu_* -filter "direction == output"]
+rtm_port_budget $core $neighbours [get_ports mmu_*] 470
 
 # fault resolution
-set_input_delay {*}$core -max 515 [get_ports fault_*]
-set_input_delay {*}$core -min 0 [get_ports fault_*]
+rtm_port_budget $core $neighbours [get_ports fault_*] 515
 
 # scan ports, idle in functional mode but kept timed like the pipe ports beside them
 # chain 20 shifts on pclk and every other chain on clk, so each scan port is timed against the
 # clock of its own chain and no scan path crosses between the clocks
 set core_scan_in [get_ports scan_in* -filter {full_name != scan_in[20]}]
 set core_scan_out [get_ports scan_out* -filter {full_name != scan_out[20]}]
-set_input_delay {*}$core -max 330 $core_scan_in
-set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 330 $core_scan_out
-set_output_delay {*}$core -min 0 $core_scan_out
+rtm_port_budget $core $neighbours [concat $core_scan_in $core_scan_out] 330
 set_input_delay {*}$apb -max 330 [get_ports {scan_in[20]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[20]}]
 set_output_delay {*}$apb -max 330 [get_ports {scan_out[20]}]
