@@ -45,8 +45,9 @@ step reset_xsim_fails scripts/reset_xsim_fails.sh
 step bank_place make bank-place
 step bank_early signoff_step bank_early signoff/rtm_bank.toml --early build/rtm_bank/placed.odb
 step bank_floorplan make bank-check
-step floorplan_check_fails scripts/check_floorplan_fails.sh
 step top_synth make top-synth
+step top_floorplan make top-floorplan
+step floorplan_check_fails scripts/check_floorplan_fails.sh
 step top_early signoff_step top_early signoff/rtm.toml --early build/rtm/synth.v -D bank_views=build/rtm_bank/early
 
 echo
