@@ -195,10 +195,11 @@ checking, Counterexamples). A flow run or script marked pending has not been mad
        faulted groups can hold every entry open to misses and the rule cannot be kept.
      - medium
      - The rule is replaced by admission thresholds. A replay may take the last free entry, a
-       new miss must leave one and a fault taken directly in stage 1 must leave three. New
-       misses wait in the side registers until the faulted requests are frozen or resolved. The
-       model shows that they are delayed but never stopped, and that the entry left for replays
-       helps progress but is not needed for deadlock freedom.
+       new miss must leave one and a fault taken directly in stage 1 must leave two. New
+       misses wait in the side registers until the faulted requests are frozen or resolved.
+       Once more than 38 fetches wait on faults, this stops them until a slot is resolved. The
+       model shows that the entry left for replays helps progress but is not needed for
+       deadlock freedom.
      - freeze model with three and with four queue entries (``make model``), ``test=faults``,
        ``test=random``
    * - R19

@@ -63,7 +63,8 @@ a rising edge of ``clk`` with ``valid`` and ``ready`` both high.
 
 ``ready`` is low during reset, until every bank has invalidated its tags after reset, and
 while ``CTRL.PORT_EN`` is clear. After a transfer ``ready`` is low for at least one cycle,
-so a pipe issues at most every other cycle. It stays low while the fetch waits in stage 1
+so a pipe issues at most every other cycle. A pipe may change or withdraw a request that has
+not been taken. ``ready`` stays low while the fetch waits in stage 1
 and while the block has other work for that pipe's stage 1: a request in the pipe's side
 register, a re-entry after an MMU response, a replay, or a return that has waited 8 cycles
 for the pipe's return bus. A pipe has at most one fetch in flight for each ray. It sends the
@@ -112,9 +113,9 @@ fault notice is one beat with data zero and ``last`` high. The block holds no cr
 reset, never sends a beat without a credit, and starts a two-beat return only with two
 credits in hand. The pipe sends its buffer depth as credit pulses once it has seen
 ``pipeN_req_ready`` high after reset, because a credit pulse while the block is in reset is
-lost. A pulse can be used by the block two cycles after it is at the port. The pipe may give
-at most 63 beats of credit, and full rate needs 11 (Paaliaq-RTM specification, Admission,
-Rate and credit).
+lost. A pulse can be used by the block two cycles after it is at the port. The pipe gives at
+least 2 and at most 63 beats of credit, and full rate needs 11 (Paaliaq-RTM specification,
+Admission, Rate and credit).
 
 For each fetch the pipe sees exactly one of these outcomes:
 
@@ -218,12 +219,14 @@ L1
      - fill data
 
 ``l1_req_valid`` and the request fields come from a register and are held until the L1
-takes them. The banks' requests are sent in rotation between the banks, and in order of
-miss within a bank. Each request is answered by exactly two fill beats, beat 0 before beat
-1. Fill beats of different ids may interleave and may come in any order between ids, one
-beat a cycle. At most 4 x ``FILL_DEPTH`` (24) requests are outstanding, and an id is used
-again only after both of its beats have arrived. Fills have no ready: each has a reserved
-line in its bank's fill buffer.
+takes them. The banks' requests are sent in order of miss within a bank, and in rotation
+between the banks in the order 0, 1, 2, 3, starting from the bank after the one last sent
+(bank 0 after reset). A bank with no miss waiting is passed over. Each request is answered by
+exactly two fill beats, beat 0 before beat 1. Beat 0 comes no earlier than the edge after its
+request is taken. Fill beats of different ids may interleave and may come in any order
+between ids, one beat a cycle. At most 4 x ``FILL_DEPTH`` (24) requests are outstanding, and
+an id is used again only after both of its beats have arrived. Fills have no ready: each has
+a reserved line in its bank's fill buffer.
 
 MMU
 ---
@@ -266,10 +269,10 @@ MMU
 
 ``mmu_req_valid`` and ``mmu_req_page`` come from a register and are held until the MMU
 takes them. Responses come in request order, with no identifier, and the block has at most
-four requests outstanding. Pages are asked for once while their request is outstanding. A
-page is asked for again after a response marked by an invalidate, and after a response when
-a later fetch misses on it again. A response is acted on in the cycle after it is at the
-port.
+four requests outstanding. A response comes no earlier than the edge after its request is
+taken. Pages are asked for once while their request is outstanding. A page is asked for
+again after a response marked by an invalidate, and after a response when a later fetch
+misses on it again. A response is acted on in the cycle after it is at the port.
 
 Fault resolution
 ----------------
@@ -310,8 +313,9 @@ APB4 completer, 32-bit, in the ``pclk`` domain. Ports: ``apb_psel``, ``apb_penab
 checked. Write data bits outside the register fields below, and the strobes of byte lanes 2 and 3,
 which hold no field, are accepted and ignored. ``pready``, ``pslverr`` and ``prdata`` come from
 registers. An access that the ``pclk`` domain answers alone completes in its first access cycle,
-without a wait state. A transfer whose setup phase fell in the last cycle of the APB reset is
-answered one cycle later.
+without a wait state. Such an access whose setup phase ends on the first ``pclk`` edge that
+samples ``presetn`` high completes after two wait states, and one whose setup phase ends on the
+next edge completes after one.
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +343,8 @@ answered one cycle later.
    * - read of a counter
      - once the core has answered
      - 1 while ``STATUS.CORE_RESET`` is set
-     - the counter as it was when the core took the request, or zero with ``pslverr``
+     - the counter as it was when the core took the request, on the third or fourth ``clk``
+       edge after the ``pclk`` edge that ends the setup phase, or zero with ``pslverr``
    * - write of a counter
      - without a wait state
      - 0
@@ -382,8 +387,10 @@ request waits in the core until the first is done.
      - 0, or 0x0000_0004 while the core is in reset
      - [0] INV_PENDING: an invalidate that the core has taken is not yet done, which reads
        zero after a write of 1 to ``INVALIDATE`` has completed; [1] SPILL_ERROR: a spill beat
-       was dropped while the core was out of reset, cleared by writing 1 with byte lane 0;
-       [2] CORE_RESET: the core is in reset, as seen through two ``pclk`` flops
+       was dropped while the core was out of reset, cleared by writing 1 with byte lane 0. A
+       beat dropped up to eight ``pclk`` cycles before the edge that ends the setup phase of a
+       clearing write may be cleared or kept, and one dropped after that edge always sets the
+       bit; [2] CORE_RESET: the core is in reset, as seen through two ``pclk`` flops
    * - 0x010
      - HITS
      - read
@@ -449,8 +456,9 @@ force.
    * - Both pipes present a fetch to one bank in one cycle.
      - Both are served. One is granted in that cycle and the other no earlier than the next, so
        its first beat comes at least one cycle later than that of an uncontended hit. The
-       priority alternates between the pipes from one such collision to the next. Which pipe
-       goes first at a given collision is free.
+       priority alternates between the pipes from one such collision to the next, counting
+       only cycles in which both fetches could be granted. Pipe 0 goes first at the first
+       collision after reset.
    * - Two fetches miss on one line.
      - Exactly one L1 request is sent for the line. The second fetch merges into the first one's
        entry while that entry is live, or hits once the line's tag is written. Both fetches
@@ -482,6 +490,11 @@ force.
        pipe 0's stage 1 is occupied. A fetch that gets no entry waits in its pipe's side
        register with the pipe's ``ready`` low, and is looked up again once two entries are free.
        Which fetch waits is visible only as timing, and both end in their outcomes.
+   * - More than 38 fetches wait for fault resolution.
+     - The 32 frozen-ray entries and 6 translation miss queue entries hold 38. A 39th leaves
+       only the entry that replays may take, so every later fetch from a pipe port that misses
+       in translation waits in its pipe's side register, and that pipe takes no request, until
+       a slot is resolved.
    * - A fetch is in stage 1 for page P in the cycle in which P's MMU response is taken. A fetch
        transferred at its pipe port on the edge on which the response is valid at the MMU port
        is in that case.

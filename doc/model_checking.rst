@@ -215,7 +215,9 @@ These findings bear on rules of the specification:
 * The thresholds do not keep faulted requests out of the entries open to misses. A group that
   an MMU response faults stays in its own entries and can hold every entry that a miss may
   take. New misses then wait in the side registers until those requests are frozen or
-  resolved. The model shows that this delays them but never stops them.
+  resolved. At the model's size this delays them. In the design, once more than 38 fetches
+  wait on faults, it stops them until a slot is resolved (Paaliaq-RTM interface, Ordering and
+  collisions).
 * In the bank, removing the rule that the data write be two cycles old gives no error. Every
   entry has a waiter from its allocation, and a waiter bubble reaches stage 4 at least two
   cycles after the data write, so the condition always holds when the last waiter leaves. The
@@ -231,13 +233,15 @@ spill SRAM's single port is not modelled. The translation cache holds one entry 
 and replacement is modelled as losing every entry at any time. Queue, MMU bound, slots and
 frozen entries are smaller than in the design (three, two, two and two against eight, four,
 32 and 32). A page is never unmapped by the operating system, so a page faults again only
-through a time-out replay. With unmapping the model took about 400 seconds, over the limit. Two
+through a time-out replay. With unmapping the model took about 400 seconds, over the limit. Three
 paths are never taken at this size. A replay always finds a free queue entry, because the
 other two rays hold at most two, so it never waits in its frozen entry for one. A pipe request
 never takes a fault directly into the queue, because the request that asked for the page
 still holds an entry when the response comes, so at most two entries are free. A second run
-with four queue entries covers that path, but there the side register is never used. Resets
-are not modelled.
+with four queue entries covers that path, but there the side register is never used. Three
+rays cannot hold both frozen entries and the queue entries open to misses and still leave a ray
+to issue, so in neither run does a new miss have to wait for a resolution. Resets are not
+modelled.
 
 The bank model has one set, three lines, one pipe and FILL_DEPTH 2. It leaves out tag parity
 errors, the crossbar register stage, the L1 request port and its ids (both fill beats arrive as

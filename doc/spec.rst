@@ -7,7 +7,7 @@ through a small translation cache, looks the line up in one of four node-cache b
 the 64-byte node to the pipe as two 256-bit beats. Bank misses are merged onto one L1 port.
 When a translation faults, the ray is frozen and its traversal stack is parked in a spill SRAM
 until the fault buffer reports the fault resolved, after which the stack is returned and the
-fetch is replayed. Other rays proceed in the meantime.
+fetch is replayed. Other rays proceed while at most 38 fetches wait on faults.
 
 The block is built in ASAP7 for a 943 ps clock at SS, 0.63 V and 100 C. The chip holds 84
 copies, one for each streaming multiprocessor. What is seen at the ports and in the registers is
@@ -224,13 +224,19 @@ at ``FILL_DEPTH`` 2 to 0.733 node per cycle.
 Rate and credit
 ~~~~~~~~~~~~~~~
 
-With both pipes issuing every other cycle to uniformly random banks and every lookup hitting,
-only same-bank collisions delay a request. In the worst alignment both pipes present a request in
-the same cycle. The two name the same bank with probability 1/4, and the loser waits one cycle,
-so each pipe loses one cycle in eight requests. Its request period grows from 2 to 2.125 cycles
-and the two pipes deliver 2 / 2.125 = 0.94 node per cycle. Pipes that issue in alternate cycles
-never collide and deliver 1.0. Each pipe's return bus carries one beat a cycle, which bounds the
-rate at 0.5 node per cycle for each pipe.
+The hit rate of 0.8 node per cycle holds on this stream: each pipe presents a request in every
+cycle in which its ``ready`` is high, to banks drawn uniformly at random, every lookup hits, and
+each pipe gives at least 11 beats of credit. At ``FILL_DEPTH`` 6 only same-bank collisions then
+delay a request. Each pipe's return bus carries one beat a cycle, which bounds the rate at 0.5
+node per cycle for each pipe. The rates measured on this stream are given under Verification.
+At ``FILL_DEPTH`` 2 the rate of 0.8 is met only on this stream.
+
+When both pipes present a request in the same cycle, the two name the same bank with probability
+1/4. The loser is granted one cycle later and its ``ready`` rises one cycle later, so on this
+stream its pipe loses one cycle. The pipes then present in alternate cycles and do not collide
+again until a stall brings them back into step. A pipe that keeps to even cycles loses two
+cycles at each lost collision instead, and two pipes that keep to the same even cycles go on
+colliding.
 
 The two credits of a node are taken at its grant in cycle 1. The pipe reads beats 0 and 1 in
 cycles 8 and 9 and can give their credits back in cycles 9 and 10. The credits can be used again
@@ -238,6 +244,12 @@ from cycles 11 and 12, so a node holds its two beats of credit for 10 and 11 cyc
 issuing every other cycle has a request admitted, 9 beats of its credit are in flight (4 first
 beats and 5 second beats), and the request needs 2 more. Full rate therefore needs 11 beats of
 credit for each pipe.
+
+A lookup that hits gives its bank's miss-queue credit back in time for a grant five cycles after
+its own. A bank takes at most one lookup a cycle, so its credits never bind at ``FILL_DEPTH`` 6.
+At ``FILL_DEPTH`` 2 the bank's two miss-queue credits bind as well. A bank then takes at most two
+lookups in any five cycles, and a pipe's third lookup in a row to one bank waits a cycle even
+while the other pipe is idle.
 
 Bank
 ----
@@ -358,8 +370,10 @@ Translation
 -----------
 
 The translation cache has 16 fully associative entries of {valid, page[32:0], frame[23:0]}, one
-compare port for each pipe and round-robin replacement. Only a response without fault that is not
-marked fills an entry. A request that hits is presented to the scheduler in the same cycle.
+compare port for each pipe and round-robin replacement. The replacement pointer steps on every
+fill and is cleared only by ``rst_n``, so an invalidate leaves it where it is, and an invalid
+entry is not taken first. Only a response without fault that is not marked fills an entry. A
+request that hits is presented to the scheduler in the same cycle.
 
 MMU responses, resolutions and the invalidate pulse pass a boundary register. Each therefore acts
 one cycle after it is at the port, and "the cycle in which a response is taken" below is that
@@ -396,7 +410,7 @@ a fetch that takes a fault directly in stage 1       3 or more
 ===================================================  ============================
 
 A replay may therefore take the last free entry, a new miss leaves one, and a direct fault leaves
-three. Pipe 1 counts one entry as taken by pipe 0 whenever pipe 0's lane is occupied and at least
+two. Pipe 1 counts one entry as taken by pipe 0 whenever pipe 0's lane is occupied and at least
 two entries are free (one, if pipe 0 holds a replay), whether or not pipe 0 takes one. That keeps
 the compare of one lane out of the grant of the other. A re-entered request keeps its own entry and needs none.
 
@@ -405,9 +419,11 @@ fault response turns the waiting requests of its group into faulted requests in 
 entries, and the rule above replaces it. Deadlock freedom rests on two facts: a replay never waits
 for a frozen-ray entry, because it keeps its own, and a resolution releases faulted requests that
 are still in the queue. The freeze model shows that faulted groups can hold every entry open to
-misses, which delays new misses in the side registers but never stops them. It also shows that
-the entry left for replays is not needed for deadlock freedom under the fault-buffer rule. It
-keeps replays moving while resolution is slow (Model checking, Decisions).
+misses, which keeps new misses in the side registers. Once the frozen-ray table is full as well,
+which is when more than 38 fetches wait on faults, this stops them until a slot is resolved
+(Paaliaq-RTM interface, Ordering and collisions). The model also shows that the entry left for
+replays is not needed for deadlock freedom under the fault-buffer rule. It keeps replays moving
+while resolution is slow (Model checking, Decisions).
 
 A pipe request that misses when no entry is open to it moves to a one-entry side register of its
 pipe, and the pipe's ``ready`` falls, so stage 1 stays free for re-entries and replays. The side
@@ -844,8 +860,9 @@ reset          minimum length      set by
                                    7 ``pclk`` cycles
 =============  ==================  ==========================================================
 
-Both clocks must run during either reset. At power-on both resets are asserted together, and
-each is held until its own minimum has passed.
+Both clocks must run during either reset. Either clock may be stopped only while the block is
+idle: no fetch in flight, no spill beat offered and no APB access in progress. At power-on both
+resets are asserted together, and each is held until its own minimum has passed.
 
 Within the ``clk`` domain, a synchronous reset clears every register on one edge, and the two
 synchronizer flops, the spine register and the bank register pass on a reset of one cycle or
