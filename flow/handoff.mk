@@ -9,7 +9,7 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 
 HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_DIR)/$(level),.gds .lef .v \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc _$(mode)_written.sdc)))
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc $(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner)_written.sdc))))
 HANDOFF_TIMING := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
   $(HANDOFF_REPORTS)/timing_$(level)_$(mode)_$(corner).rpt $(HANDOFF_REPORTS)/ports_$(level)_$(mode)_$(corner).tsv)))
 HANDOFF_FLAT := $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_REPORTS)/, \
@@ -70,15 +70,17 @@ $(HANDOFF_DIR)/sdc/rtm_neighbour_clock.tcl: $(call stamps,sdc/rtm_neighbour_cloc
 	mkdir -p $(@D)
 	cp sdc/rtm_neighbour_clock.tcl $@
 
-# constraints as the timer holds them on the final database, self-contained for chip integration
+# constraints as the timer holds them on the final database, self-contained for chip integration,
+# one corner a session, since the top's port delays carry the neighbours' clock at that corner
 define handoff_written_sdc
-$(HANDOFF_DIR)/$(1)_$(2)_written.sdc: build/$(1)/final.odb $(call stamps,sdc/$(1)_$(2).sdc $(if $(filter rtm,$(1)),sdc/rtm_neighbour_clock.tcl) flow/handoff_sdc.tcl) \
+$(HANDOFF_DIR)/$(1)_$(2)_$(3)_written.sdc: build/$(1)/final.odb $(call stamps,sdc/$(1)_$(2).sdc $(if $(filter rtm,$(1)),sdc/rtm_neighbour_clock.tcl) flow/handoff_sdc.tcl) \
   $(if $(filter rtm,$(1)),$(BANK_VIEWS))
 	mkdir -p $(HANDOFF_LOGS)
-	DESIGN=$(1) OUT=build/$(1) MODE=$(2) HANDOFF=$(HANDOFF_DIR) openroad -exit -no_init \
-	  -log $(HANDOFF_LOGS)/sdc_$(1)_$(2).log flow/handoff_sdc.tcl
+	DESIGN=$(1) OUT=build/$(1) MODE=$(2) CORNER=$(3) HANDOFF=$(HANDOFF_DIR) openroad -exit -no_init \
+	  -log $(HANDOFF_LOGS)/sdc_$(1)_$(2)_$(3).log flow/handoff_sdc.tcl
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_written_sdc,$(level),$(mode)))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval $(call handoff_written_sdc,$(level),$(mode),$(corner))))))
 
 # pin order of each level
 $(HANDOFF_REPORTS)/pin_order_%.tsv: build/%/final.odb $(call stamps,flow/pin_order.tcl)

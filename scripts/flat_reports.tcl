@@ -49,8 +49,8 @@ file mkdir $reports
 set path $flat/port_budgets.tsv
 set banks {}
 set ports {}
-foreach row [read_table $path {bank port direction budget_ps used_ps slack_ps}] {
-  lassign $row bank port direction budget used slack
+foreach row [read_table $path {bank port direction budget_ps used_ps slack_ps min_budget_ps min_used_ps}] {
+  lassign $row bank port direction budget used slack min_budget min_used
   if {$direction ni {input output}} {
     fail "$path gives $port the direction '$direction'"
   }
@@ -59,15 +59,19 @@ foreach row [read_table $path {bank port direction budget_ps used_ps slack_ps}] 
   }
   check_time $path $used
   check_time $path $slack
+  check_time $path $min_used
+  if {![string is double -strict $min_budget]} {
+    fail "$path gives $port no minimum budget"
+  }
   if {$bank ni $banks} {
     lappend banks $bank
   }
   if {![dict exists $ports $port]} {
-    dict set ports $port [list $direction $budget]
-  } elseif {[dict get $ports $port] ne [list $direction $budget]} {
+    dict set ports $port [list $direction $budget $min_budget]
+  } elseif {[dict get $ports $port] ne [list $direction $budget $min_budget]} {
     fail "$path gives $port different budgets in different copies"
   }
-  dict set use $port $bank [list $used $slack]
+  dict set use $port $bank [list $used $slack $min_used]
 }
 set banks [lsort $banks]
 set header {port direction budget_ps}
@@ -78,26 +82,38 @@ lappend header spare_ps
 foreach bank $banks {
   lappend header slack_$bank
 }
+lappend header min_budget_ps
+foreach bank $banks {
+  lappend header min_used_$bank
+}
+lappend header min_spare_ps
 set table [open $reports/partition_budgets_$corner.tsv w]
 puts $table [join $header \t]
 dict for {port figures} $ports {
-  lassign $figures direction budget
+  lassign $figures direction budget min_budget
   set used_row {}
   set slack_row {}
+  set min_row {}
   set worst ""
+  set min_worst ""
   foreach bank $banks {
     if {![dict exists $use $port $bank]} {
       fail "$path has no row for $port in $bank"
     }
-    lassign [dict get $use $port $bank] used slack
+    lassign [dict get $use $port $bank] used slack min_used
     lappend used_row $used
     lappend slack_row $slack
+    lappend min_row $min_used
     if {$used ne "-" && ($worst eq "" || $used > $worst)} {
       set worst $used
     }
+    if {$min_used ne "-" && ($min_worst eq "" || $min_used > $min_worst)} {
+      set min_worst $min_used
+    }
   }
   set spare [expr {$worst eq "" ? "-" : [format %.1f [expr {$budget - $worst}]]}]
-  puts $table [join [list $port $direction $budget {*}$used_row $spare {*}$slack_row] \t]
+  set min_spare [expr {$min_worst eq "" ? "-" : [format %.1f [expr {$min_budget - $min_worst}]]}]
+  puts $table [join [list $port $direction $budget {*}$used_row $spare {*}$slack_row $min_budget {*}$min_row $min_spare] \t]
 }
 close $table
 

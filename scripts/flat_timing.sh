@@ -102,6 +102,9 @@ for scope in all top $banks; do
   grep -Eq "^insertion_max +$scope +[0-9.]+ " $summary || { echo "no insertion figure for $scope"; failed=1; }
 done
 grep -Eq "^skew +all +-?[0-9.]+ " $summary || { echo "no skew figure"; failed=1; }
+for item in budget_max budget_min untimed_ports; do
+  grep -Eq "^$item +banks +-?[0-9.]+ " $summary || { echo "no $item figure"; failed=1; }
+done
 if [ $(tail -n +2 $out/sinks.tsv | wc -l) -eq 0 ]; then
   echo "no clock sink in $out/sinks.tsv"
   failed=1

@@ -242,14 +242,19 @@ progress sinks
 # bank copy less the mean late clock arrival at its flops; for an output, it is that mean arrival
 # plus the period, less the setup uncertainty, less the required time at the driver inside the
 # bank. the wire inside the bank, between the pin and that cell, is counted to the spine
+# the minimum delays are judged the same way from the mean early arrival: an input's data may
+# change at most 9 ps before it, and an output must be held at most 46.4 ps after it, the hold
+# uncertainty aside. a port with no timed path on either side fails, unless a tie cell drives it
 set budget_file [open $out/port_budgets.tsv w]
-puts $budget_file "bank\tport\tdirection\tbudget_ps\tused_ps\tslack_ps"
+puts $budget_file "bank\tport\tdirection\tbudget_ps\tused_ps\tslack_ps\tmin_budget_ps\tmin_used_ps"
 set period 943.0
 set setup_uncertainty 30.0
+set hold_uncertainty 8.0
 set budgets [dict create input [expr {0.40 * $period}] output [expr {0.60 * $period}]]
-# the rebudgeted bank inputs, as in sdc/rtm_bank_func.sdc
+# the rebudgeted bank inputs and the minimum delays, as in sdc/rtm_bank_func.sdc
 set port_budgets [dict create fill_data [expr {0.45 * $period}] req_tag [expr {0.42 * $period}] \
   rst_n [expr {0.42 * $period}]]
+set min_budgets [dict create input [expr {-(31 - 15 - 25)}] output [expr {15 + 25 + 6.4}]]
 proc port_budget {port direction} {
   global budgets port_budgets
   regsub {\[\d+\]$} $port {} bus
@@ -258,26 +263,59 @@ proc port_budget {port direction} {
   }
   return [dict get $budgets $direction]
 }
+# a port that a tie cell drives, inside the bank for an output and in the spine for an input,
+# carries a constant and needs no path
+proc tied {name direction} {
+  foreach leaf [get_pins -quiet -of_objects [get_nets -quiet $name]] {
+    if {[get_property $leaf is_hierarchical]} continue
+    if {$direction eq "output"} {
+      if {[get_property $leaf direction] ne "output"} continue
+      set driver $leaf
+    } else {
+      if {[get_property $leaf direction] ne "input"} continue
+      set edges [[lindex [$leaf vertices] 0] in_edge_iterator]
+      set driver ""
+      if {[$edges has_next]} {
+        set driver [[$edges next] from_pin]
+      }
+      $edges finish
+      if {$driver eq ""} continue
+    }
+    return [string match TIE* [get_property [$driver instance] ref_name]]
+  }
+  return 0
+}
 set port_use {}
+set port_min_use {}
+set tied_ports {}
 set untimed_ports 0
+set untimed_first ""
+set budget_spare ""
+set budget_worst ""
+set min_budget_spare ""
+set min_budget_worst ""
 sta::find_requireds
 foreach bank $banks {
-  set total 0.0
+  set late_total 0.0
+  set early_total 0.0
   set count 0
   dict for {pin times} $sinks {
     if {[level_of [get_full_name $pin]] eq $bank && [sink_kind $pin] eq "flop"} {
-      set total [expr {$total + [lindex $times 1]}]
+      set early_total [expr {$early_total + [lindex $times 0]}]
+      set late_total [expr {$late_total + [lindex $times 1]}]
       incr count
     }
   }
   if {!$count} continue
-  set mean [expr {$total / $count}]
+  set mean [expr {$late_total / $count}]
+  set early_mean [expr {$early_total / $count}]
   foreach pin [get_pins $bank/*] {
     set port [string range [get_full_name $pin] [string length $bank/] end]
     if {$port eq "clk" || [string match scan_* $port]} continue
     set direction [get_property $pin direction]
     if {$direction ni {input output}} continue
     set used ""
+    set min_used ""
     set port_slack ""
     foreach leaf [get_pins -quiet -of_objects [get_nets -quiet $bank/$port]] {
       if {[get_property $leaf is_hierarchical]} continue
@@ -292,6 +330,11 @@ foreach bank $banks {
         if {$path ne "NULL" && $path ne ""} {
           set slack [sta::time_sta_ui [$path slack]]
         }
+        set min_time ""
+        set path [sta::vertex_worst_arrival_path $vertex min]
+        if {$path ne "NULL" && $path ne ""} {
+          set min_time [expr {$early_mean - [sta::time_sta_ui [$path arrival]]}]
+        }
       } else {
         set path [sta::vertex_worst_slack_path $vertex max]
         if {$path eq "NULL" || $path eq ""} continue
@@ -299,38 +342,81 @@ foreach bank $banks {
         if {abs($slack) > 1e6} continue
         set required [expr {[sta::time_sta_ui [$path arrival]] + $slack}]
         set time [expr {$mean + $period - $setup_uncertainty - $required}]
+        set min_time ""
+        set path [sta::vertex_worst_slack_path $vertex min]
+        if {$path ne "NULL" && $path ne ""} {
+          set min_slack [sta::time_sta_ui [$path slack]]
+          if {abs($min_slack) < 1e6} {
+            set min_required [expr {[sta::time_sta_ui [$path arrival]] - $min_slack}]
+            set min_time [expr {$min_required - $hold_uncertainty - $early_mean}]
+          }
+        }
       }
       if {$used eq "" || $time > $used} {
         set used $time
+      }
+      if {$min_time ne "" && ($min_used eq "" || $min_time > $min_used)} {
+        set min_used $min_time
       }
       if {$slack ne "" && abs($slack) < 1e6 && ($port_slack eq "" || $slack < $port_slack)} {
         set port_slack $slack
       }
     }
-    if {$used eq ""} {
+    set budget [port_budget $port $direction]
+    set min_budget [dict get $min_budgets $direction]
+    if {($used eq "" || $min_used eq "") && [tied $bank/$port $direction]} {
+      lappend tied_ports $bank/$port
+    } elseif {$used eq "" || $min_used eq ""} {
       incr untimed_ports
-      puts $budget_file [format "%s\t%s\t%s\t%.1f\t-\t-" $bank $port $direction [port_budget $port $direction]]
-      continue
+      if {$untimed_first eq ""} {
+        set untimed_first $bank/$port
+      }
     }
-    puts $budget_file [format "%s\t%s\t%s\t%.1f\t%.1f\t%s" $bank $port $direction [port_budget $port $direction] $used \
-      [expr {$port_slack eq "" ? "-" : [format %.1f $port_slack]}]]
+    puts $budget_file [format "%s\t%s\t%s\t%.1f\t%s\t%s\t%.1f\t%s" $bank $port $direction $budget \
+      [expr {$used eq "" ? "-" : [format %.1f $used]}] \
+      [expr {$port_slack eq "" ? "-" : [format %.1f $port_slack]}] $min_budget \
+      [expr {$min_used eq "" ? "-" : [format %.1f $min_used]}]]
     regsub {\[\d+\]$} $port {} bus
     set key [list $bus $direction]
-    if {![dict exists $port_use $key] || $used > [lindex [dict get $port_use $key] 0]} {
-      dict set port_use $key [list $used $bank/$port]
+    if {$used ne ""} {
+      if {![dict exists $port_use $key] || $used > [lindex [dict get $port_use $key] 0]} {
+        dict set port_use $key [list $used $bank/$port]
+      }
+      if {$budget_spare eq "" || $budget - $used < $budget_spare} {
+        set budget_spare [expr {$budget - $used}]
+        set budget_worst $bank/$port
+      }
+    }
+    if {$min_used ne ""} {
+      if {![dict exists $port_min_use $key] || $min_used > [lindex [dict get $port_min_use $key] 0]} {
+        dict set port_min_use $key [list $min_used $bank/$port]
+      }
+      if {$min_budget_spare eq "" || $min_budget - $min_used < $min_budget_spare} {
+        set min_budget_spare [expr {$min_budget - $min_used}]
+        set min_budget_worst $bank/$port
+      }
     }
   }
 }
 close $budget_file
 set budget_summary [open $out/port_budgets.txt w]
 puts $budget_summary "spine time used at each bank port bus, worst bit of the four copies, ps at corner $corner"
-puts $budget_summary "budget: the bank's constraints; used: see scripts/flat_timing.tcl; ports without a timed path: $untimed_ports"
-puts $budget_summary [format "%-24s %-7s %8s %8s %8s  %s" bus dir budget used spare worst]
+puts $budget_summary "budget: the bank's constraints; used: see scripts/flat_timing.tcl; ports without a timed path: $untimed_ports; tied: [llength $tied_ports]"
+puts $budget_summary "min: the time before the bank's mean early arrival that an input may change (9 ps) or after it that an output must hold (46.4 ps)"
+puts $budget_summary [format "%-24s %-7s %8s %8s %8s %8s %8s %8s  %s" bus dir budget used spare min min_used min_spare worst]
 foreach key [lsort [dict keys $port_use]] {
   lassign $key bus direction
   lassign [dict get $port_use $key] used worst
   set budget [port_budget $bus $direction]
-  puts $budget_summary [format "%-24s %-7s %8.1f %8.1f %8.1f  %s" $bus $direction $budget $used [expr {$budget - $used}] $worst]
+  set min_budget [dict get $min_budgets $direction]
+  set min_used -
+  set min_spare -
+  if {[dict exists $port_min_use $key]} {
+    set min_used [format %.1f [lindex [dict get $port_min_use $key] 0]]
+    set min_spare [format %.1f [expr {$min_budget - $min_used}]]
+  }
+  puts $budget_summary [format "%-24s %-7s %8.1f %8.1f %8.1f %8.1f %8s %8s  %s" $bus $direction $budget $used \
+    [expr {$budget - $used}] $min_budget $min_used $min_spare $worst]
 }
 close $budget_summary
 progress "port budgets"
@@ -482,6 +568,13 @@ if {[dict exists $insertion all]} {
   lassign [dict get $insertion all] low low_pin high high_pin
   record late_spread all [expr {$high - $low}] "without common-path credit"
 }
+judge budget_max banks [expr {$budget_spare eq "" ? "" : [format %.1f $budget_spare]}] 0 >= \
+  "spare of the bank port nearest its maximum delay: $budget_worst"
+judge budget_min banks [expr {$min_budget_spare eq "" ? "" : [format %.1f $min_budget_spare]}] 0 >= \
+  "spare of the bank port nearest its minimum delay: $min_budget_worst"
+lappend lines [format "%-14s %-8s %9d %4s %-5s %s %s" tied_ports banks [llength $tied_ports] "" "" "" \
+  "bank ports driven by a tie cell, without a path: [expr {[llength $tied_ports] ? [join $tied_ports] : "-"}]"]
+judge untimed_ports banks $untimed_ports 0 <= "bank ports without a timed path on either side, first [expr {$untimed_first eq "" ? "-" : $untimed_first}]"
 judge sinks clk [dict size $sinks] 1 >= "flops and srams on clk"
 judge unclocked all $unclocked 0 <= "register clock pins without an arrival"
 if {$::env(TOP_SPEF) eq ""} {
