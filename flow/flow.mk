@@ -57,7 +57,7 @@ $(BANK_DIR)/scan.odb: $(BANK_DIR)/floorplan.odb $(call stamps,flow/scan_swap.tcl
 $(BANK_DIR)/pdn.odb: $(BANK_DIR)/scan.odb $(call stamps,flow/pdn_bank.tcl)
 	DESIGN=rtm_bank OUT=$(@D) openroad -exit -no_init -log $(@D)/pdn.log flow/pdn_bank.tcl
 
-$(BANK_DIR)/placed.odb: $(BANK_DIR)/pdn.odb $(call stamps,flow/place.tcl flow/scan_stitch.tcl flow/scan_rules.tcl flow/rtm_bank.tcl sdc/rtm_bank_func.sdc)
+$(BANK_DIR)/placed.odb: $(BANK_DIR)/pdn.odb $(call stamps,flow/place.tcl flow/scan_stitch.tcl flow/scan_rules.tcl flow/rtm_bank.tcl sdc/rtm_bank_func.sdc sdc/rtm_bank_boundary.tcl sdc/rtm_corners.tcl)
 	DESIGN=rtm_bank OUT=$(@D) openroad -exit -no_init -log $(@D)/place.log flow/place.tcl
 
 # clock tree, routing and the final database, the same scripts at both levels
@@ -133,7 +133,7 @@ $(TOP_DIR)/scan.odb: $(TOP_DIR)/floorplan.odb $(call stamps,flow/scan_swap.tcl)
 $(TOP_DIR)/pdn.odb: $(TOP_DIR)/scan.odb $(call stamps,flow/pdn_top.tcl)
 	BANK_VIEWS=$(BANK_DIR)/early DESIGN=rtm OUT=$(@D) openroad -exit -no_init -log $(@D)/pdn.log flow/pdn_top.tcl
 
-$(TOP_DIR)/placed.odb: $(TOP_DIR)/pdn.odb $(call stamps,flow/place.tcl flow/scan_stitch.tcl flow/scan_rules.tcl flow/rtm.tcl sdc/rtm_func.sdc sdc/rtm_neighbour_clock.tcl)
+$(TOP_DIR)/placed.odb: $(TOP_DIR)/pdn.odb $(call stamps,flow/place.tcl flow/scan_stitch.tcl flow/scan_rules.tcl flow/rtm.tcl sdc/rtm_func.sdc sdc/rtm_neighbour_clock.tcl sdc/rtm_corners.tcl)
 	BANK_VIEWS=$(BANK_DIR)/early DESIGN=rtm OUT=$(@D) openroad -exit -no_init -log $(@D)/place.log flow/place.tcl
 
 top-check: $(TOP_DIR)/placed.odb $(TOP_CHECK)

@@ -17,7 +17,7 @@ HANDOFF_FLAT := $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_REPORT
 
 .PHONY: handoff
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/sdc/rtm_neighbour_clock.tcl $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_REPORTS)/pin_order_$(level).tsv) \
+handoff: $(HANDOFF_VIEWS) $(addprefix $(HANDOFF_DIR)/sdc/,rtm_neighbour_clock.tcl rtm_bank_boundary.tcl rtm_corners.tcl) $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_REPORTS)/pin_order_$(level).tsv) \
   $(HANDOFF_TIMING) $(HANDOFF_FLAT)
 
 # layout: the top's gds already holds the bank's, streamed in by flow/gds.tcl
@@ -36,12 +36,12 @@ $(HANDOFF_DIR)/rtm_bank.lef: $(filter %.lef,$(BANK_VIEWS))
 
 # timing models, one corner a session
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rtm_$(corner).lib): $(HANDOFF_DIR)/rtm_%.lib: $(TOP_DIR)/final.odb \
-  $(BANK_VIEWS) $(call stamps,flow/timing_model.tcl sdc/rtm_func.sdc sdc/rtm_neighbour_clock.tcl)
+  $(BANK_VIEWS) $(call stamps,flow/timing_model.tcl sdc/rtm_func.sdc sdc/rtm_neighbour_clock.tcl sdc/rtm_corners.tcl)
 	mkdir -p $(HANDOFF_LOGS)
 	DESIGN=rtm OUT=$(TOP_DIR) CORNER=$* HANDOFF=$(HANDOFF_DIR) openroad -exit -no_init -log $(HANDOFF_LOGS)/lib_rtm_$*.log flow/timing_model.tcl
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rtm_bank_$(corner).lib): $(HANDOFF_DIR)/rtm_bank_%.lib: $(BANK_DIR)/final.odb \
-  $(call stamps,flow/timing_model.tcl sdc/rtm_bank_func.sdc)
+  $(call stamps,flow/timing_model.tcl sdc/rtm_bank_func.sdc sdc/rtm_bank_boundary.tcl sdc/rtm_corners.tcl)
 	mkdir -p $(HANDOFF_LOGS)
 	DESIGN=rtm_bank OUT=$(BANK_DIR) CORNER=$* HANDOFF=$(HANDOFF_DIR) openroad -exit -no_init -log $(HANDOFF_LOGS)/lib_rtm_bank_$*.log flow/timing_model.tcl
 
@@ -65,15 +65,16 @@ $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDC)): $(HANDOFF_DIR)/%: $(call stamps,$(a
 	mkdir -p $(@D)
 	cp sdc/$* $@
 
-# the top's constraints source the neighbours' clock from sdc/, as in the checkout
-$(HANDOFF_DIR)/sdc/rtm_neighbour_clock.tcl: $(call stamps,sdc/rtm_neighbour_clock.tcl)
+# the constraints source their corner figures from sdc/, as in the checkout
+HANDOFF_SDC_TCL := rtm_neighbour_clock.tcl rtm_bank_boundary.tcl rtm_corners.tcl
+$(addprefix $(HANDOFF_DIR)/sdc/,$(HANDOFF_SDC_TCL)): $(HANDOFF_DIR)/sdc/%: $(call stamps,$(addprefix sdc/,$(HANDOFF_SDC_TCL)))
 	mkdir -p $(@D)
-	cp sdc/rtm_neighbour_clock.tcl $@
+	cp sdc/$* $@
 
 # constraints as the timer holds them on the final database, self-contained for chip integration,
 # one corner a session, since the top's port delays carry the neighbours' clock at that corner
 define handoff_written_sdc
-$(HANDOFF_DIR)/$(1)_$(2)_$(3)_written.sdc: build/$(1)/final.odb $(call stamps,sdc/$(1)_$(2).sdc $(if $(filter rtm,$(1)),sdc/rtm_neighbour_clock.tcl) flow/handoff_sdc.tcl) \
+$(HANDOFF_DIR)/$(1)_$(2)_$(3)_written.sdc: build/$(1)/final.odb $(call stamps,sdc/$(1)_$(2).sdc $(if $(filter rtm,$(1)),sdc/rtm_neighbour_clock.tcl,sdc/rtm_bank_boundary.tcl) sdc/rtm_corners.tcl flow/handoff_sdc.tcl) \
   $(if $(filter rtm,$(1)),$(BANK_VIEWS))
 	mkdir -p $(HANDOFF_LOGS)
 	DESIGN=$(1) OUT=build/$(1) MODE=$(2) CORNER=$(3) HANDOFF=$(HANDOFF_DIR) openroad -exit -no_init \
@@ -90,7 +91,7 @@ $(HANDOFF_REPORTS)/pin_order_%.tsv: build/%/final.odb $(call stamps,flow/pin_ord
 # timing of each level, one session for each mode and corner
 define handoff_timing
 $(HANDOFF_REPORTS)/timing_$(1)_$(2)_$(3).rpt $(HANDOFF_REPORTS)/ports_$(1)_$(2)_$(3).tsv &: build/$(1)/final.odb \
-  $(call stamps,sdc/$(1)_$(2).sdc $(if $(filter rtm,$(1)),sdc/rtm_neighbour_clock.tcl) flow/timing_reports.tcl) $(if $(filter rtm,$(1)),$(BANK_VIEWS))
+  $(call stamps,sdc/$(1)_$(2).sdc $(if $(filter rtm,$(1)),sdc/rtm_neighbour_clock.tcl,sdc/rtm_bank_boundary.tcl) sdc/rtm_corners.tcl flow/timing_reports.tcl) $(if $(filter rtm,$(1)),$(BANK_VIEWS))
 	mkdir -p $(HANDOFF_LOGS)
 	DESIGN=$(1) OUT=build/$(1) MODE=$(2) CORNER=$(3) HANDOFF=$(HANDOFF_DIR) openroad -exit -no_init \
 	  -log $(HANDOFF_LOGS)/timing_$(1)_$(2)_$(3).log flow/timing_reports.tcl
@@ -101,7 +102,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 # flat timing across both levels. its verdict is FAIL while the clock and slack misses stand,
 # so its exit status is not taken; flat_reports.tcl stops on any file or figure it lacks
 $(FLAT_DIR)/%/port_budgets.tsv $(FLAT_DIR)/%/sinks.tsv $(FLAT_DIR)/%/summary.txt: build/rtm_bank/final.odb \
-  build/rtm/final.odb $(call stamps,scripts/flat_timing.tcl scripts/flat_timing.sh sdc/rtm_func.sdc sdc/rtm_neighbour_clock.tcl)
+  build/rtm/final.odb $(call stamps,scripts/flat_timing.tcl scripts/flat_timing.sh sdc/rtm_func.sdc sdc/rtm_neighbour_clock.tcl sdc/rtm_corners.tcl sdc/rtm_bank_boundary.tcl)
 	-scripts/flat_timing.sh --corner $* --out $(FLAT_DIR)/$*
 
 $(HANDOFF_REPORTS)/partition_budgets_%.tsv $(HANDOFF_REPORTS)/clock_sinks_%.tsv $(HANDOFF_REPORTS)/flat_%.txt: \

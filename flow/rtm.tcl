@@ -129,7 +129,6 @@ set clock_routed_spread 40.0
 # floorplan targets held by scripts/check_floorplan.tcl
 set aspect {1.30 0.02}
 set max_slvt 32.0
-set bank_columns {u_bank0 u_bank2 u_bank1 u_bank3}
 foreach {bank orient row column} $bank_places {
   set macro_orient($bank) $orient
 }

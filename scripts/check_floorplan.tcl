@@ -170,11 +170,25 @@ if {[info exists aspect]} {
   if {abs($ratio - [lindex $aspect 0]) > [lindex $aspect 1]} {
     fail [format "aspect %.3f, not %s" $ratio $aspect]
   }
-  foreach {south north} $bank_columns {
-    set gap [um [expr {[[[$block findInst $north] getBBox] yMin] - [[[$block findInst $south] getBBox] yMax]}]]
-    puts [format "channel %s to %s %.2f um" $south $north $gap]
+}
+
+# channels between the bank copies that the database holds, column by column
+set columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rtm_bank"} {
+    dict lappend columns [[$inst getBBox] xMin] $inst
+  }
+}
+if {$::env(DESIGN) eq "rtm" && [dict size $columns] == 0} {
+  fail "no bank copies to measure the channels between"
+}
+dict for {x insts} $columns {
+  set stacked [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $insts]
+  foreach south [lrange $stacked 0 end-1] north [lrange $stacked 1 end] {
+    set gap [um [expr {[[$north getBBox] yMin] - [[$south getBBox] yMax]}]]
+    puts [format "channel %s to %s %.2f um" [$south getName] [$north getName] $gap]
     if {$gap > $max_channel || $gap < 0} {
-      fail [format "channel between %s and %s is %.2f um" $south $north $gap]
+      fail [format "channel between %s and %s is %.2f um" [$south getName] [$north getName] $gap]
     }
   }
 }

@@ -46,7 +46,7 @@ failed=0
 expect_failure rtm_bank tests/cases/rtm_bank_mirrored_data.tcl $bank "u_data0.u_ram is R0, settings say MY" || failed=1
 expect_failure rtm_bank tests/cases/rtm_bank_three_chains.tcl $bank "1181 scan flops are on no chain" || failed=1
 expect_failure rtm_bank flow/rtm_bank.tcl "$(bad_copy $bank tests/cases/rtm_bank_chain_end_sync.tcl)" \
-  "chain 0 ends on the synchronizer stage u_fill_buffer.stage1" || failed=1
+  "chain 0 ends on the synchronizer stage u_fill_buffer.stage1\\[2\\]" || failed=1
 expect_failure rtm tests/cases/rtm_wide_channel_settings.tcl "$(bad_copy $top tests/cases/rtm_wide_channel.tcl)" \
   "channel between u_bank0 and u_bank2 is 12.00 um" || failed=1
 exit $failed

@@ -242,9 +242,10 @@ progress sinks
 # bank copy less the mean late clock arrival at its flops; for an output, it is that mean arrival
 # plus the period, less the setup uncertainty, less the required time at the driver inside the
 # bank. the wire inside the bank, between the pin and that cell, is counted to the spine
-# the minimum delays are judged the same way from the mean early arrival: an input's data may
-# change at most 9 ps before it, and an output must be held at most 46.4 ps after it, the hold
-# uncertainty aside. a port with no timed path on either side fails, unless a tie cell drives it
+# the minimum delays are judged the same way from the mean early arrival, at this corner's
+# figures: an input's data may change at most the negated input minimum delay before it (9 ps at
+# FF), and an output must be held at most the negated output minimum delay after it (46.4 ps at
+# FF), the hold uncertainty aside. a port with no timed path on either side fails, unless a tie cell drives it
 set budget_file [open $out/port_budgets.tsv w]
 puts $budget_file "bank\tport\tdirection\tbudget_ps\tused_ps\tslack_ps\tmin_budget_ps\tmin_used_ps"
 set period 943.0
@@ -254,7 +255,9 @@ set budgets [dict create input [expr {0.40 * $period}] output [expr {0.60 * $per
 # the rebudgeted bank inputs and the minimum delays, as in sdc/rtm_bank_func.sdc
 set port_budgets [dict create fill_data [expr {0.45 * $period}] req_tag [expr {0.42 * $period}] \
   rst_n [expr {0.42 * $period}]]
-set min_budgets [dict create input [expr {-(31 - 15 - 25)}] output [expr {15 + 25 + 6.4}]]
+source sdc/rtm_bank_boundary.tcl
+lassign [rtm_bank_minimum_delays $corner] input_min output_min
+set min_budgets [dict create input [expr {-$input_min}] output [expr {-$output_min}]]
 proc port_budget {port direction} {
   global budgets port_budgets
   regsub {\[\d+\]$} $port {} bus
@@ -402,7 +405,7 @@ close $budget_file
 set budget_summary [open $out/port_budgets.txt w]
 puts $budget_summary "spine time used at each bank port bus, worst bit of the four copies, ps at corner $corner"
 puts $budget_summary "budget: the bank's constraints; used: see scripts/flat_timing.tcl; ports without a timed path: $untimed_ports; tied: [llength $tied_ports]"
-puts $budget_summary "min: the time before the bank's mean early arrival that an input may change (9 ps) or after it that an output must hold (46.4 ps)"
+puts $budget_summary [format "min: the time before the bank's mean early arrival that an input may change (%.1f ps) or after it that an output must hold (%.1f ps)" [dict get $min_budgets input] [dict get $min_budgets output]]
 puts $budget_summary [format "%-24s %-7s %8s %8s %8s %8s %8s %8s  %s" bus dir budget used spare min min_used min_spare worst]
 foreach key [lsort [dict keys $port_use]] {
   lassign $key bus direction

@@ -36,14 +36,11 @@ set_output_delay {*}$outside -max [expr {0.60 * 943}] [all_outputs]
 set_input_delay {*}$outside -max [expr {0.45 * 943}] [get_ports fill_data*]
 set_input_delay {*}$outside -max [expr {0.42 * 943}] [get_ports {req_tag* rst_n}]
 
-# minimum delays, as derived in the specification (Budgets, Banks) for FF, where hold binds: a
-# spine register's clock-to-output (31 ps) less its clock's balance to this bank's port registers
-# (15 ps) and the early and late difference of both clock paths below the end of the leg
-# (0.139 x 176 ps, 25 ps) on the inputs; on the outputs a spine register that may be clocked those
-# 15 + 25 ps late and holds its input for up to 6.4 ps, the library's largest hold time. the hold
-# uncertainty of 8 ps comes on top of both
-set_input_delay {*}$outside -min [expr {31 - 15 - 25}] $inputs
-set_output_delay {*}$outside -min [expr {-(15 + 25 + 6.4)}] [all_outputs]
+# minimum delays at the corner where hold is checked (sdc/rtm_bank_boundary.tcl)
+source sdc/rtm_bank_boundary.tcl
+lassign [rtm_bank_minimum_delays [rtm_hold_corner]] input_min output_min
+set_input_delay {*}$outside -min $input_min $inputs
+set_output_delay {*}$outside -min $output_min [all_outputs]
 
 # scan data is timed in shift mode only
 # with scan_en held low no flop takes its SI pin, which the equivalence check proves with

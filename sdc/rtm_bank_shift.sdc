@@ -23,6 +23,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 4000 $inputs
 set_output_delay {*}$outside -max 6000 [all_outputs]
-# minimum delays as in functional mode (sdc/rtm_bank_func.sdc), since shift uses the same tree
-set_input_delay {*}$outside -min [expr {31 - 15 - 25}] $inputs
-set_output_delay {*}$outside -min [expr {-(15 + 25 + 6.4)}] [all_outputs]
+# minimum delays as in functional mode, since shift uses the same tree
+source sdc/rtm_bank_boundary.tcl
+lassign [rtm_bank_minimum_delays [rtm_hold_corner]] input_min output_min
+set_input_delay {*}$outside -min $input_min $inputs
+set_output_delay {*}$outside -min $output_min [all_outputs]

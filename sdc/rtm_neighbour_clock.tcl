@@ -11,29 +11,21 @@
 # of the late one as at the block's reference register.
 set rtm_neighbour_late {SS 595.0 TT 450.0 FF 370.0}
 
-# a neighbour's register holds its input for up to 6.4 ps after its clock, the largest library
-# hold time of the kit's flops at FF (specification, Budgets, Banks)
-set rtm_neighbour_hold 6.4
+# a neighbour's register holds its input after its clock for the kit's flop hold time, the
+# largest of SDFHx1 and DFFHQNx1 at a clock slew of 60 ps, the sign-off limit
+set rtm_neighbour_hold {SS 13.3 TT 9.6 FF 9.4}
 
-# before the tree the clock is ideal, and the plan's window (510 to 550 ps nominal at the tree
-# stage, 535.5 to 577.5 ps late) stands for the block's registers: its early end, 59.5 ps before
-# the neighbours at SS, is added to every input budget, and outputs keep their budgets
-set rtm_neighbour_ideal_offset 59.5
+# before the tree the clock is ideal, and the middle of the plan's window (530 ps nominal at the
+# tree stage) stands for the block's registers: clocked early at 503.5 ps they capture 91.5 ps
+# before the neighbours launch at SS, and clocked late at 556.5 ps they launch 18.2 ps after the
+# neighbours' early clock (538.3 ps). {input_max output_max output_min}
+set rtm_neighbour_ideal_offsets {91.5 18.5 0.0}
 
-# the corners of this session: sign-off loads one (SIGNOFF_CORNER), the flow one (CORNER, else
-# SS) or the slow and the fast together (REPAIR_CORNERS)
-proc rtm_session_corners {} {
-  foreach name {REPAIR_CORNERS SIGNOFF_CORNER CORNER} {
-    if {[info exists ::env($name)]} {
-      return $::env($name)
-    }
-  }
-  return SS
-}
+source sdc/rtm_corners.tcl
 
-# {corner {early late}} in ps: the clock arrival at the reference pin at each corner of the
-# session, as the timer adds it to a referenced delay (the late arrival to an input's maximum
-# delay, the early one to an output's minimum delay)
+# {corner {min max}} in ps: the early and late clock arrival at the reference pin at each corner
+# of the session, as the timer adds them to a referenced delay (the late arrival to an input's
+# maximum delay, the early one to an output's minimum delay)
 proc rtm_reference_arrivals {reference} {
   set corners [rtm_session_corners]
   set vertex [lindex [$reference vertices] 0]
@@ -63,30 +55,31 @@ proc rtm_reference_arrivals {reference} {
 }
 
 # {input_max output_max output_min}: the offsets in ps that the neighbours' clock adds to the
-# budgets of inputs and outputs that refer to the reference pin in the words given (the result
-# of at_mean_arrival clk). an input's data arrives at the neighbours' late arrival plus its
-# budget; an output must reach the neighbour a budget before its early arrival one period on, and
-# hold until its late arrival; an offset that would loosen a budget is 0. with several corners loaded each offset is the one that binds:
-# the largest for the maximum delays, and for the minimum delay the smallest, since the fast
-# corner's shorter delays need the most hold delay; sign-off and flat timing load one corner and
-# get its own offsets
+# budgets of ports that refer to the reference pin in the words given (the result of
+# at_mean_arrival clk). an input's data arrives its budget after the neighbours' late arrival; an
+# output must reach the neighbour its budget before the neighbours' early arrival one period on,
+# and hold until their late arrival and their hold time. an offset that would loosen a budget is
+# 0. with the slow and the fast corner loaded together, the maximum delays take the larger offset
+# and the minimum delay the fast corner's (rtm_hold_corner); sign-off and flat timing load one
+# corner and get its own offsets
 proc rtm_neighbour_offsets {words} {
-  set reference [lindex $words [expr {[lsearch -exact $words -reference_pin] + 1}]]
   if {[lsearch -exact $words -reference_pin] < 0} {
-    return [list $::rtm_neighbour_ideal_offset 0.0 0.0]
+    return $::rtm_neighbour_ideal_offsets
   }
+  set reference [lindex $words [expr {[lsearch -exact $words -reference_pin] + 1}]]
   set input_max {}
   set output_max {}
-  set output_min {}
-  dict for {corner arrival} [rtm_reference_arrivals $reference] {
+  set arrivals [rtm_reference_arrivals $reference]
+  dict for {corner arrival} $arrivals {
     set late [dict get $::rtm_neighbour_late $corner]
     set early [expr {$late * [dict get $arrival min] / [dict get $arrival max]}]
     lappend input_max [expr {max(0.0, $late - [dict get $arrival max])}]
     lappend output_max [expr {max(0.0, [dict get $arrival max] - $early)}]
-    lappend output_min [expr {max(0.0, $late - [dict get $arrival min])}]
   }
-  return [list [tcl::mathfunc::max {*}$input_max] [tcl::mathfunc::max {*}$output_max] \
-    [tcl::mathfunc::min {*}$output_min]]
+  set corner [rtm_hold_corner]
+  set output_min [expr {max(0.0, [dict get $::rtm_neighbour_late $corner] \
+    - [dict get $arrivals $corner min]) + [dict get $::rtm_neighbour_hold $corner]}]
+  return [list [tcl::mathfunc::max {*}$input_max] [tcl::mathfunc::max {*}$output_max] $output_min]
 }
 
 # input and output delays of the ports given (a list of ports), for a budget in ps at the
@@ -108,6 +101,6 @@ proc rtm_port_budget {words offsets ports budget} {
   }
   if {[llength $outputs]} {
     set_output_delay {*}$words -max [expr {$budget + $output_max}] $outputs
-    set_output_delay {*}$words -min [expr {-($output_min + $::rtm_neighbour_hold)}] $outputs
+    set_output_delay {*}$words -min [expr {-$output_min}] $outputs
   }
 }

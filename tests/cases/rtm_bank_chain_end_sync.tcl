@@ -1,6 +1,6 @@
-# chain 0 ending on a flop named as a synchronizer's first stage
-# the flop behind scan_out[0], past its buffers, takes the name u_fill_buffer.stage1, which the
-# pattern *sync.stage1* would not match
+# chain 0 ending on a flop named as a bit of a synchronizer's first stage
+# the flop behind scan_out[0], past its buffers, takes the name u_fill_buffer.stage1\[2\], as a
+# bit of a wide synchronizer, which the patterns *sync.stage1* and (^|\.)stage1(\$|$) both miss
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set net [[$block findBTerm "scan_out\[0\]"] getNet]
@@ -17,6 +17,7 @@ while 1 {
   if {[string match SDFH* [[$driver getMaster] getName]]} break
   set net [[$driver findITerm A] getNet]
 }
-puts "[$driver getName] renamed u_fill_buffer.stage1"
-$driver rename u_fill_buffer.stage1
+set name {u_fill_buffer.stage1\[2\]}
+puts "[$driver getName] renamed $name"
+$driver rename $name
 write_db $::env(BAD_ODB)
