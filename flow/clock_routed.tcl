@@ -16,10 +16,12 @@ write_spef $out/clock_routed.spef
 foreach each $::env(REPAIR_CORNERS) {
   read_spef -corner $each $out/clock_routed.spef
 }
-# the constraints again on the extracted wires, since the top's port delays take the neighbours'
-# offset from the clock arrivals as the constraints are read
-read_sdc $sdc_func
-set_propagated_clock [all_clocks]
+# constraints whose port delays take the neighbours' offset from the clock arrivals as they are
+# read (the top's) are read again on the extracted wires
+if {[info exists ::rtm_neighbour_late]} {
+  read_sdc $sdc_func
+  set_propagated_clock [all_clocks]
+}
 
 # hold with scan_en free, so that the shift paths count too
 unset_case_analysis [get_ports scan_en]

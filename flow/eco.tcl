@@ -15,10 +15,12 @@ write_spef $out/eco_start.spef
 foreach each $::env(REPAIR_CORNERS) {
   read_spef -corner $each $out/eco_start.spef
 }
-# the constraints again on the extracted wires, since the top's port delays take the neighbours'
-# offset from the clock arrivals as the constraints are read
-read_sdc $sdc_func
-set_propagated_clock [all_clocks]
+# constraints whose port delays take the neighbours' offset from the clock arrivals as they are
+# read (the top's) are read again on the extracted wires
+if {[info exists ::rtm_neighbour_late]} {
+  read_sdc $sdc_func
+  set_propagated_clock [all_clocks]
+}
 set reports $out/eco
 file mkdir $reports
 report_worst_slack -max > $reports/before.rpt

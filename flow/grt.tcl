@@ -44,10 +44,12 @@ file mkdir $reports
 # the guides stay in the database, where the incremental repair below updates them
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
-# the constraints again on the routed estimates, since the top's port delays take the neighbours'
-# offset from the clock arrivals as the constraints are read
-read_sdc $sdc_func
-set_propagated_clock [all_clocks]
+# constraints whose port delays take the neighbours' offset from the clock arrivals as they are
+# read (the top's) are read again on the routed estimates
+if {[info exists ::rtm_neighbour_late]} {
+  read_sdc $sdc_func
+  set_propagated_clock [all_clocks]
+}
 
 # repair on routed estimates, with the changed nets routed again
 global_route -start_incremental
