@@ -95,37 +95,56 @@ foreach pin [lsort -unique $slew_pins] {
 puts "eco: $slew_swaps drivers of [llength $slew_pins] slew misses swapped"
 report_check_types -max_slew -violators > $reports/slew_after.rpt
 
-# hold misses of a few picoseconds: the launching flop takes the regular threshold voltage,
-# which adds a few picoseconds of clock-to-output, where its setup slack stays above the margin
-set hold_reach 8
+# hold misses of up to 20 ps: the cells of the failing path take the regular threshold voltage,
+# which adds a few picoseconds each, the launching flop first and then the path's cells from the
+# endpoint back, until the endpoint keeps 2 ps of hold. a swap stays only where it raises the
+# endpoint's hold slack and the cell's own setup slack stays above the margin
+set hold_reach 20
+set hold_target 2
 set hold_swaps 0
 set misses {}
 foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
-  lappend misses [list [get_property $path_end startpoint] [get_property $path_end endpoint] [get_property $path_end slack]]
+  set cells {}
+  foreach point [get_property $path_end points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {[llength $cell] && [get_property [get_property $point pin] direction] eq "output"} {
+      lappend cells [get_full_name $cell]
+    }
+  }
+  lappend misses [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack] $cells]
 }
 # a path end is gone once a cell is replaced, so the misses are listed first
 foreach miss $misses {
-  lassign $miss startpoint endpoint slack
-  set start [get_cells -quiet -of_objects $startpoint]
-  if {[llength $start] == 0 || $slack < -$hold_reach} {
+  lassign $miss endpoint_name slack cells
+  if {$slack < -$hold_reach || ![llength $cells]} {
     continue
   }
-  set inst [sta::sta_to_db_inst $start]
-  set cell [flavor $inst R]
-  if {![[$inst getMaster] isSequential] || $cell eq ""} {
-    continue
+  set endpoint [get_pins -quiet $endpoint_name]
+  if {![llength $endpoint]} {
+    set endpoint [get_ports $endpoint_name]
   }
-  set old [get_lib_cells -of_objects $start]
-  replace_cell $start $cell
-  set setup [get_property [get_pins -of_objects $start -filter "direction == output"] slack_max]
-  set after [get_property $endpoint slack_min]
-  if {$setup < 10 || $after <= $slack} {
-    replace_cell $start $old
-  } else {
-    incr hold_swaps
+  foreach name [list [lindex $cells 0] {*}[lreverse [lrange $cells 1 end]]] {
+    set before [get_property $endpoint slack_min]
+    if {$before >= $hold_target} {
+      break
+    }
+    set cell [get_cells $name]
+    set inst [sta::sta_to_db_inst $cell]
+    set flavor [flavor $inst R]
+    if {$flavor eq "" || ($name ne [lindex $cells 0] && [[$inst getMaster] isSequential])} {
+      continue
+    }
+    set old [get_lib_cells -of_objects $cell]
+    replace_cell $cell $flavor
+    set setup [get_property [lindex [get_pins -of_objects $cell -filter "direction == output"] 0] slack_max]
+    if {$setup < 10 || [get_property $endpoint slack_min] <= $before} {
+      replace_cell $cell $old
+    } else {
+      incr hold_swaps
+    }
   }
 }
-puts "eco: $hold_swaps launching flops swapped for hold"
+puts "eco: $hold_swaps cells swapped for hold"
 
 report_worst_slack -max > $reports/after.rpt
 report_worst_slack -min >> $reports/after.rpt
