@@ -14,7 +14,9 @@ bank's clock came to be balanced after routing by threshold-voltage swaps of its
 against the plan's clock cells in LVT (Specification, Clocks, Structure). R40 to R44 were found
 by a reviewer with no part in it when the top's clock came to be balanced after routing in the
 same way, who timed trial 56a and run 55 one corner and one mode a session, flat and level by
-level. Their fixes are part of the specification. Testbench runs are named by their argument in ``tb/runs.txt`` (for example
+level. R45 to R48 were found when the constraints and the project's own checks were held
+against the requirements and against the specification's own derivations, and worked through
+with the arrivals of run 58. Their fixes are part of the specification. Testbench runs are named by their argument in ``tb/runs.txt`` (for example
 ``test=misses``, run by ``tests/bench/run.sh``). The unit tests are run by
 ``tests/bank/run.sh``, ``tests/front/run.sh`` and ``tests/spine/run.sh``, and the freeze and
 bank models by ``make model``, with the counterexamples given in the model-checking notes (Model
@@ -256,10 +258,9 @@ checking, Counterexamples). A flow run or script marked pending has not been mad
        own clock derate and offset: an output register 8 ps after the mean loses about 36 ps
        of the 583 ps.
      - medium
-     - None in the budgets: the sign-off counts every port from the mean arrival with the
-       derate on the clock paths, so the loss appears as slack at the ports. The integration
-       notes state it.
-     - sign-off setup, met at every corner in the seventh full pass
+     - The constraints take the reference register's own early and late arrival, and from R45
+       on every budget counts from the neighbours' clock (Specification, Budgets, Ports).
+     - sign-off setup and hold at the ports at every corner (run 60)
    * - R26
      - In the ``shift`` mode a chain step from a ``pclk`` flop to a ``clk`` flop would need
        about 450 ps of hold delay.
@@ -324,15 +325,16 @@ checking, Counterexamples). A flow run or script marked pending has not been mad
      - None yet. The late leaf of bank 1's spine tap (45.6 ps of wire, 139 ps of input slew at
        SS) is to be split and each tap's tree held within its 20 ps, with the balance reported
        by bit at SS and FF.
-     - flat hold at FF (met in run 53, +0.0 ps); open
+     - flat hold at FF (met in run 53, +0.0 ps; run 60, +0.5 ps); flat ``budget_min`` (run 60:
+       47 return bits over the bank's output minimum delay at FF, 21.0 ps at worst); open
    * - R34
      - The hold allowance at the bank ports took g x 290 ps at FF, where the clock paths below
        the leg end are 163 to 206 ps long, left out the library hold time (4.5 to 6.4 ps) and
        used a clock-to-output of 28 ps against 31 to 32 ps, and it was given in two places.
      - low
      - Stated once (Budgets, Banks): 15 + 25 + 8 + 6 - 31 = 23 ps a bit at FF. The bank's
-       constraints give the minimum delays with their terms and point to that derivation.
-     - the specification (Budgets, Banks); ``sdc/rtm_bank_func.sdc``
+       constraints set the minimum delays from those terms at each corner (R46).
+     - the specification (Budgets, Banks); ``sdc/rtm_bank_boundary.tcl``
    * - R35
      - Delay that every branch shares sits below the divide: each bank pin driver has one BUFx2
        (27.9 ps at SS) and each tap three to six delay cells below ``clk_trunk_3``. One cell
@@ -442,3 +444,43 @@ checking, Counterexamples). A flow run or script marked pending has not been mad
      - The description is committed with the stage, and says that a spread over the share is a
        warning.
      - the specification (Clocks, Structure)
+   * - R45
+     - Every port budget counted from the block's own mean clock arrival (515.2 ps at SS in run
+       53, 497.8 ps in run 58), while the neighbours whose budgets they are are clocked at
+       595 ps. ``pipe0_req_line[38]`` kept 16.3 ps of setup in run 53; launched by a pipe at
+       595 ps that uses its 330 ps, it misses by about 64 ps. An output minimum delay of 0 let a
+       return change 8 ps after the reference, where a neighbour capturing at 595 ps needs it
+       held for about 80 ps and its hold time.
+     - high
+     - Every ``clk`` port delay carries the neighbours' offset from the reference register at
+       each corner (595, 450 and 370 ps at SS, TT and FF), inputs on their maximum delay and
+       outputs on both (Budgets, Ports).
+     - sign-off of the top in both modes at SS, TT and FF (run 60)
+   * - R46
+     - The bank's minimum delays were -2 ps at the inputs and -30 ps at the outputs, where the
+       specification's terms give about -9 and -46 ps at FF: 15 ps, not 25, for the early and
+       late difference, and no hold time at the outputs. A bank signed off alone on them could
+       pass and break the boundary, which kept 3.6 ps of flat hold at FF in run 58.
+     - medium
+     - The minimum delays follow the terms at each corner (Budgets, Banks), 0 and -65.2 ps at
+       SS, -4.3 and -52.5 ps at TT, -9 and -46.4 ps at FF.
+     - sign-off of the bank (run 60); flat ``budget_min`` at SS, TT and FF
+   * - R47
+     - Flat timing wrote every bank port's spine time against its budget but never failed on
+       one: ``miss_valid`` used 596 of its 565.8 ps in run 50 while the whole path met setup, and
+       the minimum side was not measured.
+     - medium
+     - Flat timing judges every port of every copy against its maximum and minimum delay and
+       fails on a port without a timed path; a port that a tie cell drives is listed apart.
+     - ``make flat`` (run 60); ``make flat-test`` with a late bank clock, a spine wire of 300 ps
+       over budget and an untimed port
+   * - R48
+     - The floorplan check took its channel bound from the setting that places the banks, so a
+       12 um channel passed, and its chain-end rule (``*sync.stage1*``) missed
+       ``u_apb_reset.stage1``. The stitcher's rule in turn missed a bit of a wide first stage,
+       ``u_cdc_control.u_ctrl_sync.stage1[3]``.
+     - medium
+     - The check holds every channel between the bank copies in the database to 10 um, and the
+       stitcher and the check share one rule that matches bits of a bus.
+     - ``scripts/check_floorplan_fails.sh`` in CI (a 12 um channel in the settings and the
+       database, a chain ending on ``u_fill_buffer.stage1[2]``)

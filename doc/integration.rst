@@ -9,15 +9,17 @@ the budgets in the specification (Paaliaq-RTM specification, Budgets). The views
 below are written by ``make handoff`` into ``build/handoff`` from the final databases of both
 levels.
 
-This is release 1.1, commit ee8d3d9, and the block is not signed off. Run 58, a clean-checkout
-``make signoff`` and ``make handoff`` of that commit, gives SIGNOFF PASS on the bank and on the
-top. Flat timing across both levels meets setup, hold and the insertion target at every corner
-and every bank port budget, and misses skew at SS (105.0 ps against 100). The state of every
-target is in the README and in the run records (Implementation runs, Twelfth pass). The clock
-arrivals below are run 58's. The other figures were established on release 1.0 (run 53) unless
-they name another run, and were not established again on run 58, whose clock is balanced after
-routing at both levels; two checks of the hand-off views rest on run 48, as the table of views
-says. The views of release 1.1 are those that ``make handoff`` writes from run 58's databases.
+These notes describe the layout of run 60 at commit 3c27668, and the block is not signed off. The
+bank's sign-off ends in SIGNOFF PASS. The top's passes every check but its electrical check, on
+one pin 0.4% over its capacitance limit, and ends in SIGNOFF FAIL. Flat timing across both levels
+meets setup, hold, insertion and skew at every corner and every bank port's maximum delay, and
+misses the bank's output minimum delay at return outputs (Bank partition budgets). The state of
+every target is in the README and in the run records (Implementation runs, Thirteenth pass). The
+port budgets, clock arrivals and bank budgets below are run 60's. The other figures were
+established on release 1.0 (run 53) unless they name another run, and were not established again
+on runs 58 and 60, whose clock is balanced after routing at both levels; two checks of the hand-
+off views rest on run 48, as the table of views says. The views are those that ``make handoff``
+writes from run 60's databases.
 
 Outline and pins
 ----------------
@@ -66,24 +68,26 @@ Clock
 ``clk`` is meant to share one tap of the chip's clock with the texture unit and the L1, whose
 registers are clocked at 595 ps at SS. The block's own tree runs from its clock port through a
 trunk in the spine to the four bank clock pins and the spine's registers. Flat timing across
-both levels (run 58) gives these arrivals at the 29,979 flop and SRAM clock pins on ``clk``, with the
+both levels (run 60) gives these arrivals at the 29,963 flop and SRAM clock pins on ``clk``, with the
 derates of the constraints and a BUFx2 driving the clock port (7.1 ps of every figure at SS):
 
 ======  ===============  ==============  ===============  ==========================
 corner  earliest (ps)    mean (ps)       latest (ps)      skew after credit (ps)
 ======  ===============  ==============  ===============  ==========================
-SS      440.7            497.8           573.5            105.0
-TT      334.8            378.8           433.6            78.3
-FF      271.5            311.1           355.7            67.9
+SS      447.8            503.4           575.6            99.8
+TT      337.7            381.9           439.6            81.3
+FF      274.1            312.8           376.0            85.5
 ======  ===============  ==============  ===============  ==========================
 
 The mean is that of each sink's midway arrival between early and late. The specification's
 targets are 595 ps insertion and 100 ps skew at SS. The latest arrival (the top's
-``side_ret_ray[6]``) meets the insertion target with 21.5 ps to spare, and the skew misses by
-5.0 ps at SS; at TT and FF it passes. Every sink with its early arrival, insertion and skew is in
-``reports/clock_sinks_<corner>.tsv``, and the flat summary in ``reports/flat_<corner>.txt``.
+``pipe1_ret_ray[2]``) meets the insertion target with 19.4 ps to spare, and the skew meets its
+limit at every corner, by 0.2 ps at SS. Every sink with its early arrival, insertion and skew is
+in ``reports/clock_sinks_<corner>.tsv``, and the flat summary in ``reports/flat_<corner>.txt``.
+The neighbours' clock, to which the port budgets refer, is taken at 595, 450 and 370 ps, the
+block's latest arrival of run 58 scaled from SS (Port budgets).
 
-``pclk`` has its own small tree, with 62 sinks between 80.3 and 85.5 ps late at SS (run 58), and
+``pclk`` has its own small tree, with 62 sinks between 87.5 and 93.5 ps late at SS (run 60), and
 no insertion target. It is asynchronous to ``clk``. In shift mode both clocks run at 10 ns.
 
 The top's Liberty states a minimum and a maximum clock tree path. They are taken from the
@@ -93,10 +97,13 @@ The insertion that the chip's tree is balanced to must be taken from the table a
 Port budgets
 ------------
 
-The constraints count every port budget from the mean clock arrival at the block's registers:
-each input and output delay refers to the register nearest that mean (``at_mean_arrival``). An
-input budget is the time from that arrival to the data at the pin, and an output budget the time
-from the pin to the capturing register of the neighbour, both in the functional mode.
+Every budget on ``clk`` counts from the neighbours' clock: the registers of the texture unit and
+the L1, which share the block's clock tap, are clocked at 595 ps at SS, and the pipes, the MMU
+and the fault buffer are assumed to be clocked the same way. At TT and FF the neighbours are
+taken at 450 ps and 370 ps, the block's own insertion scaled from SS (Specification, Budgets,
+Ports). An input budget is the time from the neighbour's clock edge to the data at the pin, and
+an output budget the time from the pin to the neighbour's next edge, both in the functional
+mode.
 
 =================  =====  =========  ======  ==================  ================
 interface          edge   direction  clock   delay outside (ps)  left inside (ps)
@@ -111,39 +118,44 @@ APB                north  in, out    pclk    2,500               2,470
 scan (shift mode)  south  in, out    own     330                 9,640
 =================  =====  =========  ======  ==================  ================
 
-Every minimum delay is 0. The resets have no budget, only a bound of one period of their own clock
-from the pin to the first synchronizer flop (Reset).
+The time left inside runs from the neighbour's edge to the next less the 30 ps setup uncertainty.
+The block's registers are clocked before the neighbours', so the constraints add the difference
+to the input budgets, and the outputs hold until the neighbours' clock and a flop's hold time
+after it (13.3 ps at SS, 9.6 ps at TT, 9.4 ps at FF). A neighbour's data may change at its own
+clock edge, so the input minimum delays are 0 against the block's earlier reference. The
+constraints state all of this against the block's reference register (``at_mean_arrival``),
+whose offset from the neighbours is measured at each corner. On run 60's routed top every input
+delay grows by 46.7 ps at SS, 38.0 ps at TT and 35.4 ps at FF, every output delay by 37.0, 23.2
+and 14.7 ps, and the outputs hold for 137.1, 103.6 and 90.1 ps after the reference register's
+early clock, the hold time included (Specification, Budgets, Ports).
 
-The budgets assume these of each neighbour:
-
-* Its launching register, clocked at 595 ps at SS, is 80 ps later than the block's mean (515.2
-  ps). Its clock-to-output and wire must fit in the budget less those 80 ps, 250 ps at a pipe or
-  spill input.
-* Its capturing register gains the same 80 ps on the block's outputs.
-* The block's outputs are held only to its own reference: a minimum output delay of 0 checks that
-  an output changes no earlier than 8 ps after the mean arrival, plus the hold slack. A neighbour
-  that captures 80 ps later needs that slack to exceed 72 ps and its own hold time. The worst
-  output hold slack in run 53 is 89.8 ps at SS and 37.2 ps at FF (both returns), so hold at these
-  ports must be closed at the chip with the neighbours' real clock arrival. The neighbours' arrival at TT
-  and FF is not given in the requirements.
+The APB ports count from the block's own mean ``pclk`` arrival, and their minimum delays are 0,
+because the requirements give no neighbour arrival for that clock. The resets have no budget,
+only a bound of one period of their own clock from the pin to the first synchronizer flop
+(Reset).
 
 The setup and hold slack of every port at each corner and mode is in
-``reports/ports_rtm_<mode>_<corner>.tsv``. In run 53 every port meets its budget; the nearest at
-SS is ``pipe0_req_line[38]`` with 16.3 ps to spare.
+``reports/ports_rtm_<mode>_<corner>.tsv``. In run 60 every port meets its budget at the
+neighbours' clock; the nearest input at SS reaches ``u_front.g_lane[1].u_lane.port_lookup[14]``
+with 8.2 ps to spare, and the nearest output at FF is ``mmu_req_valid`` with 2.9 ps of hold.
 
 Bank partition budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The spine gives each bank input 40% of the period outside the bank and each output 60%, with
 ``fill_data`` at 45% and ``req_tag`` and ``rst_n`` at 42% after the rebudget from flat timing
-(Paaliaq-RTM specification, Budgets). ``reports/partition_budgets_<corner>.tsv`` gives every bank
-port with its budget, the spine time used in each of the four placed copies (two of them
-mirrored), the spare of the worst copy and the flat setup slack in each copy. At SS in run 53
-every port meets its budget in all four copies. The nearest are ``miss_valid`` of ``u_bank1``
-(554.2 of 565.8 ps) and ``rst_n`` (328.6 of 396.1 ps). The top's setup repair holds every port
-that comes within 25 ps of its budget to that budget, since the bank's timing view shows the
-top only the real timing (run 50: ``miss_valid`` used 596.0 ps while its whole path kept 140 ps
-of slack).
+(Paaliaq-RTM specification, Budgets). The bank's minimum delays at each corner are derived there
+too: 0, -4.3 and -9 ps at the inputs and -65.2, -52.5 and -46.4 ps at the outputs at SS, TT and
+FF. ``reports/partition_budgets_<corner>.tsv`` gives every bank port with its budgets, the spine
+time used against the maximum delay and the hold time asked against the minimum delay in each of
+the four placed copies (two of them mirrored), the spare of the worst copy and the flat setup
+slack in each copy. In run 60 every port meets its maximum delay in all four copies, the nearest
+being ``fill_data[99]`` of ``u_bank0`` with 8.4 ps to spare at SS. The output minimum delay is
+missed at 30, 9 and 47 ``ret_data`` and ``ret_ray`` bits at SS, TT and FF, by up to 21.0 ps at FF
+(``u_bank1/ret_data[504]``), because the top's return registers are clocked later than the
+derivation allows; flat hold is met there. The top's setup repair holds every port that comes
+within 25 ps of its budget to that budget, since the bank's timing view shows the top only the
+real timing (run 50: ``miss_valid`` used 596.0 ps while its whole path kept 140 ps of slack).
 
 Reset
 -----
@@ -301,15 +313,13 @@ Hand-off views
      - extracted parasitics of each level, read with the bank's under each bank instance
      - flat timing finds parasitics on every loaded net of both levels at SS, TT and FF, and
        no SPEF line that it cannot read (run 53)
-   * - ``rtm_func_written.sdc``, ``rtm_shift_written.sdc``, ``rtm_bank_func_written.sdc``,
-       ``rtm_bank_shift_written.sdc``
-     - the constraints of each level and mode as the timer holds them on the final database,
-       written by ``write_sdc``. Every port delay names its reference register, and the file
-       sources nothing. Chip integration reads these
-     - written from run 53's databases after release 1.0. Each loads without a warning in a
-       fresh OpenSTA session with the hand-off netlist, SPEF and Liberty at SS and gives the
-       worst setup and hold slack of the timing reports at SS. In the functional mode they equal
-       the constraints as the sign-off read them at SS
+   * - ``<level>_<mode>_<corner>_written.sdc``, for both levels, both modes and SS, TT and FF
+     - the constraints of each level and mode as the timer holds them on the final database at
+       one corner, written by ``write_sdc``. Every port delay names its reference register and,
+       at the top, carries the neighbours' offset of that corner, and the file sources nothing.
+       Chip integration reads the file of the corner that it times
+     - written from run 60's databases, one corner a session; not yet loaded in a fresh session
+       and compared with the timing reports (run 53's files, one corner, were)
    * - ``rtm_func.sdc``, ``rtm_shift.sdc``, ``rtm_bank_func.sdc``, ``rtm_bank_shift.sdc``
      - the project's own constraints of each level and mode, as signed off
      - the sign-off of each level (run 53)
@@ -320,10 +330,10 @@ parasitics under the name of each corner, and corners differ only in their Liber
 Chip integration reads the written constraints. They hold the clocks, case analysis,
 exceptions, derates, driving cells, loads and port delays of the project's own files, and each
 port delay counts from the clock arrival at a named register of the block, the one nearest the
-mean arrival of its clock at SS. The sign-off and the timing reports choose that register at
-each corner. With the register chosen at SS, the worst setup slack in the functional mode is at
-most 2.2 ps lower at TT and FF and hold slack is unchanged (run 53). Times are in ps and
-capacitances in fF, the units of the kit's Liberty, and the files set no units.
+mean arrival of its clock at the file's corner, as the sign-off and the timing reports choose it.
+At the top each delay on ``clk`` also carries the neighbours' offset of that corner (Port
+budgets), so a file holds for its own corner only. Times are in ps and capacitances in fF, the
+units of the kit's Liberty, and the files set no units.
 
 The project's own constraint files are those that the flow, the sign-off and the timing reports
 read. They find the reference register with ``at_mean_arrival`` from the sign-off's ``sdc.tcl``,

@@ -684,17 +684,19 @@ so the top's latest leaves come out above the banks' latest sinks (by 32 ps in r
 south core tree late for setup paths from the north core tree, and the block's skew at SS is
 105.0 ps, between the top's ``side_ret_ray[6]`` (573.5 ps late) and a fill-buffer register of
 ``u_bank3`` (514.9 ps), with 78.3 ps at TT and 67.9 ps at FF (Implementation runs, Twelfth
-pass).
+pass). In run 60 the routed balance brought the top's sinks from 490.6 to 580.3 ps
+nominal to 497.4 to 548.2 ps after its guard, and the block's skew at SS is 99.8 ps, between the
+top's ``pipe1_ret_ray[2]`` (575.6 ps late) and ``u_bank3/data_address[1]``, with 81.3 ps at TT and
+85.5 ps at FF (Implementation runs, Thirteenth pass).
 
 At TT and FF every cell delay is shorter (1.89 times at SS against FF) while the wires are the
 same, so two sinks balanced at SS drift apart at FF when their paths hold different shares of
 cell and wire delay: 16 ps for a difference of 0.1 in the cell share. Taps and gate branches are
 therefore balanced with buffered wire and clock buffers of the tree's own sizes where they can
 be, and insertion, spread and skew are reported at SS, TT and FF, not only at SS. The texture
-unit and the L1 on the same clock tap arrive at about 595 ps, so the port registers lie at the
-late end of the window. The port budgets are counted from the mean clock arrival at the port
-registers (Budgets). That alignment with the neighbours holds at SS, where the stem's delay
-cells are slowest.
+unit and the L1 on the same clock tap are clocked at 595 ps at SS, after every register of the
+block, and every port budget on ``clk`` counts from their clock, so the block's inputs lose
+and its outputs must hold for the difference (Budgets, Ports).
 
 Structure
 ~~~~~~~~~
@@ -1312,6 +1314,66 @@ APB                2.5 ns            2.47 ns               north
 
 The time left inside is the period less the outside delay and the 30 ps setup uncertainty.
 
+Every budget on ``clk`` counts from the clock of the unit on the other side of the port. The
+texture unit and the L1 share the block's clock tap and are clocked at 595 ps at SS, the insertion
+limit, which is a late arrival with the derate, and the pipes, the MMU and the fault buffer are
+taken to be clocked the same way. An input budget is the time from that clock edge to the data at
+the pin, and an output budget the time from the pin to that clock's next edge. The neighbours'
+trees are taken to scale across corners as the block's own. In flat timing of run 58 the block's
+latest sink arrives at 573.5 ps at SS, 433.6 ps at TT and 355.7 ps at FF, 0.756 and 0.620 of SS,
+so the neighbours are clocked at 595 ps, 450 ps and 370 ps (369 ps rounded up). Their early
+arrival is taken at the same share of the late one as at the block's reference register.
+
+The constraints refer every port delay to the reference register, the register nearest the mean
+clock arrival of the block (``at_mean_arrival``), and add the neighbours' offset from it
+(``sdc/rtm_neighbour_clock.tcl``):
+
+=================  ===========================================================================
+delay              value
+=================  ===========================================================================
+input, maximum     budget + neighbours' late arrival - reference's late arrival
+input, minimum     0
+output, maximum    budget + reference's late arrival - neighbours' early arrival, where positive
+output, minimum    -(neighbours' late arrival - reference's early arrival + hold time)
+=================  ===========================================================================
+
+The timer adds the reference's late arrival to an input's maximum delay and its early arrival to
+an output's minimum delay. The input minimum delay of 0 lies below the neighbours' early
+arrival, which comes after the reference's. The hold time is the largest of the kit's SDFHx1 and
+DFFHQNx1 at 60 ps of clock slew, the sign-off limit: 13.3 ps at SS, 9.6 ps at TT and 9.4 ps at
+FF. An offset that would loosen a budget is taken as 0. The block's capturing registers
+therefore have the time left inside less the input offset, and its outputs must hold for the
+output offset after the reference's clock.
+
+On run 60's routed top the offsets are these (extracted, one corner a session):
+
+======  ===========  ================  ================  =============  ==============  ============
+corner  neighbours   reference early   reference late    input offset   output setup    output hold
+======  ===========  ================  ================  =============  ==============  ============
+SS      595 ps       471.2 ps          548.3 ps          46.7 ps        37.0 ps         137.1 ps
+TT      450 ps       356.0 ps          412.0 ps          38.0 ps        23.2 ps         103.6 ps
+FF      370 ps       289.3 ps          334.6 ps          35.4 ps        14.7 ps         90.1 ps
+======  ===========  ================  ================  =============  ==============  ============
+
+The output setup offset is added to the output budget, and the output hold offset, the hold time
+included, is the negated output minimum delay. The nearest input at SS is
+``u_front.g_lane[1].u_lane.port_lookup[14]`` with 8.2 ps of setup, and the nearest output at FF
+``mmu_req_valid`` with 2.9 ps of hold.
+
+In the flow's repair stages, which load SS and FF in one session, the maximum delays take the
+larger of the two offsets and the output minimum delay takes FF's, so output hold at SS is
+closed on its own offset only in sign-off. Sign-off, flat timing and the timing reports load one
+corner a session and get its own offsets. The offsets are fixed when the constraints are read, so
+every stage after the tree reads the top's constraints once the wires are estimated or extracted.
+Read on bare cells, before any parasitics, they came to 191 ps at the inputs and 177 ps on output
+hold at FF on run 60's tree database, about 145 and 87 ps more than on its routed wires. Before the clock tree the clock is ideal, and the middle
+of the clock budget's window (530 ps nominal, Clocks, Budget) stands for the registers: clocked
+early at 503.5 ps they capture 91.5 ps before the neighbours launch, and clocked late at
+556.5 ps they launch 18.5 ps after the neighbours' early clock, so 91.5 ps is added to every
+input budget and 18.5 ps to every output budget. The APB ports and the scan ports of the ``pclk``
+chain count from the block's own mean ``pclk`` arrival, because no neighbour arrival is given
+for that clock.
+
 Banks
 ~~~~~
 
@@ -1345,8 +1407,10 @@ budget: in run 50, ``miss_valid`` of ``u_bank1`` had 149 ps of slack at the top 
 its 566 ps in flat timing. The top's setup repair at the clock-tree stage and at global route
 therefore holds every bank port that comes within 25 ps of its budget to that budget, by a
 maximum delay on its paths that exists for the repair only and is never part of the sign-off
-constraints (``flow/bank_budgets.tcl``). Flat timing reports every port against its budget in
-all four copies.
+constraints (``flow/bank_budgets.tcl``). Flat timing judges every port of all four copies
+against its maximum delay and, at each corner, its minimum delay, from each copy's mean late and
+mean early clock arrival, and fails on a port without a timed path. A port that a tie cell drives carries a
+constant and is listed apart (``credit_waiter[1]``).
 
 The minimum delays at the bank ports allow for the 15 ps balance between a bank's port registers
 and its spine registers, the 8 ps hold uncertainty, the library hold time and the early and late
@@ -1356,6 +1420,27 @@ above the sinks at SS and 163 to 206 ps at FF (median 176 ps, run 53), so the di
 4.5 to 6.4 ps and a clock-to-output of 31 to 32 ps, each of the 873 signal bits at the boundary
 needs about 15 + 25 + 8 + 6 - 31 = 23 ps of added delay, more where the balance drifts at FF.
 These cells are counted in the bank's size.
+
+The bank's constraints set the derivation's terms as minimum delays at each corner, in both modes
+(``sdc/rtm_bank_boundary.tcl``). The early and late difference below the end of the leg is
+41 ps at SS and 25 ps at FF as above, and 0.142 x 219 = 31 ps at TT, where the leg end lies
+about 290 x 0.756 ps above the sinks. The clock-to-output and the hold time at SS and TT are the
+FF figures scaled as the kit's SDFHx1 tables scale them at 40 ps of clock slew (74.1, 52.2 and
+38.8 ps clock-to-output, 11.1, 7.7 and 7.7 ps hold at SS, TT and FF):
+
+======  ================  ==========  =========  ==============  ===============
+corner  clock-to-output   difference  hold time  input minimum   output minimum
+======  ================  ==========  =========  ==============  ===============
+SS      59.2 ps           41 ps       9.2 ps     0 (+3.2 ps)     -65.2 ps
+TT      41.7 ps           31 ps       6.5 ps     -4.3 ps         -52.5 ps
+FF      31 ps             25 ps       6.4 ps     -9 ps           -46.4 ps
+======  ================  ==========  =========  ==============  ===============
+
+The input minimum is the clock-to-output less the 15 ps balance and the difference, and the
+output minimum the negated sum of the balance, the difference and the hold time. An input minimum
+above 0, as at SS, is taken as 0, the most that sign-off lets a partition budget give. The 8 ps hold
+uncertainty comes on top of both. The flow's repair stages, which load SS and FF in one session,
+take FF's, where hold binds, and sign-off judges each corner on its own.
 
 Paths to watch are the tag SRAM read (about 240 ps with derate, an estimate) through parity,
 compare and way select to the address pins of four data SRAMs, a far bank's spine register to the

@@ -948,3 +948,43 @@ on every database but the top's from global route on, which differ in 1,214 byte
      - -
      - top sinks 492.2 to 546.3 ps, as run 58: the paths that held the south core tree missed before the stage
      - rtm_twelfth_pass.rst
+   * - 59
+     - both
+     - clean checkout at 7456925 (first form of the port budgets at the neighbours' clock and of the bank's derived minimum delays), ``make -k -j2 signoff``; stopped at the top's tree stage when the review changed the constraints; 8 threads a stage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bank routed with minimum delays of -9 and -46.4 ps at every corner: 2,825 hold buffers at the tree stage, 9,471 um2 (56%)
+     - rtm_thirteenth_pass.rst
+   * - 60
+     - rtm_bank
+     - clean checkout at 9a4eac2 (the reviewed constraints and checks), ``make -k -j2 signoff``; the bank kept when 50047ce to 3c27668 changed only what does not act on it (run 60b); 8 threads a stage, detailed routing on 8
+     - +10.2 (sign-off, SS)
+     - 0
+     - +0.7 (sign-off, FF)
+     - 0
+     - 0; sign-off: SIGNOFF PASS at 50047ce (the first sign-off, at 9a4eac2, failed its sdc check on an input minimum of +3.2 ps)
+     - 3,392.0 cells and 5,979 SRAM, 22,783 cells; 55.8%; 2,829 hold buffers; clock skew 38.7 ps, port skew 16.8 ps (sign-off)
+     - rtm_thirteenth_pass.rst
+   * - 60
+     - rtm
+     - the same folder on run 60's bank: placement and tree stage at 9a4eac2, global route to final at 3fd96f0 and 3c27668 (the constraints read again on estimated and extracted wires, the ECO stage's hold swaps along the path); full sign-off, flat timing, scan shift, hand-off views; 8 threads a stage, detailed routing on 14
+     - +2.1 (sign-off, SS); flat +2.1 at SS
+     - 0
+     - +2.9 (sign-off, FF); flat +17.6 at SS, +0.5 at FF
+     - 0
+     - 0; sign-off: SIGNOFF FAIL on the electrical check alone (``_41107_/Y`` 23.13 fF at SS against 23.04)
+     - 71,323 cells; 81.2%; 11,966 hold buffers; top sinks 490.6 to 580.3 ps routed, 497.4 to 548.2 balanced; flat insertion 575.6 ps, skew 99.8 ps at SS (81.3 TT, 85.5 FF); output minimum delay missed at 47 bank return bits at FF (21.0 ps at worst)
+     - rtm_thirteenth_pass.rst
+   * - 60b
+     - rtm_bank
+     - a clean checkout brought from 50047ce to 3c27668, the bank from placement (synthesis to power grid copied from run 60); 8 threads a stage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - the same placement, tree, global-route, routed, clocked, ECO and final databases, final netlist and views as run 60's bank; at 3fd96f0, which read the bank's constraints again after the estimate, its global route had differed (372 hold endpoints against 361)
+     - rtm_thirteenth_pass.rst
