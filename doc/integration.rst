@@ -318,8 +318,12 @@ Hand-off views
        one corner, written by ``write_sdc``. Every port delay names its reference register and,
        at the top, carries the neighbours' offset of that corner, and the file sources nothing.
        Chip integration reads the file of the corner that it times
-     - written from run 60's databases, one corner a session; not yet loaded in a fresh session
-       and compared with the timing reports (run 53's files, one corner, were)
+     - written from run 60's databases, one corner a session. The top's functional files at SS,
+       TT and FF each load in a fresh OpenSTA session with the hand-off netlist and SPEF, the
+       kit's Liberty and the bank's views, warning only of the filler and tap cells, and give the
+       worst setup and hold slack of the top's sign-off at that corner (+2.05 and +17.60 ps at SS,
+       +130.87 and +6.63 ps at TT, +188.17 and +2.93 ps at FF). The shift-mode and bank files
+       were not loaded so
    * - ``rtm_func.sdc``, ``rtm_shift.sdc``, ``rtm_bank_func.sdc``, ``rtm_bank_shift.sdc``
      - the project's own constraints of each level and mode, as signed off
      - the sign-off of each level (run 53)
