@@ -185,4 +185,5 @@ Not done, or seen and left alone
   arrival from the reference register's share; the requirements give neither.
 
 Routed pictures of run 60: ``rtm_block_run60.png`` (the top with the bank's layout) and
-``rtm_bank_routed_run60.png``.
+``rtm_bank_routed_run60.png``. ``make handoff`` ran in run 60's folder at 3c27668
+(exit status 0); excerpts of its reports are in ``rtm_handoff_run60_excerpts.txt``.
