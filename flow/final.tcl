@@ -28,7 +28,11 @@ write_verilog $out/final.v
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $out/final.spef
 
-# timing on extracted parasitics, one corner
+# timing on extracted parasitics, one corner. extraction alone loads nothing into the timer, so
+# the written parasitics are read, ahead of the constraints, whose port delays take the
+# neighbours' offset from the clock arrivals as they are read. without them run 60's reports
+# timed bare cells: -95.2 and -147.8 ps of setup and hold at the top, -47.7 ps of hold in the bank
+read_spef $out/final.spef
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]

@@ -66,9 +66,11 @@ $(BANK_DIR)/cts.odb $(TOP_DIR)/cts.odb: %/cts.odb: %/placed.odb $(call stamps,fl
 $(TOP_DIR)/cts.odb: $(call stamps,flow/clock_top.tcl) $(BANK_VIEWS)
 $(BANK_DIR)/grt.odb $(TOP_DIR)/grt.odb: %/grt.odb: %/cts.odb $(call stamps,flow/grt.tcl flow/bank_budgets.tcl)
 $(BANK_DIR)/routed.odb $(TOP_DIR)/routed.odb: %/routed.odb: %/grt.odb $(call stamps,flow/drt.tcl)
-# the ECO stage changes only threshold voltages, so it needs no routing. it starts from the clock
-# balanced on extracted arrivals, which also swaps threshold voltages only; the top's against the
-# routed bank's views
+# the ECO stage starts from the clock balanced on extracted arrivals, which swaps threshold
+# voltages only, and swaps threshold voltages itself (flow/eco.tcl), which needs no routing; the
+# top's against the routed bank's views. the top then takes delay buffers at bank outputs short
+# of their minimum-delay budget and buffers at capacitance misses, with their nets routed again
+# (flow/eco_route.tcl)
 $(BANK_DIR)/eco.odb $(TOP_DIR)/eco.odb: %/eco.odb: %/clocked.odb $(call stamps,flow/eco.tcl)
 
 $(BANK_DIR)/clocked.odb: $(BANK_DIR)/routed.odb $(call stamps,flow/clock_routed.tcl flow/clock_arrivals.tcl flow/rtm_bank.tcl $(KIT))
@@ -81,8 +83,26 @@ $(BANK_DIR)/final.odb $(TOP_DIR)/final.odb: %/final.odb: %/eco.odb $(call stamps
 $(BANK_DIR)/cts.odb $(BANK_DIR)/grt.odb $(BANK_DIR)/routed.odb $(BANK_DIR)/eco.odb $(BANK_DIR)/final.odb: $(call stamps,flow/rtm_bank.tcl $(KIT))
 	DESIGN=rtm_bank OUT=$(@D) $(STAGE_CORNERS_$(basename $(@F))) openroad -exit -no_init -log $(@D)/$(basename $(@F)).log flow/$(STAGE_$(basename $(@F))).tcl
 
-$(TOP_DIR)/cts.odb $(TOP_DIR)/grt.odb $(TOP_DIR)/routed.odb $(TOP_DIR)/eco.odb $(TOP_DIR)/final.odb: $(call stamps,flow/rtm.tcl $(KIT))
+$(TOP_DIR)/cts.odb $(TOP_DIR)/grt.odb $(TOP_DIR)/routed.odb $(TOP_DIR)/final.odb: $(call stamps,flow/rtm.tcl $(KIT))
 	DESIGN=rtm OUT=$(@D) $(STAGE_CORNERS_$(basename $(@F))) openroad -exit -no_init -log $(@D)/$(basename $(@F)).log flow/$(STAGE_$(basename $(@F))).tcl
+
+# the routed bank's mean clock arrival at its flops, one corner a session, for the top's ECO
+BANK_INSERTION := $(foreach corner,SS TT FF,$(BANK_DIR)/views/insertion_$(corner).txt)
+$(BANK_INSERTION): $(BANK_DIR)/views/insertion_%.txt: $(BANK_DIR)/final.odb \
+  $(call stamps,flow/bank_insertion.tcl sdc/rtm_bank_func.sdc sdc/rtm_bank_boundary.tcl sdc/rtm_corners.tcl flow/rtm_bank.tcl $(KIT))
+	mkdir -p $(@D)
+	DESIGN=rtm_bank OUT=$(BANK_DIR) CORNER=$* INSERTION=$@ openroad -exit -no_init -log $(BANK_DIR)/insertion_$*.log flow/bank_insertion.tcl
+
+# the top's ECO: the swaps on the routed database, kept as eco_swaps.odb, then the routing ECO,
+# which judges the bank outputs' budgets at all three corners: new cells with their global routes
+# (eco_placed.odb), and the detailed route of their nets
+ECO_ROUTE = DESIGN=rtm OUT=$(@D) ECO_INPUT=eco_swaps.odb BANK_INSERTION=$(BANK_DIR)/views REPAIR_CORNERS="SS TT FF"
+$(TOP_DIR)/eco.odb: $(BANK_INSERTION) \
+  $(call stamps,flow/eco_route.tcl flow/eco_drt.tcl flow/eco_budget.tcl sdc/rtm_bank_boundary.tcl sdc/rtm_corners.tcl flow/rtm.tcl $(KIT))
+	DESIGN=rtm OUT=$(@D) $(STAGE_CORNERS_eco) openroad -exit -no_init -log $(@D)/eco.log flow/eco.tcl
+	mv $(@D)/eco.odb $(@D)/eco_swaps.odb
+	$(ECO_ROUTE) openroad -exit -no_init -log $(@D)/eco_route.log flow/eco_route.tcl
+	$(ECO_ROUTE) openroad -exit -no_init -log $(@D)/eco_drt.log flow/eco_drt.tcl
 
 STAGE_cts := cts
 STAGE_grt := grt
@@ -169,13 +189,14 @@ $(TOP_DIR)/floorplan.png: $(TOP_DIR)/final.odb $(BANK_DIR)/final.odb $(call stam
 	klayout -zz -r flow/floorplan_png.py -rd boxes=$(@D)/floorplan.txt -rd out=$@ -rd width=900
 
 # checksums of every stage's database and netlist of both levels, to compare two builds of one
-# commit at the same thread counts; the spef's date line is left out. a missing stage fails
+# commit at the same thread counts (the top's swapped database ahead of its routing ECO too); the
+# spef's date line is left out. a missing stage fails
 STAGE_FILES := synth.v floorplan.odb scan.odb pdn.odb placed.odb placed.v cts.odb cts.v grt.odb routed.odb \
   clocked.odb eco.odb final.odb final.v final.gds
 .PHONY: stage-sums
 stage-sums:
 	set -o pipefail; cd build && for level in rtm_bank rtm; do \
-	  md5sum $(addprefix $$level/,$(STAGE_FILES)) && \
+	  md5sum $(addprefix $$level/,$(STAGE_FILES)) $$([ $$level = rtm ] && echo rtm/eco_swaps.odb) && \
 	  grep -v '^\*DATE' $$level/final.spef | md5sum | sed "s|-\$$|$$level/final.spef|" || exit 1; \
 	done > stage_sums.txt
 	cat build/stage_sums.txt
