@@ -6,7 +6,10 @@
 # its flops, the hold uncertainty aside. that mean is the arrival at the copy's clock pin here plus
 # the routed bank's own mean early insertion at the corner (flow/bank_insertion.tcl, written to
 # BANK_INSERTION)
-set budget_margin 3.0
+# the spare that each output keeps by this estimate. run 61 kept 3 ps, and flat timing then found
+# the estimate up to 3.8 ps optimistic at SS (nine return bits of u_bank3 0.1 to 0.5 ps over),
+# 2.7 ps at TT and 0.7 ps at FF on the return outputs
+set budget_margin 6.0
 set hold_uncertainty 8.0
 set delay_cell BUFx2_ASAP7_75t_R
 set delay_cells_max 6
