@@ -16,7 +16,7 @@ by a reviewer with no part in it when the top's clock came to be balanced after 
 same way, who timed trial 56a and run 55 one corner and one mode a session, flat and level by
 level. R45 to R48 were found when the constraints and the project's own checks were held
 against the requirements and against the specification's own derivations, and worked through
-with the arrivals of run 58. Their fixes are part of the specification. Testbench runs are named by their argument in ``tb/runs.txt`` (for example
+with the arrivals of run 58. R49 and R50 were found in the sign-off and reports of run 60. Their fixes are part of the specification. Testbench runs are named by their argument in ``tb/runs.txt`` (for example
 ``test=misses``, run by ``tests/bench/run.sh``). The unit tests are run by
 ``tests/bank/run.sh``, ``tests/front/run.sh`` and ``tests/spine/run.sh``, and the freeze and
 bank models by ``make model``, with the counterexamples given in the model-checking notes (Model
@@ -322,11 +322,13 @@ checking, Counterexamples). A flow run or script marked pending has not been mad
        ``u_bank1``), so a bank that meets its own minimum delays can miss flat hold by about
        29 ps. Flat hold at the boundary kept 3.1 ps at FF.
      - high
-     - None yet. The late leaf of bank 1's spine tap (45.6 ps of wire, 139 ps of input slew at
-       SS) is to be split and each tap's tree held within its 20 ps, with the balance reported
-       by bit at SS and FF.
+     - The imbalance stays. Where it breaks the bank's output minimum delay, the top's ECO stage
+       puts delay cells ahead of the spine's loads of that output (Budgets, Banks), so that the
+       spine asks no more than the bank's constraints promise; the inputs keep 32 ps or more of
+       their minimum budget at every corner (run 60).
      - flat hold at FF (met in run 53, +0.0 ps; run 60, +0.5 ps); flat ``budget_min`` (run 60:
-       47 return bits over the bank's output minimum delay at FF, 21.0 ps at worst); open
+       47 return bits over the bank's output minimum delay at FF, 21.0 ps at worst; run 62, after the
+       ECO stage's delay cells: every port within it, 3.0 ps spare at SS)
    * - R34
      - The hold allowance at the bank ports took g x 290 ps at FF, where the clock paths below
        the leg end are 163 to 206 ps long, left out the library hold time (4.5 to 6.4 ps) and
@@ -484,3 +486,20 @@ checking, Counterexamples). A flow run or script marked pending has not been mad
        stitcher and the check share one rule that matches bits of a bus.
      - ``scripts/check_floorplan_fails.sh`` in CI (a 12 um channel in the settings and the
        database, a chain ending on ``u_fill_buffer.stage1[2]``)
+   * - R49
+     - The top's ECO stage could only swap threshold voltages, which keep a cell's capacitance
+       limit: in run 60 ``_41107_/Y`` (AOI21x1, the kit's largest) drove 23.13 fF at SS against
+       23.04 fF and failed the top's electrical check, and the return bits that miss the bank's
+       output minimum delay (R33) run from the bank pin to their register with no cell to swap.
+     - medium
+     - The top's ECO stage adds a buffer at each pin over its capacitance limit and delay cells
+       at each bank output short of its minimum-delay budget, and routes only those nets again
+       (Budgets, Banks; Clocks, Structure).
+     - sign-off of the top (run 62); ``build/rtm/eco_route/`` reports
+   * - R50
+     - The final stage's timing reports timed bare cells: the parasitics were extracted and
+       written but never read, so run 60's ``final/wns.rpt`` gave -95.2 ps of setup and
+       -147.8 ps of hold at the top and -47.7 ps of hold in the bank, where sign-off found all met.
+     - low
+     - The stage reads its written parasitics ahead of the constraints.
+     - ``final/wns.rpt`` of both levels against sign-off (run 62)

@@ -9,17 +9,19 @@ the budgets in the specification (Paaliaq-RTM specification, Budgets). The views
 below are written by ``make handoff`` into ``build/handoff`` from the final databases of both
 levels.
 
-These notes describe the layout of run 60 at commit 3c27668, and the block is not signed off. The
-bank's sign-off ends in SIGNOFF PASS. The top's passes every check but its electrical check, on
-one pin 0.4% over its capacitance limit, and ends in SIGNOFF FAIL. Flat timing across both levels
-meets setup, hold, insertion and skew at every corner and every bank port's maximum delay, and
-misses the bank's output minimum delay at return outputs (Bank partition budgets). The state of
-every target is in the README and in the run records (Implementation runs, Thirteenth pass). The
-port budgets, clock arrivals and bank budgets below are run 60's. The other figures were
-established on release 1.0 (run 53) unless they name another run, and were not established again
-on runs 58 and 60, whose clock is balanced after routing at both levels; two checks of the hand-
-off views rest on run 48, as the table of views says. The views are those that ``make handoff``
-writes from run 60's databases.
+These notes describe the layout of run 62 at commit 209c202: run 60's bank and routed top, with
+delay cells at the bank outputs that the spine held too briefly and a buffer at one pin over its
+capacitance limit added by the top's ECO stage. Both levels end the sign-off command in SIGNOFF
+PASS (the bank in run 60, the top in run 62). Flat timing across both levels meets setup, hold,
+insertion and skew at every corner and every bank port's maximum and minimum delay (Bank partition
+budgets). The bank's routed utilization, 55.8% against the requirements' 52%, is the one listed
+miss. The state of every target is in the README and in the run records (Implementation runs,
+Fourteenth pass). The port budgets, clock arrivals and bank budgets below are run 62's where they
+name it and run 60's otherwise; the ECO stage changed no clock cell and no port path. The other
+figures were established on release 1.0 (run 53) unless they name another run, and were not
+established again on runs 58, 60 and 62, whose clock is balanced after routing at both levels;
+two checks of the hand-off views rest on run 48, as the table of views says. The views are those
+that ``make handoff`` writes from run 62's databases.
 
 Outline and pins
 ----------------
@@ -68,21 +70,22 @@ Clock
 ``clk`` is meant to share one tap of the chip's clock with the texture unit and the L1, whose
 registers are clocked at 595 ps at SS. The block's own tree runs from its clock port through a
 trunk in the spine to the four bank clock pins and the spine's registers. Flat timing across
-both levels (run 60) gives these arrivals at the 29,963 flop and SRAM clock pins on ``clk``, with the
+both levels (run 62) gives these arrivals at the 29,963 flop and SRAM clock pins on ``clk``, with the
 derates of the constraints and a BUFx2 driving the clock port (7.1 ps of every figure at SS):
 
 ======  ===============  ==============  ===============  ==========================
 corner  earliest (ps)    mean (ps)       latest (ps)      skew after credit (ps)
 ======  ===============  ==============  ===============  ==========================
-SS      447.8            503.4           575.6            99.8
-TT      337.7            381.9           439.6            81.3
-FF      274.1            312.8           376.0            85.5
+SS      447.8            503.5           575.7            99.9
+TT      337.7            382.0           441.2            82.9
+FF      274.1            312.8           377.5            87.0
 ======  ===============  ==============  ===============  ==========================
 
 The mean is that of each sink's midway arrival between early and late. The specification's
 targets are 595 ps insertion and 100 ps skew at SS. The latest arrival (the top's
-``pipe1_ret_ray[2]``) meets the insertion target with 19.4 ps to spare, and the skew meets its
-limit at every corner, by 0.2 ps at SS. Every sink with its early arrival, insertion and skew is
+``pipe1_ret_ray[2]``) meets the insertion target with 19.3 ps to spare, and the skew meets its
+limit at every corner, by 0.1 ps at SS. Against run 60 the latest arrivals at TT and FF are 1.6
+and 1.5 ps later; the ECO stage changed no clock cell, and the cause was not traced. Every sink with its early arrival, insertion and skew is
 in ``reports/clock_sinks_<corner>.tsv``, and the flat summary in ``reports/flat_<corner>.txt``.
 The neighbours' clock, to which the port budgets refer, is taken at 595, 450 and 370 ps, the
 block's latest arrival of run 58 scaled from SS (Port budgets).
@@ -135,9 +138,9 @@ only a bound of one period of their own clock from the pin to the first synchron
 (Reset).
 
 The setup and hold slack of every port at each corner and mode is in
-``reports/ports_rtm_<mode>_<corner>.tsv``. In run 60 every port meets its budget at the
-neighbours' clock; the nearest input at SS reaches ``u_front.g_lane[1].u_lane.port_lookup[14]``
-with 8.2 ps to spare, and the nearest output at FF is ``mmu_req_valid`` with 2.9 ps of hold.
+``reports/ports_rtm_<mode>_<corner>.tsv``. In run 62 every port meets its budget at the
+neighbours' clock; the nearest input at SS is ``pipe1_req_line[17]`` with 8.3 ps to spare, and
+the nearest output at FF is ``mmu_req_valid`` with 2.9 ps of hold.
 
 Bank partition budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -149,11 +152,13 @@ too: 0, -4.3 and -9 ps at the inputs and -65.2, -52.5 and -46.4 ps at the output
 FF. ``reports/partition_budgets_<corner>.tsv`` gives every bank port with its budgets, the spine
 time used against the maximum delay and the hold time asked against the minimum delay in each of
 the four placed copies (two of them mirrored), the spare of the worst copy and the flat setup
-slack in each copy. In run 60 every port meets its maximum delay in all four copies, the nearest
-being ``fill_data[99]`` of ``u_bank0`` with 8.4 ps to spare at SS. The output minimum delay is
-missed at 30, 9 and 47 ``ret_data`` and ``ret_ray`` bits at SS, TT and FF, by up to 21.0 ps at FF
-(``u_bank1/ret_data[504]``), because the top's return registers are clocked later than the
-derivation allows; flat hold is met there. The top's setup repair holds every port that comes
+slack in each copy. In run 62 every port meets both in all four copies: the nearest to its maximum
+delay is ``fill_data[99]`` of ``u_bank0`` with 8.4 ps to spare at SS, and the nearest to its minimum
+delay keeps 3.0 ps at SS (``u_bank3/ret_data[506]``), 7.6 ps at TT and 4.7 ps at FF. The top's
+return registers are clocked later than the derivation allows, so in run 60 the spine needed 30, 9
+and 47 ``ret_data`` and ``ret_ray`` bits held longer than the bank's minimum delay at SS, TT and
+FF, by up to 21.0 ps at FF (``u_bank1/ret_data[504]``); the top's ECO stage delays each such output
+in the spine (200 delay cells in run 62), and the bank's constraints stand as derived. The top's setup repair holds every port that comes
 within 25 ps of its budget to that budget, since the bank's timing view shows the top only the
 real timing (run 50: ``miss_valid`` used 596.0 ps while its whole path kept 140 ps of slack).
 
@@ -318,12 +323,12 @@ Hand-off views
        one corner, written by ``write_sdc``. Every port delay names its reference register and,
        at the top, carries the neighbours' offset of that corner, and the file sources nothing.
        Chip integration reads the file of the corner that it times
-     - written from run 60's databases, one corner a session. The top's functional files at SS,
+     - written from run 62's databases, one corner a session. The top's functional files at SS,
        TT and FF each load in a fresh OpenSTA session with the hand-off netlist and SPEF, the
        kit's Liberty and the bank's views, warning only of the filler and tap cells, and give the
-       worst setup and hold slack of the top's sign-off at that corner (+2.05 and +17.60 ps at SS,
-       +130.87 and +6.63 ps at TT, +188.17 and +2.93 ps at FF). The shift-mode and bank files
-       were not loaded so
+       worst setup and hold slack of the top's sign-off at that corner (+2.13 and +17.74 ps at SS,
+       +130.87 and +6.80 ps at TT, +188.17 and +2.93 ps at FF; run 60's did so too). The
+       shift-mode and bank files were not loaded so
    * - ``rtm_func.sdc``, ``rtm_shift.sdc``, ``rtm_bank_func.sdc``, ``rtm_bank_shift.sdc``
      - the project's own constraints of each level and mode, as signed off
      - the sign-off of each level (run 53)

@@ -687,7 +687,8 @@ south core tree late for setup paths from the north core tree, and the block's s
 pass). In run 60 the routed balance brought the top's sinks from 490.6 to 580.3 ps
 nominal to 497.4 to 548.2 ps after its guard, and the block's skew at SS is 99.8 ps, between the
 top's ``pipe1_ret_ray[2]`` (575.6 ps late) and ``u_bank3/data_address[1]``, with 81.3 ps at TT and
-85.5 ps at FF (Implementation runs, Thirteenth pass).
+85.5 ps at FF (Implementation runs, Thirteenth pass). Run 62, the same clock after the top's ECO
+stage, gives 99.9 ps at SS, 82.9 ps at TT and 87.0 ps at FF (Fourteenth pass).
 
 At TT and FF every cell delay is shorter (1.89 times at SS against FF) while the wires are the
 same, so two sinks balanced at SS drift apart at FF when their paths hold different shares of
@@ -754,6 +755,12 @@ has about 1 ps. Threshold-voltage swaps keep every wire, so no routing is repeat
 route after extraction failed in trials, because extraction drops the router's patches. The swaps
 change cell delay, which scales with the corner, while the error that they correct is in the
 wires, so they gain less at FF than at SS.
+The top's ECO stage, which must add cells (Budgets, Banks), routes only the nets that it edits,
+on guides of its own, with every other wire kept: it reads the parasitics that the swap session
+extracted, since an extraction would reorder every wire, runs no global route, since an
+incremental one rewrote the guides of untouched nets, and puts back the wires of the trunk's nets
+with a non-default rule after detailed routing, which drops their tapers (Implementation runs,
+Fourteenth pass).
 
 The top's clock is balanced the same way after its detailed routing, against the routed bank's
 views. Each bank clock pin stands for the bank's sinks, which lie the views' clock arrivals
@@ -1441,6 +1448,21 @@ output minimum the negated sum of the balance, the difference and the hold time.
 above 0, as at SS, is taken as 0, the most that sign-off lets a partition budget give. The 8 ps hold
 uncertainty comes on top of both. The flow's repair stages, which load SS and FF in one session,
 take FF's, where hold binds, and sign-off judges each corner on its own.
+
+The balance is not held at every return register (Clocks, Structure): the top's return
+registers beside each bank pin are clocked later than the bank's own, so the spine needed some
+return outputs held longer than the output minimum delay promises, in run 60 up to 67.4 ps after
+the copy's mean early arrival at FF against 46.4 ps. The top's hold repair sees the bank through
+its timing view, whose real clock-to-output kept flat hold met there, and each of these bits runs
+from the bank pin to its register on a wire alone. The top's ECO stage therefore judges every
+output of the four copies at SS, TT and FF as flat timing does: the latest hold requirement at the
+bank pin against the copy's mean early arrival, taken as the arrival at the copy's clock pin plus
+the routed bank's own mean early insertion at that corner (``flow/bank_insertion.tcl``). An
+output with less than 6 ps to spare by that estimate gets RVT BUFx2 delay cells ahead of its
+spine loads, one at a time, and keeps at least 30 ps of setup (``flow/eco_route.tcl``). The 6 ps
+cover the estimate's error against flat timing, up to 3.8 ps at SS in run 61. The cells are the
+spine's, so the bank's constraints and sign-off are unchanged. In run 62, 193 return outputs
+took 200 cells, and flat timing keeps 3.0, 7.6 and 4.7 ps of the minimum budget at SS, TT and FF.
 
 Paths to watch are the tag SRAM read (about 240 ps with derate, an estimate) through parity,
 compare and way select to the address pins of four data SRAMs, a far bank's spine register to the

@@ -988,3 +988,23 @@ on every database but the top's from global route on, which differ in 1,214 byte
      - -
      - the same placement, tree, global-route, routed, clocked, ECO and final databases, final netlist and views as run 60's bank; at 3fd96f0, which read the bank's constraints again after the estimate, its global route had differed (372 hold endpoints against 361)
      - rtm_thirteenth_pass.rst
+   * - 61
+     - rtm
+     - run 60's folder copied; the ECO stage from the swaps on at 6bbf9b5 (routing ECO with a 3 ps budget margin), final and GDS; flat timing, sign-off (stopped in DRC); 8 threads a stage, detailed routing on 14
+     - +2.09 (ECO stage, extracted, SS); flat +2.1 at SS
+     - 0
+     - +2.93 (ECO stage, FF); flat +17.7 at SS, +0.5 at FF
+     - 0
+     - 0 (detailed router, 180 nets); sign-off: routing check 24 M6 violations at the banks' clock pins (the trunk's tapers dropped), electrical passed
+     - 92 delay cells at 86 bank outputs, one buffer at ``_41107_/Y``; flat ``budget_min`` +4.2 ps at TT, +1.7 at FF, -0.5 at SS (nine ``u_bank3`` return bits)
+     - rtm_fourteenth_pass.rst
+   * - 62
+     - rtm
+     - run 61's folder copied; the ECO stage at 209c202 (6 ps margin, the trunk's wires kept aside; a first detailed route was killed for memory beside run 61's sign-off), final and GDS; full sign-off, flat timing, scan shift, hand-off views; 8 threads a stage, detailed routing on 14
+     - +2.1 (sign-off, SS); flat +2.1 at SS
+     - 0
+     - +2.9 (sign-off, FF); flat +17.7 at SS, +0.5 at FF
+     - 0
+     - 0 (detailed router, 395 nets, four iterations); sign-off: SIGNOFF PASS
+     - 71,524 cells; 81.2%; 200 delay cells at 193 bank outputs and one buffer at ``_41107_/Y``; flat insertion 575.7 ps, skew 99.9 ps at SS (82.9 TT, 87.0 FF); every bank port within its maximum and minimum delay (3.0 ps spare at SS)
+     - rtm_fourteenth_pass.rst

@@ -3,20 +3,20 @@ rtm,bench_cycles,10068
 rtm,bench_hit_latency_max,8
 rtm,bench_hit_latency_min,8
 rtm,bench_hit_nodes_per_cycle,1
-rtm,cell_area_um2,9873.01
+rtm,cell_area_um2,9887.69
 rtm,core_area_um2,99276.5
 rtm,die_area_um2,99276.5
 rtm,excepted_endpoints,362
 rtm,exceptions,20
 rtm,hit_latency_spread,0
-rtm,hold_slack_ns,0.002926
+rtm,hold_slack_ns,0.002925
 rtm,max_delays_ns,15.943
 rtm,period_ns,0.943
-rtm,power_mw,218.617
-rtm,setup_slack_ns,0.002051
+rtm,power_mw,218.628
+rtm,setup_slack_ns,0.002125
 rtm,synth_cells,40235
 rtm,timed_endpoints,50500
-rtm,wire_length_um,896725
+rtm,wire_length_um,896932
 rtm_bank,bench_cycles,10068
 rtm_bank,bench_hit_latency_max,8
 rtm_bank,bench_hit_latency_min,8
