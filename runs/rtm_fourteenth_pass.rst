@@ -158,7 +158,10 @@ Not done, or seen and left alone
   6 ps margin rests on that one comparison.
 - The top's written functional constraints of run 62 give sign-off's slacks in a fresh OpenSTA
   session at SS, TT and FF (+2.13/+17.74, +130.87/+6.80, +188.17/+2.93 ps); the shift-mode and
-  bank files were not loaded so. No sign-off was run with ``--release``.
+  bank files were not loaded so.
+- Sign-off with ``--release`` ran in run 62's folder on both levels (the bank of run 60, the top
+  of run 62) and ended in SIGNOFF PASS at both (29 checks at the top, 28 in the bank); those runs
+  wrote nothing to ``runs/signoff.csv``.
 - Runs 61 and 62 were made in copies of run 60's folder. The top has not been built from a clean
   checkout with the routing ECO, and the ECO stage has run twice, on one routed database.
 - The top's global route still ends about 60 ps worse than its setup repair left it

@@ -18,7 +18,8 @@ neighbours' clock at 595 ps at SS (450 ps at TT, 370 ps at FF) rather than again
 own mean arrival, gives the bank the minimum delays that the specification derives at each corner,
 and is judged by a flat check that fails on any bank port over its maximum or minimum delay and by
 a floorplan check that holds every channel to 10 um. Both levels end the sign-off command in
-SIGNOFF PASS, the bank in run 60 and the top in run 62, so both are signed off. Flat timing across both levels meets setup,
+SIGNOFF PASS, the bank in run 60 and the top in run 62, so both are signed off; with `--release`
+both pass as well (run 62's folder). Flat timing across both levels meets setup,
 hold, insertion and skew at SS, TT and FF (skew 99.9 ps at SS) and every bank port's maximum and
 minimum delay in all four copies. One floorplan target is missed and listed in `signoff/pending`:
 the bank's routed utilization is 55.8% against the requirements' 52% (the floorplan check allows
